@@ -1,0 +1,22 @@
+# TOOLS
+GATESYN := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+SYNTH_THREADS := 4
+FLOW_CORES := 4
+
+# Layout flow, for the flow's own make files
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES)
+
+# SYNTHESIS
+# The top keeps its partitions as black boxes and its memories as macros
+$(foreach level,$(LEVELS),$(eval STAMP_FILES_synth_$(level) = tools/synth.tcl constraints/$(level)_func.sdc $$(call design_files,$(level)) designs/$(level).json))
+$(foreach level,$(LEVELS),$(eval STAMP_COMMAND_synth_$(level) = $(GATESYN) --version))
+
+build/synth/%/synth.v: build/stamps/synth_%.sum
+	@mkdir -p $(@D)
+	cp constraints/$*_func.sdc $(@D)/synth.sdc
+	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(call design_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep '^SUMMARY' $(@D)/synth.log
