@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+LEVELS := vsf_quadrant vsf_top
+
+# RTL of a level, in the order that its design file gives
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs change, so a stage is redone for new content and never for a new date.
+# A set names its files in STAMP_FILES_name and may add a command's output, such as a tool version, in STAMP_COMMAND_name.
+build/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ $(or $(STAMP_COMMAND_$*),true); sha256sum $(STAMP_FILES_$*) /dev/null; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+FORCE:
+
+.PRECIOUS: build/stamps/%.sum
+
+# TOOLS AND STAGES
+include tools/tools.mk
+-include tools/sim.mk
+-include $(wildcard flow/*.mk)
+
+synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
+
+# The top is laid out around the placed partition's abstract and timing view
+top-floorplan top-place: build/synth/vsf_top/synth.v quadrant-abstract
+
+floorplan: quadrant-floorplan top-floorplan
+
+place: quadrant-place top-place
+
+bench: sim
+
+# The project's own checks
+check: quadrant-check top-check
+
+# SIGN-OFF
+# Early sign-off reads each level's placed DEF
+EARLY_INPUT_vsf_quadrant = $(QUADRANT_RESULTS)/placed.def
+EARLY_INPUT_vsf_top = $(TOP_PLACED_DEF)
+
+signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
+
+signoff-early-vsf_quadrant: quadrant-place
+
+signoff-early-vsf_top: top-place
+
+signoff-early-%:
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff_early/$*
+
+# The same on the synthesized netlists, before any layout
+signoff-early-synth: $(foreach level,$(LEVELS),signoff-early-synth-$(level))
+
+signoff-early-synth-%: build/synth/%/synth.v
+	signoff run signoff/$*.toml --early $< --out build/signoff_early/$*_synth
+
+# The partition signs off first, since the top reads its views
+signoff: all
+	signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant
+	signoff run signoff/vsf_top.toml --out build/signoff/vsf_top
+
+signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))
+
+signoff-config-%:
+	signoff validate signoff/$*.toml
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_cfg/$*
+
+all: synth place
+
+.PHONY: all synth floorplan place bench check signoff-early signoff signoff-config FORCE

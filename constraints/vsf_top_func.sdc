@@ -1,0 +1,76 @@
+# CLOCKS
+set core_period 9.615
+set axi_period 19.23
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Rises on every second rising edge of clk and comes from the same root, so both clocks are timed together
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Scan enable held low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so their delays take 10%
+set memory_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early -cell_delay 0.90 $memory_cells
+set_timing_derate -late -cell_delay 1.10 $memory_cells
+
+# SLEW LIMIT
+# The memories' own 0.04 ns limit on address and mask pins is met by no cell. The flow reads their Liberty without it, and those pins are held to this limit instead, as every other pin is.
+set_max_transition 0.5 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk axi_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+
+set_load 0.010 [get_ports {link*_ready vertex_valid vertex_data* vertex_bop vertex_eop}]
+set_load 0.020 [get_ports {s_axi_* scan_out*} -filter "direction == output"]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at our port registers. The neighbours' registers are taken to be clocked at that same arrival.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# Cluster links
+set link_inputs [get_ports {link*_valid link*_data* link*_bop link*_eop}]
+set link_outputs [get_ports link*_ready]
+set_input_delay {*}$core -max 3.9 $link_inputs
+set_input_delay {*}$core -min 0.0 $link_inputs
+set_output_delay {*}$core -max 3.9 $link_outputs
+set_output_delay {*}$core -min 0.0 $link_outputs
+
+# Vertex output
+set vertex_inputs [get_ports vertex_ready]
+set vertex_outputs [get_ports {vertex_valid vertex_data* vertex_bop vertex_eop}]
+set_input_delay {*}$core -max 3.4 $vertex_inputs
+set_input_delay {*}$core -min 0.0 $vertex_inputs
+set_output_delay {*}$core -max 3.4 $vertex_outputs
+set_output_delay {*}$core -min 0.0 $vertex_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay {*}$axi -max 10.6 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max 10.6 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# Resets
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$axi -max [expr {$axi_period / 2}] [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
+
+# Scan ports carry no data in functional mode. A short budget leaves the chains of quadrants 2 and 3 the period for their route around the memory ring.
+set_input_delay {*}$core -max 0.5 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 0.5 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

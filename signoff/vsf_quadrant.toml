@@ -1,0 +1,79 @@
+include = "signoff/vsf_quadrant.limits.toml"
+design = "designs/vsf_quadrant.json"
+
+[files]
+synth = "build/synth/vsf_quadrant/synth.v"
+def = "build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base/6_final.def"
+gds = "build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vsf_quadrant_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsf_quadrant_shift.sdc"]
+
+# MACROS
+# The memories stand in the top's RTL, around the partition in its bench
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# TIMING
+[timing]
+max_slew_ns = 0.5
+
+# PORT BUDGETS
+# Both sides of every data port end at a register, and the top takes half the core period, also while shifting
+[[timing.port]]
+name = ["seed_*", "map1_*", "map2_*", "event_*", "hist_*", "cfg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
