@@ -1,0 +1,32 @@
+# DESIGN
+read_liberty $::env(VIEW_LIBERTY)
+read_db $::env(VIEW_DATABASE)
+set design [[ord::get_db_block] getName]
+
+# CONSTRAINTS
+# The views leave out the drivers that the constraints put on the inputs,
+# because the timing model would count the driving cell into every arc. The
+# top's own cells drive these pins.
+set source [open $::env(VIEW_SDC)]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set kept {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend kept $line
+  }
+}
+set view_sdc $::env(VIEW_DIR)/${design}_views.sdc
+set channel [open $view_sdc w]
+puts $channel [join $kept \n]
+close $channel
+read_sdc $view_sdc
+
+# PARASITICS
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef

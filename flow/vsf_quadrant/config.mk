@@ -1,0 +1,58 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT
+
+# DESIGN
+export DESIGN_NAME = vsf_quadrant
+export DESIGN_NICKNAME = vsf_quadrant
+export PLATFORM = sky130hd
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/vsf_quadrant/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/vsf_quadrant_func.sdc
+
+# CORNERS
+CELL_LIBRARY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBRARY)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(CELL_LIBRARY)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# FLOORPLAN
+# The flow's first outline counts plain flops. The floorplan script sizes
+# the partition again from the area with every flop as its scan twin.
+export CORE_UTILIZATION = 60
+export CORE_ASPECT_RATIO = 1.15
+export CORE_MARGIN = 2.5
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quadrant_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/quadrant_pdn.tcl
+
+# Taps are placed by the floorplan script, so the tap step only cuts rows.
+export TAPCELL_TCL =
+
+# SCAN
+export SCAN_CHAIN_COUNT = 6
+export SCAN_CHAIN_FIRST = 0
+export SCAN_CHAIN_LIMIT = 1000
+export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# PLACEMENT
+# The placer's own repair, run at an early overflow, buffered for the 0.5 ns
+# slew limit on wires longer than they end up, and took 12.7% more cell area
+# (67.8% placed against 63.3%) for 0.14 ns of slack. Its changes are dropped,
+# and the repair after global placement buffers on settled wires.
+export PLACE_DENSITY = 0.68
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# The port budgets follow the built tree, so the constraints are read again
+# after clock tree synthesis and the repair runs there. The flow unsets
+# SDC_FILE before that step, so its path travels under another name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export OR_SEED = 17
