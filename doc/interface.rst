@@ -35,7 +35,7 @@ The two clocks are synchronous, so signals pass between them without synchronize
 - A core reset (``rst_n`` low) clears the link receivers, the ingest, the map controllers, the partitions, the merge, the status counters and the working configuration. While it is asserted every ``link*_ready`` and ``vertex_valid`` is low. A vertex packet in flight is cut short, and the next word with ``vertex_bop`` always opens a new packet. The contents of the memories are not cleared, but every fill count is.
 - An AXI reset (``axi_rst_n`` low) returns the shadow registers to their defaults and idles the AXI handshakes. Event processing goes on with the working configuration, and a commit already written (see `Configuration and commit`_) is still applied.
 
-A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle: an input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
+The core reset reaches the logic through one register stage in each region of the die, so the logic is reset one edge late: at every ``clk`` edge from the second at which ``rst_n`` is sampled low up to the first at which it is sampled high again. ``link*_ready`` and ``vertex_valid`` are low after that second edge, and rise no earlier than after the second edge at which ``rst_n`` is sampled high. ``STATUS.core_reset``, the counters and the commit rule below follow the reset as the logic sees it. A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle: an input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
 
 Links
 -----
@@ -144,7 +144,7 @@ The ingest waits until each link offers a header. It compares the three event nu
 
 The ingest opens an event only when every partition has started the last event that it closed. Since a partition starts an event only after it has finished the one before, this also means that the memory half that the new event will fill has been released. While the ingest waits, the headers stay in the receivers and the links see ``ready`` fall.
 
-Once the event is open, each link's clusters are passed on as they arrive, at one word a cycle per link, without further stalls. A cluster with ``charge`` below the configured minimum is discarded without counting. Each remaining cluster goes to the memories of its quadrant (``phi`` bits [11:10]) and its bin: ``{z[11:8], phi[9:8]}``, which is one of 16 z cells by 4 phi cells.
+Once the event is open, each link's clusters are passed on as they arrive, at one word a cycle per link, without further stalls. A cluster with ``charge`` below the configured minimum is discarded without counting. Each remaining cluster goes to the memories of its quadrant (``phi`` bits [11:10]) and its bin: ``{z[11:8], phi[9:8]}``, which is one of 16 z cells by 4 phi cells. The memories keep ``z`` and ``phi`` in bits [23:0] of the word and 0 in bits [31:24], since nothing after the charge cut reads the charge.
 
 - Layer 0 fills the quadrant's seed list, in arrival order. A seed list half holds 128 clusters; later ones are dropped and counted as dropped seeds.
 - Layers 1 and 2 fill the quadrant's layer-1 and layer-2 maps. A bin holds four clusters, in slots 0 to 3 in arrival order; later ones are dropped and counted as dropped clusters.
@@ -162,7 +162,7 @@ Configuration and commit
 
 Software writes the shadow registers and then writes 1 to ``COMMIT``. At that write the whole shadow set is copied, in the core domain, to a pending set, and ``STATUS.commit_pending`` is set. When the ingest next opens an event, the pending set is copied to the working set and ``commit_pending`` is cleared. Writes to the shadow registers after a commit therefore never reach an event unless they are committed in turn, and a later commit replaces a pending one. An AXI reset clears the shadow registers but neither the pending set nor the working set.
 
-While the core is in reset, a write to ``COMMIT`` is not accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low for it until ``rst_n`` has been high for one cycle. Writes to other registers and all reads are accepted while the core is in reset.
+While the core is in reset, a write to ``COMMIT`` is not accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low for it until the core logic has left reset. Writes to other registers and all reads are accepted while the core is in reset.
 
 AXI4-Lite slave
 ---------------
@@ -291,7 +291,7 @@ A bin of 0 to 63 counts the accepted triplet; any other bin drops it and counts 
 Partition ports
 ---------------
 
-``vsf_quadrant`` has one clock, ``clk``, and the reset ``rst_n``. Its ports are registered on its own side, except for ``clk``, ``rst_n``, ``scan_en`` and ``scan_in``.
+``vsf_quadrant`` has one clock, ``clk``, and the reset ``rst_n``. Its ports are registered on its own side, except for ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``hist_ready``. ``hist_ready`` is used in the cycle it arrives, because a registered ready would show a transfer one cycle late and the same beat would be offered twice; its budget leaves room for the logic behind it.
 
 .. list-table::
    :header-rows: 1
