@@ -1,0 +1,62 @@
+export DESIGN_NAME = vsf_top
+export DESIGN_NICKNAME = vsf_top
+export PLATFORM = sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD_ROOT ?= $(PROJECT_ROOT)/build
+TOP_WORK ?= $(BUILD_ROOT)/flow/vsf_top
+
+# INPUTS
+TOP_NETLIST ?= $(BUILD_ROOT)/synth/vsf_top/synth.v
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/vsf_top_func.sdc
+PARTITION_VIEWS ?= $(BUILD_ROOT)/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base/views
+PARTITION_LEF ?= $(PARTITION_VIEWS)/vsf_quadrant.lef
+PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/vsf_quadrant_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vsf_quadrant_fast.lib
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# MACROS
+# Run-time copies from top.mk: Liberty without the 0.04 ns pin slew limit, LEF with antenna gate areas
+MACRO_VIEWS = $(TOP_WORK)/macros
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(MACRO_VIEWS)/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(MACRO_VIEWS)/$(name)_TT_1p8V_25C.lib)
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+# CORNERS
+# The SRAMs have a typical view only, used at both corners with the SDC's derate
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+
+export NUM_CORES = 4
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export MACRO_HALO = 4
+export PARTITION_HALO = 4
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# SCAN
+# The top's own chains are 24 to 31; chains 0 to 23 belong to the partitions.
+export SCAN_CHAIN_COUNT = 8
+export SCAN_CHAIN_FIRST = 24
+export SCAN_CHAIN_LIMIT = 1000
+export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_place.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
