@@ -73,16 +73,18 @@ verdict [expr {$utilization >= $planned - 3 && $utilization <= $planned + 8}] ut
 
 # PINS
 # Edge of each port group, as the partition ports table of the architecture
-# gives it. Groups at one end of an edge must lie in that half.
+# gives it. A group at one end of an edge must lie within the given share of
+# the edge from that end. The layer-2 map group faces the top edge of its
+# macro, where the read data leaves, so it keeps to the north quarter.
 set pin_plan {
-  {map1_*}                      north {}
-  {seed_read seed_addr* seed_valid seed_data*} north {}
-  {event_* seed_count*}         north {}
-  {cfg_*}                       north east
-  {scan_in* scan_out*}          north east
-  {map2_*}                      west  {}
-  {hist_*}                      south west
-  {clk rst_n scan_en}           corner {}
+  {map1_*}                      north  {}    {}
+  {seed_read seed_addr* seed_valid seed_data*} north {} {}
+  {event_* seed_count*}         north  {}    {}
+  {cfg_*}                       north  east  0.5
+  {scan_in* scan_out*}          north  east  0.5
+  {map2_*}                      west   north 0.25
+  {hist_*}                      south  west  0.5
+  {clk rst_n scan_en}           corner {}    {}
 }
 
 proc pin_edge {box die_width die_height} {
@@ -129,11 +131,12 @@ foreach bterm [$block getBTerms] {
   set layer [[$box getTechLayer] getName]
   lassign [pin_edge $box $die_width $die_height] edge x y gap
   set expected ""
-  foreach {patterns plan_edge plan_end} $pin_plan {
+  foreach {patterns plan_edge plan_end plan_share} $pin_plan {
     foreach pattern $patterns {
       if {[string match $pattern [regsub {\[[0-9]+\]$} $name ""]]} {
         set expected $plan_edge
         set end $plan_end
+        set share $plan_share
         break
       }
     }
@@ -155,10 +158,17 @@ foreach bterm [$block getBTerms] {
     }
   } elseif {$edge ne $expected} {
     lappend wrong_edge "$name ($edge, planned $expected)"
-  } elseif {$end eq "east" && $x < $die_width / 2} {
-    lappend wrong_edge [format "%s (x %.1f, planned in the east half)" $name $x]
-  } elseif {$end eq "west" && $x > $die_width / 2} {
-    lappend wrong_edge [format "%s (x %.1f, planned in the west half)" $name $x]
+  } elseif {$end ne ""} {
+    set from_end [dict get [list \
+      east [expr {$die_width - $x}] \
+      west $x \
+      north [expr {$die_height - $y}] \
+      south $y] $end]
+    set edge_length [expr {$edge in {north south} ? $die_width : $die_height}]
+    if {$from_end > $share * $edge_length} {
+      lappend wrong_edge [format "%s (%.1f um from the %s end, planned within %.1f um)" \
+        $name $from_end $end [expr {$share * $edge_length}]]
+    }
   }
   set wanted [expr {$edge in {north south} ? "met2" : "met3"}]
   if {$layer ne $wanted} {

@@ -43,20 +43,27 @@ quadrant-place: $(QUADRANT_RESULTS)/placed.def
 
 # VIEWS FOR THE TOP
 # One corner a session, because with several loaded every view gets the slow
-# corner's clock-to-output.
+# corner's clock-to-output. The slow session also writes the abstract.
 QUADRANT_VIEWS := $(QUADRANT_RESULTS)/views
 QUADRANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+QUADRANT_VIEW_INPUTS := $(QUADRANT_RESULTS)/3_place.odb $(QUADRANT_SDC) flow/quadrant_views.tcl
 QUADRANT_VIEW = VIEW_DATABASE=$(QUADRANT_RESULTS)/3_place.odb VIEW_SDC=$(QUADRANT_SDC) VIEW_DIR=$(QUADRANT_VIEWS) \
 	$(PNR_EXE) -exit -no_splash flow/quadrant_views.tcl
 
-$(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib &: $(QUADRANT_RESULTS)/3_place.odb $(QUADRANT_SDC) flow/quadrant_views.tcl
+$(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib &: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
-	VIEW_CORNER=slow VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(QUADRANT_VIEW)
+	VIEW_CORNER=slow VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		VIEW_LEF=$(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEW)
 
-$(QUADRANT_VIEWS)/vsf_quadrant_fast.lib: $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib
+$(QUADRANT_VIEWS)/vsf_quadrant_typical.lib: $(QUADRANT_VIEW_INPUTS)
+	mkdir -p $(QUADRANT_VIEWS)
+	VIEW_CORNER=typical VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(QUADRANT_VIEW)
+
+$(QUADRANT_VIEWS)/vsf_quadrant_fast.lib: $(QUADRANT_VIEW_INPUTS)
+	mkdir -p $(QUADRANT_VIEWS)
 	VIEW_CORNER=fast VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(QUADRANT_VIEW)
 
-quadrant-abstract: $(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib $(QUADRANT_VIEWS)/vsf_quadrant_fast.lib
+quadrant-abstract: $(QUADRANT_VIEWS)/vsf_quadrant.lef $(foreach corner,slow typical fast,$(QUADRANT_VIEWS)/vsf_quadrant_$(corner).lib)
 
 # CHECK
 # QUADRANT_CHECK_LAYOUT names another DEF or database than the placed one.

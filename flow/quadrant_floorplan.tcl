@@ -107,18 +107,21 @@ foreach bterm [$block getBTerms] {
 }
 
 # Offsets of the first pin of each group, in um from the west or north end of
-# its edge. The map groups face their memories. The configuration and scan
-# pins end near the north-east corner, next to the register block, and the
-# clock, reset and scan enable pins sit at the south-east corner.
+# its edge. The map groups face their memories. The layer-2 map's read data
+# leaves its macro along the edge that lines up with the partition's north
+# edge, so that group starts one corner gap from the north-west corner. The
+# configuration and scan pins end near the north-east corner, next to the
+# register block, and the clock, reset and scan enable pins sit at the
+# south-east corner.
 set vertical_pitch [expr {$pin_step * [ord::dbu_to_microns [$vertical_layer getPitchX]]}]
 set horizontal_pitch [expr {$pin_step * [ord::dbu_to_microns [$horizontal_layer getPitchY]]}]
 set group_gap 4
+set corner_gap 12.0
 set east_span [expr {([llength [dict get $group_ports event]] + [llength [dict get $group_ports cfg]] \
   + [llength [dict get $group_ports scan]] + 2 * $group_gap) * $vertical_pitch}]
 set event_start [expr {0.97 * $die_width - $east_span}]
 set cfg_start [expr {$event_start + ([llength [dict get $group_ports event]] + $group_gap) * $vertical_pitch}]
 set scan_start [expr {$cfg_start + ([llength [dict get $group_ports cfg]] + $group_gap) * $vertical_pitch}]
-set map2_span [expr {[llength [dict get $group_ports map2]] * $horizontal_pitch}]
 set clock_span [expr {[llength [dict get $group_ports clock]] * $horizontal_pitch}]
 set group_starts [dict create \
   map1  [expr {0.10 * $die_width}] \
@@ -126,9 +129,15 @@ set group_starts [dict create \
   event $event_start \
   cfg   $cfg_start \
   scan  $scan_start \
-  map2  [expr {0.31 * $die_height - $map2_span / 2}] \
+  map2  $corner_gap \
   hist  [expr {0.03 * $die_width}] \
-  clock [expr {$die_height - 12.0 - $clock_span}]]
+  clock [expr {$die_height - $corner_gap - $clock_span}]]
+
+# The layer-1 map group on the north edge also keeps one corner gap from the
+# north-west corner, so the top's wires to the two map groups stay apart there.
+if {[dict get $group_starts map1] < $corner_gap} {
+  error "The layer-1 map pins reach into the north-west corner"
+}
 
 proc snap_to_track {position offset pitch} {
   return [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]

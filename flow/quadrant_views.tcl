@@ -16,7 +16,7 @@ foreach line [split $text \n] {
     lappend kept $line
   }
 }
-set view_sdc $::env(VIEW_DIR)/${design}_views.sdc
+set view_sdc $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
@@ -29,4 +29,8 @@ estimate_parasitics -placement
 # VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+
+# The abstract is the same at every corner, so one session writes it.
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
