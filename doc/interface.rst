@@ -388,6 +388,8 @@ Outcomes where requests meet
      - does not reach that event
    * - AXI reset with a commit pending
      - the pending set is applied as committed
+   * - core reset with a commit pending, or a commit accepted just before the core logic enters reset
+     - the core reset clears the pending set with the working set; software commits again after the reset
    * - core reset in mid-event
      - the event is lost; receivers drop words up to each link's next ``bop``; the first packet accepted after reset opens a new event
    * - AXI reset in mid-event

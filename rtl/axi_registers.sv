@@ -34,13 +34,17 @@ module axi_registers
   output logic           load_done,
   output configuration_t working,
 
-  // STATUS PULSES
-  input  logic [2:0]     frame_errors,
+  // WORKING SET OF QUADRANTS 2 AND 3, LOW PART FIRST
+  output logic           ring_valid,
+  output logic [16:0]    ring_part,
+
+  // STATUS COUNTS OF ONE CYCLE
+  input  logic [1:0]     frame_errors,
   input  logic [1:0]     mismatches,
-  input  logic [3:0]     seeds_dropped,
-  input  logic [7:0]     clusters_dropped,
-  input  logic           triplets_valid,
-  input  logic [17:0]    triplets_dropped
+  input  logic [2:0]     seeds_dropped,
+  input  logic [3:0]     clusters_dropped,
+  input  logic           triplets_valid,        // three parts of a count, low part first
+  input  logic [5:0]     triplets_part
 );
 
   localparam logic [5:0] ID = 6'h00;
@@ -57,19 +61,11 @@ module axi_registers
   localparam logic [5:0] MISMATCHES = 6'h0c;
   localparam logic [5:0] TRIPLETS_DROPPED = 6'h0d;
 
-  function automatic logic [3:0] pulse_count(input logic [7:0] pulses);
-    pulse_count = 4'd0;
-    for (int index = 0; index < 8; index++)
-      pulse_count += 4'(pulses[index]);
-  endfunction
-
   // WRITE CHANNEL
   logic       write_ready;
   logic       write_response;
   logic       write_accept;
   logic [5:0] write_index;
-  logic       commit_allowed;
-  logic       core_in_reset;
 
   assign s_axi_awready = write_ready && !scan_en;
   assign s_axi_wready = write_ready && !scan_en;
@@ -79,16 +75,15 @@ module axi_registers
   assign write_index = s_axi_awaddr[7:2];
   assign write_accept = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
 
-  // COMMIT waits until rst_n has been high for one cycle.
-  assign commit_allowed = rst_n && !core_in_reset;
-
+  // rst_n is the core reset as the core logic sees it, one edge after the port, so a COMMIT is
+  // taken only after that logic has left reset.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       write_ready <= 1'b0;
       write_response <= 1'b0;
     end else begin
       write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_response
-                     && (write_index != COMMIT || commit_allowed);
+                     && (write_index != COMMIT || rst_n);
       if (write_accept)
         write_response <= 1'b1;
       else if (s_axi_bvalid && s_axi_bready)
@@ -193,12 +188,9 @@ module axi_registers
     if (read_accept)
       s_axi_rdata <= read_value;
 
-  // CORE RESET AND COMMIT DETECTION
+  // COMMIT DETECTION
   logic commit_seen;
   logic commit;
-
-  always_ff @(posedge clk)
-    core_in_reset <= !rst_n;
 
   // The strobe lasts one AXI cycle and only its rising edge commits, so an AXI reset cannot commit.
   always_ff @(posedge clk) begin
@@ -213,17 +205,31 @@ module axi_registers
   // PENDING AND WORKING SETS
   configuration_t pending;
   logic           load;
+  logic           change;
+  logic [3:0]     settle;
   logic           pending_clk;
   logic           working_clk;
+
+  assign change = load && commit_pending;
+
+  // A changed set opens the event only once quadrants 2 and 3 hold it: four parts from the ring
+  // register, the ring stages and the receiver's register.
+  localparam int RING_PARTS = 4;
+  localparam int SETTLE_CYCLES = RING_PARTS + RING_STAGES;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load <= 1'b0;
       load_done <= 1'b0;
+      settle <= 4'd0;
       commit_pending <= 1'b0;
     end else begin
       load <= load_request;
-      load_done <= load;
+      load_done <= (load && !commit_pending) || settle == 4'd1;
+      if (change)
+        settle <= 4'(SETTLE_CYCLES);
+      else if (settle != 4'd0)
+        settle <= settle - 4'd1;
       if (commit)
         commit_pending <= 1'b1;
       else if (load)
@@ -244,7 +250,7 @@ module axi_registers
 
   clock_gate u_working_gate (
     .clk      (clk),
-    .enable   ((load && commit_pending) || !rst_n),
+    .enable   (change || !rst_n),
     .scan_en  (scan_en),
     .gated_clk(working_clk)
   );
@@ -252,44 +258,85 @@ module axi_registers
   always_ff @(posedge working_clk)
     working <= rst_n ? pending : CONFIGURATION_DEFAULT;
 
-  // STATUS COUNTERS
-  logic [2:0]  frame_pulse;
-  logic [1:0]  mismatch_pulse;
-  logic [3:0]  seed_pulse;
-  logic [7:0]  cluster_pulse;
-  logic        triplet_pulse;
-  logic [17:0] triplet_count;
+  // RING TO QUADRANTS 2 AND 3
+  // The partition fields of a changed working set go around the ring in parts of 17 bits on
+  // consecutive cycles. Their receivers reset to the defaults, as the working set does.
+  logic [67:0] ring_set;
+  logic [2:0]  ring_left;
+  logic [1:0]  ring_index;
+
+  assign ring_set = {working.beam_z, working.ratio1, working.ratio2, working.extrap, working.back,
+                     working.tol_z, working.tol_phi};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_pulse <= 3'd0;
-      mismatch_pulse <= 2'd0;
-      seed_pulse <= 4'd0;
-      cluster_pulse <= 8'd0;
-      triplet_pulse <= 1'b0;
+      ring_left <= 3'd0;
+      ring_index <= 2'd0;
+      ring_valid <= 1'b0;
     end else begin
-      frame_pulse <= frame_errors;
-      mismatch_pulse <= mismatches;
-      seed_pulse <= seeds_dropped;
-      cluster_pulse <= clusters_dropped;
-      triplet_pulse <= triplets_valid;
+      ring_valid <= ring_left != 3'd0;
+      if (change) begin
+        ring_left <= 3'(RING_PARTS);
+        ring_index <= 2'd0;
+      end else if (ring_left != 3'd0) begin
+        ring_left <= ring_left - 3'd1;
+        ring_index <= ring_index + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk)
-    triplet_count <= triplets_dropped;
+    if (ring_left != 3'd0)
+      ring_part <= ring_set[17 * ring_index +: 17];
+
+  // STATUS COUNTERS
+  logic [1:0] frame_count;
+  logic [1:0] mismatch_count;
+  logic [2:0] seed_count;
+  logic [3:0] cluster_count;
+  logic       triplet_valid;
+  logic [5:0] triplet_part;
+  logic [1:0] triplet_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= 2'd0;
+      mismatch_count <= 2'd0;
+      seed_count <= 3'd0;
+      cluster_count <= 4'd0;
+      triplet_valid <= 1'b0;
+    end else begin
+      frame_count <= frame_errors;
+      mismatch_count <= mismatches;
+      seed_count <= seeds_dropped;
+      cluster_count <= clusters_dropped;
+      triplet_valid <= triplets_valid;
+    end
+  end
+
+  always_ff @(posedge clk)
+    triplet_part <= triplets_part;
+
+  // Parts of one count arrive on consecutive cycles, and counts are many cycles apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !triplet_valid)
+      triplet_position <= 2'd0;
+    else
+      triplet_position <= triplet_position + 2'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter <= '{default: 32'd0};
     end else begin
       counter[EVENTS] <= counter[EVENTS] + 32'(load);
-      counter[SEEDS_DROPPED] <= counter[SEEDS_DROPPED] + 32'(pulse_count({4'd0, seed_pulse}));
-      counter[CLUSTERS_DROPPED] <= counter[CLUSTERS_DROPPED] + 32'(pulse_count(cluster_pulse));
-      counter[FRAME_ERRORS] <= counter[FRAME_ERRORS] + 32'(pulse_count({5'd0, frame_pulse}));
-      counter[MISMATCHES] <= counter[MISMATCHES] + 32'(mismatch_pulse);
-      if (triplet_pulse)
-        counter[TRIPLETS_DROPPED] <= counter[TRIPLETS_DROPPED] + 32'(triplet_count);
+      counter[SEEDS_DROPPED] <= counter[SEEDS_DROPPED] + 32'(seed_count);
+      counter[CLUSTERS_DROPPED] <= counter[CLUSTERS_DROPPED] + 32'(cluster_count);
+      counter[FRAME_ERRORS] <= counter[FRAME_ERRORS] + 32'(frame_count);
+      counter[MISMATCHES] <= counter[MISMATCHES] + 32'(mismatch_count);
+      if (triplet_valid)
+        counter[TRIPLETS_DROPPED] <= counter[TRIPLETS_DROPPED]
+                                     + (32'(triplet_part) << (6 * triplet_position));
     end
   end
 

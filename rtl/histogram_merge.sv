@@ -3,7 +3,8 @@ module histogram_merge
   import vsf_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             west_rst_n,          // west stage and its lanes
+  input  logic             east_rst_n,          // east stage, join and vertex output
   input  logic             scan_en,
 
   // PARTITION HISTOGRAMS
@@ -23,19 +24,20 @@ module histogram_merge
   output logic             vertex_bop,
   output logic             vertex_eop,
 
-  // OUT-OF-RANGE TRIPLETS
+  // OUT-OF-RANGE TRIPLETS, LOW PART FIRST
   output logic             dropped_valid,
-  output logic [17:0]      dropped_count
+  output logic [5:0]       dropped_part
 );
 
   // WEST STAGE, QUADRANTS 0 AND 2
-  logic        west_valid [MERGE_STAGES + 1];
-  logic        west_ready [MERGE_STAGES + 1];
-  logic [68:0] west_beat [MERGE_STAGES + 1];
+  logic        west_valid;
+  logic        west_ready;
+  logic        west_last;
+  logic [67:0] west_sum;
 
   merge_stage u_west (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (west_rst_n),
     .scan_en     (scan_en),
     .first_valid (hist_valid[0]),
     .first_ready (hist_ready[0]),
@@ -45,26 +47,45 @@ module histogram_merge
     .second_ready(hist_ready[2]),
     .second_last (hist_last[2]),
     .second_data (hist_data[2]),
-    .sum_valid   (west_valid[0]),
-    .sum_ready   (west_ready[0]),
-    .sum_last    (west_beat[0][68]),
-    .sum_data    (west_beat[0][67:0])
+    .sum_valid   (west_valid),
+    .sum_ready   (west_ready),
+    .sum_last    (west_last),
+    .sum_data    (west_sum)
   );
 
-  // The west sums cross the die to the east column through register slices.
+  // WEST LANES
+  // The join ranks one bin a cycle, so the west sums cross the die one lane of 17 bits at a time
+  // rather than as whole beats of four lanes.
+  logic [1:0]  west_lane;
+  logic        lane_valid [MERGE_STAGES + 1];
+  logic        lane_ready [MERGE_STAGES + 1];
+  logic [17:0] lane_data [MERGE_STAGES + 1];        // {last, sum}
+
+  assign lane_valid[0] = west_valid;
+  assign lane_data[0] = {west_last, west_sum[17 * west_lane +: 17]};
+  assign west_ready = lane_ready[0] && west_lane == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!west_rst_n)
+      west_lane <= 2'd0;
+    else if (lane_valid[0] && lane_ready[0])
+      west_lane <= west_lane + 2'd1;
+  end
+
+  // The first slice sits beside the west stage, the others on the way east.
   for (genvar stage = 0; stage < MERGE_STAGES; stage++) begin : west_transport
     stream_register #(
-      .WIDTH(69)
+      .WIDTH(18)
     ) u_slice (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (stage == 0 ? west_rst_n : east_rst_n),
       .scan_en  (scan_en),
-      .in_valid (west_valid[stage]),
-      .in_ready (west_ready[stage]),
-      .in_data  (west_beat[stage]),
-      .out_valid(west_valid[stage + 1]),
-      .out_ready(west_ready[stage + 1]),
-      .out_data (west_beat[stage + 1])
+      .in_valid (lane_valid[stage]),
+      .in_ready (lane_ready[stage]),
+      .in_data  (lane_data[stage]),
+      .out_valid(lane_valid[stage + 1]),
+      .out_ready(lane_ready[stage + 1]),
+      .out_data (lane_data[stage + 1])
     );
   end
 
@@ -76,7 +97,7 @@ module histogram_merge
 
   merge_stage u_east (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (east_rst_n),
     .scan_en     (scan_en),
     .first_valid (hist_valid[1]),
     .first_ready (hist_ready[1]),
@@ -92,49 +113,72 @@ module histogram_merge
     .sum_data    (east_sum)
   );
 
-  // FINAL JOIN
-  typedef enum logic [1:0] {
+  // LANE JOIN
+  typedef enum logic {
     COLLECT,
-    RANK,
     SEND
   } merge_state_t;
 
   merge_state_t state;
   logic         take;
   logic         last;
-  logic [67:0]  west_sum;
+  logic [16:0]  west_count;
+  logic [16:0]  east_count;
+  logic [1:0]   lane;                  // lane of the east beat, which is also the lane in from the west
+  logic [3:0]   beat_index;
 
-  assign west_sum = west_beat[MERGE_STAGES][67:0];
-  assign last = west_beat[MERGE_STAGES][68];
-  assign take = state == COLLECT && west_valid[MERGE_STAGES] && east_valid;
-  assign west_ready[MERGE_STAGES] = take;
-  assign east_ready = take;
+  assign last = lane_data[MERGE_STAGES][17];
+  assign west_count = lane_data[MERGE_STAGES][16:0];
+  assign east_count = east_sum[17 * lane +: 17];
+  assign take = state == COLLECT && lane_valid[MERGE_STAGES] && east_valid;
+  assign lane_ready[MERGE_STAGES] = take;
+  assign east_ready = take && lane == 2'd3;
 
-  // BEAT OF FOUR MERGED BINS, RANKED ONE A CYCLE
-  logic [3:0][17:0] beat;
-  logic [3:0]       beat_index;
-  logic [1:0]       lane;
+  // MERGED BIN, RANKED IN THE NEXT CYCLE
+  logic        bin_valid;
+  logic [17:0] bin_count;
+  logic [5:0]  bin_number;
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n)
+      bin_valid <= 1'b0;
+    else
+      bin_valid <= take && !last;
+  end
 
   always_ff @(posedge clk) begin
     if (take && !last) begin
-      for (int index = 0; index < 4; index++)
-        beat[index] <= 18'(west_sum[17 * index +: 17]) + 18'(east_sum[17 * index +: 17]);
-    end else if (state == RANK) begin
-      beat <= beat >> 18;
+      bin_count <= 18'(west_count) + 18'(east_count);
+      bin_number <= {beat_index, lane};
     end
+  end
+
+  // OUT-OF-RANGE COUNT
+  // The last beat holds it in lane 0. It goes to the registers in three parts on consecutive
+  // cycles, which the next event's count can never overlap.
+  logic [17:0] dropped_shift;
+  logic [1:0]  dropped_left;
+  logic        dropped_load;
+
+  assign dropped_load = take && last && lane == 2'd0;
+  assign dropped_valid = dropped_left != 2'd0;
+  assign dropped_part = dropped_shift[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n)
+      dropped_left <= 2'd0;
+    else if (dropped_load)
+      dropped_left <= 2'd3;
+    else if (dropped_valid)
+      dropped_left <= dropped_left - 2'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropped_valid <= 1'b0;
-    end else begin
-      dropped_valid <= take && last;
-    end
+    if (dropped_load)
+      dropped_shift <= 18'(west_count) + 18'(east_count);
+    else if (dropped_valid)
+      dropped_shift <= dropped_shift >> 6;
   end
-
-  always_ff @(posedge clk)
-    if (take && last)
-      dropped_count <= 18'(west_sum[16:0]) + 18'(east_sum[16:0]);
 
   // FOUR HIGHEST BINS, COUNT THEN BIN ORDER
   logic [2:0] word_index;                  // word of the vertex packet
@@ -150,27 +194,27 @@ module histogram_merge
   // Bins arrive in rising order, so a bin passes another only with a higher count.
   always_comb
     for (int index = 0; index < 4; index++)
-      greater[index] = !peak_valid[index] || beat[0] > peak_count[index];
+      greater[index] = !peak_valid[index] || bin_count > peak_count[index];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!east_rst_n)
       peak_valid <= 4'h0;
-    else if (state == RANK)
+    else if (bin_valid)
       peak_valid <= {peak_valid[2:0], 1'b1};
     else if (state == SEND && word_index == 3'd5 && word_taken)
       peak_valid <= 4'h0;
   end
 
   always_ff @(posedge clk) begin
-    if (state == RANK) begin
+    if (bin_valid) begin
       if (greater[0]) begin
-        peak_count[0] <= beat[0];
-        peak_bin[0] <= {beat_index, lane};
+        peak_count[0] <= bin_count;
+        peak_bin[0] <= bin_number;
       end
       for (int index = 1; index < 4; index++) begin
         if (greater[index]) begin
-          peak_count[index] <= greater[index - 1] ? peak_count[index - 1] : beat[0];
-          peak_bin[index] <= greater[index - 1] ? peak_bin[index - 1] : {beat_index, lane};
+          peak_count[index] <= greater[index - 1] ? peak_count[index - 1] : bin_count;
+          peak_bin[index] <= greater[index - 1] ? peak_bin[index - 1] : bin_number;
         end
       end
     end
@@ -184,7 +228,7 @@ module histogram_merge
   logic        queue_pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
@@ -211,7 +255,7 @@ module histogram_merge
   assign queue_pop = load_word && word_index == 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!east_rst_n)
       output_valid <= 1'b0;
     else if (load_word)
       output_valid <= 1'b1;
@@ -231,8 +275,9 @@ module histogram_merge
   end
 
   // STATES
+  // The last beat's four lanes are taken like the others, and the packet is sent after its lane 3.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       state <= COLLECT;
       beat_index <= 4'd0;
       lane <= 2'd0;
@@ -240,14 +285,12 @@ module histogram_merge
     end else begin
       case (state)
         COLLECT: begin
-          if (take)
-            state <= last ? SEND : RANK;
-        end
-        RANK: begin
-          lane <= lane + 2'd1;
-          if (lane == 2'd3) begin
-            beat_index <= beat_index + 4'd1;
-            state <= COLLECT;
+          if (take) begin
+            lane <= lane + 2'd1;
+            if (lane == 2'd3 && last)
+              state <= SEND;
+            else if (lane == 2'd3)
+              beat_index <= beat_index + 4'd1;
           end
         end
         default: begin
@@ -264,11 +307,13 @@ module histogram_merge
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (east_rst_n) begin
       if (take)
         assert (last == east_last);
-      if (take && last)
-        assert (peak_valid == 4'hf && beat_index == 4'd0);
+      if (take && last && lane == 2'd3)
+        assert (peak_valid == 4'hf && beat_index == 4'd0 && !bin_valid);
+      if (dropped_load)
+        assert (!dropped_valid);
       if (header_push)
         assert (queue_count != 3'd4);
       if (queue_pop)

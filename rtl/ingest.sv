@@ -22,13 +22,7 @@ module ingest (
   // WRITE STREAMS, ONE A LAYER
   output logic [2:0]            stream_valid,
   output logic                  stream_token,       // end of event, to every memory
-  output logic [2:0][1:0]       stream_quadrant,
-  output logic [2:0][5:0]       stream_bin,
-  output logic [2:0][31:0]      stream_word,
-
-  // EVENT NUMBERS FOR THE VERTEX HEADER
-  output logic                  header_push,
-  output logic [15:0]           header_event,
+  output logic [2:0][23:0]      stream_word,        // phi and z; the event number with the layer-2 token
 
   // STATUS
   output logic [1:0]            mismatches
@@ -179,21 +173,21 @@ module ingest (
   end
 
   // CONFIGURATION LOAD AND EVENT NUMBER
+  logic [15:0] event_number;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_request <= 1'b0;
-      header_push <= 1'b0;
       mismatches <= 2'd0;
     end else begin
       load_request <= request;
-      header_push <= opening;
       mismatches <= 2'(drop[0]) + 2'(drop[1]) + 2'(drop[2]);
     end
   end
 
   always_ff @(posedge clk)
     if (opening)
-      header_event <= number[0];
+      event_number <= number[0];
 
   // CLUSTER STAGE
   logic [2:0]       cluster_valid;
@@ -238,12 +232,13 @@ module ingest (
       stream_token <= token;
   end
 
+  // The charge stops here, and each memory takes its quadrant and bin from phi and z.
+  // A token never comes with a cluster, so the layer-2 token carries the event number
+  // to the merge beside the east column in place of a bus of its own.
   always_ff @(posedge clk) begin
-    for (int layer = 0; layer < 3; layer++) begin
-      stream_word[layer] <= cluster_word[layer];
-      stream_quadrant[layer] <= cluster_word[layer][23:22];
-      stream_bin[layer] <= {cluster_word[layer][11:8], cluster_word[layer][21:20]};
-    end
+    stream_word[0] <= cluster_word[0][23:0];
+    stream_word[1] <= cluster_word[1][23:0];
+    stream_word[2] <= token ? {8'd0, event_number} : cluster_word[2][23:0];
   end
 
   // CHECKS
@@ -252,6 +247,8 @@ module ingest (
       for (int link = 0; link < 3; link++)
         if (link_state[link] == WAITING && word_valid[link])
           assert (word_header[link]);
+      if (token)
+        assert (cluster_valid == 3'b000);
     end
   end
 

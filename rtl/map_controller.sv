@@ -11,9 +11,7 @@ module map_controller #(
   // WRITE STREAM
   input  logic                     stream_valid,
   input  logic                     stream_token,
-  input  logic [1:0]               stream_quadrant,
-  input  logic [5:0]               stream_bin,
-  input  logic [31:0]              stream_word,
+  input  logic [23:0]              stream_word,        // phi[11:0], z[11:0]
 
   // SEQUENCER
   input  logic                     switch_half,
@@ -35,23 +33,20 @@ module map_controller #(
   // WRITE INPUT REGISTERS
   logic        write_valid;
   logic        token;
-  logic [5:0]  bin;
-  logic [31:0] word;
+  logic [23:0] word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       token <= 1'b0;
     end else begin
-      write_valid <= stream_valid && stream_quadrant == QUADRANT;
+      write_valid <= stream_valid && stream_word[23:22] == QUADRANT;
       token <= stream_token;
     end
   end
 
-  always_ff @(posedge clk) begin
-    bin <= stream_bin;
+  always_ff @(posedge clk)
     word <= stream_word;
-  end
 
   // HALVES
   logic fill_half;
@@ -128,10 +123,16 @@ module map_controller #(
 
   // CAPTURE
   logic [31:0] macro_data;
+  logic [23:0] captured;
+  logic [7:0]  unused_data;
 
   // The macro's data arrives after the falling edge, so nothing may sit between dout1 and this register.
   always_ff @(posedge clk)
-    read_data <= macro_data;
+    captured <= macro_data[23:0];
+
+  // Bits 31 to 24 are always written as 0, so they are not captured or sent.
+  assign read_data = {8'd0, captured};
+  assign unused_data = macro_data[31:24];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -201,13 +202,18 @@ module map_controller #(
       .rst_n         (rst_n),
       .write_select_n(write_select_n),
       .write_address ({fill_half, filled[6:0]}),
-      .write_data    (word),
+      .write_data    ({8'd0, word}),
       .read_select_n (read_select_n),
       .read_address  ({read_half, read_address_held}),
       .read_data     (macro_data)
     );
 
   end else begin : map
+
+    // BIN OF THE WORD, 16 Z CELLS BY 4 PHI CELLS
+    logic [5:0] bin;
+
+    assign bin = {word[11:8], word[21:20]};
 
     // FILL COUNTS OF THE FILLING EVENT, 64 BINS OF 0 TO 4
     logic [2:0] filled [64];
@@ -254,7 +260,7 @@ module map_controller #(
       .rst_n         (rst_n),
       .write_select_n(write_select_n),
       .write_address ({fill_half, bin, fill_count[1:0]}),
-      .write_data    (word),
+      .write_data    ({8'd0, word}),
       .read_select_n (read_select_n),
       .read_address  ({read_half, read_address_held}),
       .read_data     (macro_data)

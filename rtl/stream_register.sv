@@ -1,4 +1,4 @@
-// Single-word register slice with a registered ready.
+// Register slice with a registered ready that passes one word a cycle.
 module stream_register #(
   parameter int WIDTH = 1
 ) (
@@ -15,31 +15,54 @@ module stream_register #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic full;
-  logic load;
-  logic data_clk;
+  // A word offered while the output is held goes to the spare entry, so that the ready seen
+  // upstream can be a register and still no cycle is lost.
+  logic             spare_full;
+  logic [WIDTH-1:0] spare_data;
+  logic             advance;
+  logic             accept;
 
-  assign in_ready = !full;
-  assign out_valid = full;
-  assign load = in_valid && !full;
+  assign in_ready = !spare_full;
+  assign advance = !out_valid || out_ready;
+  assign accept = in_valid && !spare_full;
 
+  // CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      full <= 1'b0;
-    else if (load)
-      full <= 1'b1;
-    else if (out_ready)
-      full <= 1'b0;
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_full <= 1'b0;
+    end else if (advance) begin
+      out_valid <= spare_full || in_valid;
+      spare_full <= 1'b0;
+    end else if (accept) begin
+      spare_full <= 1'b1;
+    end
   end
 
-  clock_gate u_data_gate (
+  // OUTPUT ENTRY
+  logic out_clk;
+
+  clock_gate u_out_gate (
     .clk      (clk),
-    .enable   (load || !rst_n),
+    .enable   ((advance && (spare_full || in_valid)) || !rst_n),
     .scan_en  (scan_en),
-    .gated_clk(data_clk)
+    .gated_clk(out_clk)
   );
 
-  always_ff @(posedge data_clk)
-    out_data <= in_data;
+  always_ff @(posedge out_clk)
+    out_data <= spare_full ? spare_data : in_data;
+
+  // SPARE ENTRY
+  logic spare_clk;
+
+  clock_gate u_spare_gate (
+    .clk      (clk),
+    .enable   ((!advance && accept) || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk)
+    spare_data <= in_data;
 
 endmodule

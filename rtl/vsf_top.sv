@@ -66,11 +66,11 @@ module vsf_top
   // rst_n is registered once in each region of the die before it reaches the logic, so that no
   // reset path has to cross the die and a whole unit within one cycle. Every core register sees
   // the reset one cycle late.
-  logic reset_west_n;
-  logic reset_north_n;
-  logic reset_south_n;
-  logic reset_east_n;
-  logic reset_centre_n;
+  logic reset_west_n;                 // receivers, ingest, west layer-2 maps, west merge stage
+  logic reset_north_n;                // north row, sequencers 0 and 1, registers
+  logic reset_south_n;                // south row, sequencers 2 and 3, ring receivers
+  logic reset_east_n;                 // east layer-2 maps, streams to them, east merge and vertex port
+  logic reset_centre_n;               // partitions
 
   always_ff @(posedge clk) begin
     reset_west_n <= rst_n;
@@ -144,15 +144,16 @@ module vsf_top
   );
 
   // INGEST
+  // A write stream carries only what the memories keep. Each memory takes its quadrant and bin
+  // from phi and z, so a stream is 26 bits wide.
   typedef struct packed {
-    logic [31:0] word;
-    logic [5:0]  bin;
-    logic [1:0]  quadrant;
+    logic [11:0] phi;
+    logic [11:0] z;
     logic        token;
     logic        valid;
   } stream_t;
 
-  localparam int STREAM_WIDTH = 42;
+  localparam int STREAM_WIDTH = $bits(stream_t);
 
   logic [3:0]       event_start;
   logic             load_request;
@@ -160,12 +161,8 @@ module vsf_top
   configuration_t   working;
   logic [2:0]       stream_valid;
   logic             stream_token;
-  logic [2:0][1:0]  stream_quadrant;
-  logic [2:0][5:0]  stream_bin;
-  logic [2:0][31:0] stream_word;
+  logic [2:0][23:0] stream_word;
   stream_t          layer_stream [3];
-  logic             header_push;
-  logic [15:0]      header_event;
   logic [1:0]       mismatches;
 
   ingest u_ingest (
@@ -183,22 +180,17 @@ module vsf_top
     .min_charge      (working.min_charge),
     .stream_valid    (stream_valid),
     .stream_token    (stream_token),
-    .stream_quadrant (stream_quadrant),
-    .stream_bin      (stream_bin),
     .stream_word     (stream_word),
-    .header_push     (header_push),
-    .header_event    (header_event),
     .mismatches      (mismatches)
   );
 
   always_comb
     for (int layer = 0; layer < 3; layer++)
       layer_stream[layer] = '{
-        word:     stream_word[layer],
-        bin:      stream_bin[layer],
-        quadrant: stream_quadrant[layer],
-        token:    stream_token,
-        valid:    stream_valid[layer]
+        phi:   stream_word[layer][23:12],
+        z:     stream_word[layer][11:0],
+        token: stream_token,
+        valid: stream_valid[layer]
       };
 
   // WRITE STREAMS
@@ -270,9 +262,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (seed_stream.valid),
     .stream_token   (seed_stream.token),
-    .stream_quadrant(seed_stream.quadrant),
-    .stream_bin     (seed_stream.bin),
-    .stream_word    (seed_stream.word),
+    .stream_word    ({seed_stream.phi, seed_stream.z}),
     .switch_half    (event_start[0]),
     .token_passed   (seed_passed[0]),
     .closed_count   (seed_closed_count[0]),
@@ -292,9 +282,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (seed_stream.valid),
     .stream_token   (seed_stream.token),
-    .stream_quadrant(seed_stream.quadrant),
-    .stream_bin     (seed_stream.bin),
-    .stream_word    (seed_stream.word),
+    .stream_word    ({seed_stream.phi, seed_stream.z}),
     .switch_half    (event_start[1]),
     .token_passed   (seed_passed[1]),
     .closed_count   (seed_closed_count[1]),
@@ -314,9 +302,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (seed_stream.valid),
     .stream_token   (seed_stream.token),
-    .stream_quadrant(seed_stream.quadrant),
-    .stream_bin     (seed_stream.bin),
-    .stream_word    (seed_stream.word),
+    .stream_word    ({seed_stream.phi, seed_stream.z}),
     .switch_half    (event_start[2]),
     .token_passed   (seed_passed[2]),
     .closed_count   (seed_closed_count[2]),
@@ -336,9 +322,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (seed_stream.valid),
     .stream_token   (seed_stream.token),
-    .stream_quadrant(seed_stream.quadrant),
-    .stream_bin     (seed_stream.bin),
-    .stream_word    (seed_stream.word),
+    .stream_word    ({seed_stream.phi, seed_stream.z}),
     .switch_half    (event_start[3]),
     .token_passed   (seed_passed[3]),
     .closed_count   (seed_closed_count[3]),
@@ -358,9 +342,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (layer_stream[1].valid),
     .stream_token   (layer_stream[1].token),
-    .stream_quadrant(layer_stream[1].quadrant),
-    .stream_bin     (layer_stream[1].bin),
-    .stream_word    (layer_stream[1].word),
+    .stream_word    ({layer_stream[1].phi, layer_stream[1].z}),
     .switch_half    (event_start[0]),
     .token_passed   (map1_passed[0]),
     .closed_count   (),
@@ -380,9 +362,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (map1_east_stream.valid),
     .stream_token   (map1_east_stream.token),
-    .stream_quadrant(map1_east_stream.quadrant),
-    .stream_bin     (map1_east_stream.bin),
-    .stream_word    (map1_east_stream.word),
+    .stream_word    ({map1_east_stream.phi, map1_east_stream.z}),
     .switch_half    (event_start[1]),
     .token_passed   (map1_passed[1]),
     .closed_count   (),
@@ -402,9 +382,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (layer_stream[1].valid),
     .stream_token   (layer_stream[1].token),
-    .stream_quadrant(layer_stream[1].quadrant),
-    .stream_bin     (layer_stream[1].bin),
-    .stream_word    (layer_stream[1].word),
+    .stream_word    ({layer_stream[1].phi, layer_stream[1].z}),
     .switch_half    (event_start[2]),
     .token_passed   (map1_passed[2]),
     .closed_count   (),
@@ -424,9 +402,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (map1_east_stream.valid),
     .stream_token   (map1_east_stream.token),
-    .stream_quadrant(map1_east_stream.quadrant),
-    .stream_bin     (map1_east_stream.bin),
-    .stream_word    (map1_east_stream.word),
+    .stream_word    ({map1_east_stream.phi, map1_east_stream.z}),
     .switch_half    (event_start[3]),
     .token_passed   (map1_passed[3]),
     .closed_count   (),
@@ -446,9 +422,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (layer_stream[2].valid),
     .stream_token   (layer_stream[2].token),
-    .stream_quadrant(layer_stream[2].quadrant),
-    .stream_bin     (layer_stream[2].bin),
-    .stream_word    (layer_stream[2].word),
+    .stream_word    ({layer_stream[2].phi, layer_stream[2].z}),
     .switch_half    (event_start[0]),
     .token_passed   (map2_passed[0]),
     .closed_count   (),
@@ -468,9 +442,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (map2_east_stream.valid),
     .stream_token   (map2_east_stream.token),
-    .stream_quadrant(map2_east_stream.quadrant),
-    .stream_bin     (map2_east_stream.bin),
-    .stream_word    (map2_east_stream.word),
+    .stream_word    ({map2_east_stream.phi, map2_east_stream.z}),
     .switch_half    (event_start[1]),
     .token_passed   (map2_passed[1]),
     .closed_count   (),
@@ -490,9 +462,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (layer_stream[2].valid),
     .stream_token   (layer_stream[2].token),
-    .stream_quadrant(layer_stream[2].quadrant),
-    .stream_bin     (layer_stream[2].bin),
-    .stream_word    (layer_stream[2].word),
+    .stream_word    ({layer_stream[2].phi, layer_stream[2].z}),
     .switch_half    (event_start[2]),
     .token_passed   (map2_passed[2]),
     .closed_count   (),
@@ -512,9 +482,7 @@ module vsf_top
     .scan_en        (scan_en),
     .stream_valid   (map2_east_stream.valid),
     .stream_token   (map2_east_stream.token),
-    .stream_quadrant(map2_east_stream.quadrant),
-    .stream_bin     (map2_east_stream.bin),
-    .stream_word    (map2_east_stream.word),
+    .stream_word    ({map2_east_stream.phi, map2_east_stream.z}),
     .switch_half    (event_start[3]),
     .token_passed   (map2_passed[3]),
     .closed_count   (),
@@ -527,12 +495,13 @@ module vsf_top
 
   // EVENT SEQUENCERS
   // A start also switches the quadrant's read halves and tells the ingest that the quadrant has started.
+  // Each sequencer sits by its partition's event pins, on the outer side of the cluster.
   logic [3:0][7:0] seed_count;
   logic [3:0]      event_done;
 
   quadrant_sequencer u_sequencer0 (
     .clk              (clk),
-    .rst_n            (reset_centre_n),
+    .rst_n            (reset_north_n),
     .seed_passed      (seed_passed[0]),
     .seed_closed_count(seed_closed_count[0]),
     .map1_passed      (map1_passed[0]),
@@ -544,7 +513,7 @@ module vsf_top
 
   quadrant_sequencer u_sequencer1 (
     .clk              (clk),
-    .rst_n            (reset_centre_n),
+    .rst_n            (reset_north_n),
     .seed_passed      (seed_passed[1]),
     .seed_closed_count(seed_closed_count[1]),
     .map1_passed      (map1_passed[1]),
@@ -556,7 +525,7 @@ module vsf_top
 
   quadrant_sequencer u_sequencer2 (
     .clk              (clk),
-    .rst_n            (reset_centre_n),
+    .rst_n            (reset_south_n),
     .seed_passed      (seed_passed[2]),
     .seed_closed_count(seed_closed_count[2]),
     .map1_passed      (map1_passed[2]),
@@ -568,7 +537,7 @@ module vsf_top
 
   quadrant_sequencer u_sequencer3 (
     .clk              (clk),
-    .rst_n            (reset_centre_n),
+    .rst_n            (reset_south_n),
     .seed_passed      (seed_passed[3]),
     .seed_closed_count(seed_closed_count[3]),
     .map1_passed      (map1_passed[3]),
@@ -579,7 +548,10 @@ module vsf_top
   );
 
   // CONFIGURATION TO THE PARTITIONS
-  // Quadrants 0 and 1 have their pins beside the registers, and quadrants 2 and 3 are reached around the ring.
+  // Quadrants 0 and 1 have their pins beside the registers. Quadrants 2 and 3 are reached around
+  // the ring, quadrant 2 down the west side and quadrant 3 down the east side, and take a changed
+  // working set in four parts of 17 bits. The ingest opens the event only after the last part has
+  // arrived, so each partition holds its event's set before that event's event_start.
   typedef struct packed {
     logic [11:0] beam_z;
     logic [9:0]  ratio1;
@@ -590,10 +562,17 @@ module vsf_top
     logic [7:0]  tol_phi;
   } partition_configuration_t;
 
-  localparam int CONFIGURATION_WIDTH = 68;
+  localparam partition_configuration_t PARTITION_DEFAULT = '{
+    beam_z:  CONFIGURATION_DEFAULT.beam_z,
+    ratio1:  CONFIGURATION_DEFAULT.ratio1,
+    ratio2:  CONFIGURATION_DEFAULT.ratio2,
+    extrap:  CONFIGURATION_DEFAULT.extrap,
+    back:    CONFIGURATION_DEFAULT.back,
+    tol_z:   CONFIGURATION_DEFAULT.tol_z,
+    tol_phi: CONFIGURATION_DEFAULT.tol_phi
+  };
 
   partition_configuration_t north_configuration;
-  partition_configuration_t south_configuration;
 
   assign north_configuration = '{
     beam_z:  working.beam_z,
@@ -605,15 +584,63 @@ module vsf_top
     tol_phi: working.tol_phi
   };
 
+  // Ring transport, one a side
+  logic        ring_valid;
+  logic [16:0] ring_part;
+  logic        ring2_valid;
+  logic [16:0] ring2_part;
+  logic        ring3_valid;
+  logic [16:0] ring3_part;
+
   pipeline #(
-    .WIDTH (CONFIGURATION_WIDTH),
-    .STAGES(RING_STAGES)
-  ) u_ring_configuration (
+    .WIDTH      (18),
+    .STAGES     (RING_STAGES),
+    .RESET_WIDTH(1)
+  ) u_ring2 (
     .clk     (clk),
-    .rst_n   (reset_north_n),
-    .data_in (north_configuration),
-    .data_out(south_configuration)
+    .rst_n   (reset_west_n),
+    .data_in ({ring_part, ring_valid}),
+    .data_out({ring2_part, ring2_valid})
   );
+
+  pipeline #(
+    .WIDTH      (18),
+    .STAGES     (RING_STAGES),
+    .RESET_WIDTH(1)
+  ) u_ring3 (
+    .clk     (clk),
+    .rst_n   (reset_east_n),
+    .data_in ({ring_part, ring_valid}),
+    .data_out({ring3_part, ring3_valid})
+  );
+
+  // Receivers beside the configuration pins of quadrants 2 and 3
+  partition_configuration_t quadrant2_configuration;
+  partition_configuration_t quadrant3_configuration;
+  logic                     quadrant2_clk;
+  logic                     quadrant3_clk;
+
+  clock_gate u_quadrant2_gate (
+    .clk      (clk),
+    .enable   (ring2_valid || !reset_south_n),
+    .scan_en  (scan_en),
+    .gated_clk(quadrant2_clk)
+  );
+
+  always_ff @(posedge quadrant2_clk)
+    quadrant2_configuration <= reset_south_n ? {ring2_part, quadrant2_configuration[67:17]}
+                                             : PARTITION_DEFAULT;
+
+  clock_gate u_quadrant3_gate (
+    .clk      (clk),
+    .enable   (ring3_valid || !reset_south_n),
+    .scan_en  (scan_en),
+    .gated_clk(quadrant3_clk)
+  );
+
+  always_ff @(posedge quadrant3_clk)
+    quadrant3_configuration <= reset_south_n ? {ring3_part, quadrant3_configuration[67:17]}
+                                             : PARTITION_DEFAULT;
 
   // PARTITIONS
   logic [3:0]       hist_valid;
@@ -714,13 +741,13 @@ module vsf_top
     .hist_last  (hist_last[2]),
     .hist_data  (hist_data[2]),
     .hist_ready (hist_ready[2]),
-    .cfg_beam_z (south_configuration.beam_z),
-    .cfg_ratio1 (south_configuration.ratio1),
-    .cfg_ratio2 (south_configuration.ratio2),
-    .cfg_extrap (south_configuration.extrap),
-    .cfg_back   (south_configuration.back),
-    .cfg_tol_z  (south_configuration.tol_z),
-    .cfg_tol_phi(south_configuration.tol_phi)
+    .cfg_beam_z (quadrant2_configuration.beam_z),
+    .cfg_ratio1 (quadrant2_configuration.ratio1),
+    .cfg_ratio2 (quadrant2_configuration.ratio2),
+    .cfg_extrap (quadrant2_configuration.extrap),
+    .cfg_back   (quadrant2_configuration.back),
+    .cfg_tol_z  (quadrant2_configuration.tol_z),
+    .cfg_tol_phi(quadrant2_configuration.tol_phi)
   );
 
   vsf_quadrant u_quadrant3 (
@@ -748,74 +775,106 @@ module vsf_top
     .hist_last  (hist_last[3]),
     .hist_data  (hist_data[3]),
     .hist_ready (hist_ready[3]),
-    .cfg_beam_z (south_configuration.beam_z),
-    .cfg_ratio1 (south_configuration.ratio1),
-    .cfg_ratio2 (south_configuration.ratio2),
-    .cfg_extrap (south_configuration.extrap),
-    .cfg_back   (south_configuration.back),
-    .cfg_tol_z  (south_configuration.tol_z),
-    .cfg_tol_phi(south_configuration.tol_phi)
+    .cfg_beam_z (quadrant3_configuration.beam_z),
+    .cfg_ratio1 (quadrant3_configuration.ratio1),
+    .cfg_ratio2 (quadrant3_configuration.ratio2),
+    .cfg_extrap (quadrant3_configuration.extrap),
+    .cfg_back   (quadrant3_configuration.back),
+    .cfg_tol_z  (quadrant3_configuration.tol_z),
+    .cfg_tol_phi(quadrant3_configuration.tol_phi)
   );
 
   // Chains 24 to 31 are the top's own and are stitched after placement.
   assign scan_out[31:24] = 8'd0;
 
   // HISTOGRAM MERGE AND VERTEX OUTPUT
-  logic        header_push_east;
-  logic [15:0] header_event_east;
-  logic        triplets_valid;
-  logic [17:0] triplets_dropped;
-
-  pipeline #(
-    .WIDTH      (17),
-    .STAGES     (HEADER_STAGES),
-    .RESET_WIDTH(1)
-  ) u_header_transport (
-    .clk     (clk),
-    .rst_n   (reset_east_n),
-    .data_in ({header_event, header_push}),
-    .data_out({header_event_east, header_push_east})
-  );
+  // The event number comes with the layer-2 end token, which reaches the east column beside the merge.
+  logic       triplets_valid;
+  logic [5:0] triplets_part;
 
   histogram_merge u_merge (
     .clk          (clk),
-    .rst_n        (reset_east_n),
+    .west_rst_n   (reset_west_n),
+    .east_rst_n   (reset_east_n),
     .scan_en      (scan_en),
     .hist_valid   (hist_valid),
     .hist_ready   (hist_ready),
     .hist_last    (hist_last),
     .hist_data    (hist_data),
-    .header_push  (header_push_east),
-    .header_event (header_event_east),
+    .header_push  (map2_east_stream.token),
+    .header_event ({map2_east_stream.phi[3:0], map2_east_stream.z}),
     .vertex_valid (vertex_valid),
     .vertex_ready (vertex_ready),
     .vertex_data  (vertex_data),
     .vertex_bop   (vertex_bop),
     .vertex_eop   (vertex_eop),
     .dropped_valid(triplets_valid),
-    .dropped_count(triplets_dropped)
+    .dropped_part (triplets_part)
   );
 
-  // STATUS PULSES TO THE COUNTERS
-  logic [2:0]  frame_errors_north;
-  logic [1:0]  mismatches_north;
-  logic [3:0]  seeds_dropped_north;
-  logic [7:0]  clusters_dropped_north;
-  logic        triplets_valid_north;
-  logic [17:0] triplets_dropped_north;
+  // STATUS COUNTS
+  // Pulses are added up in the region they come from, so that counts, not pulses, travel to the registers.
+  logic [1:0] west_frame_errors;
+  logic [1:0] west_clusters_dropped;
+  logic [1:0] south_seeds_dropped;
+  logic [1:0] south_clusters_dropped;
+  logic [1:0] east_clusters_dropped;
+
+  assign west_frame_errors = 2'(frame_errors[0]) + 2'(frame_errors[1]) + 2'(frame_errors[2]);
+  assign west_clusters_dropped = 2'(map2_dropped[0]) + 2'(map2_dropped[2]);
+  assign south_seeds_dropped = 2'(seeds_dropped[2]) + 2'(seeds_dropped[3]);
+  assign south_clusters_dropped = 2'(map1_dropped[2]) + 2'(map1_dropped[3]);
+  assign east_clusters_dropped = 2'(map2_dropped[1]) + 2'(map2_dropped[3]);
+
+  logic [1:0] west_frame_errors_north;
+  logic [1:0] west_mismatches_north;
+  logic [1:0] west_clusters_dropped_north;
+  logic [1:0] south_seeds_dropped_north;
+  logic [1:0] south_clusters_dropped_north;
+  logic [1:0] east_clusters_dropped_north;
+  logic       triplets_valid_north;
+  logic [5:0] triplets_part_north;
 
   pipeline #(
-    .WIDTH      (36),
+    .WIDTH      (6),
     .STAGES     (STATUS_STAGES),
-    .RESET_WIDTH(18)
-  ) u_status_transport (
+    .RESET_WIDTH(6)
+  ) u_west_status (
+    .clk     (clk),
+    .rst_n   (reset_west_n),
+    .data_in ({west_clusters_dropped, mismatches, west_frame_errors}),
+    .data_out({west_clusters_dropped_north, west_mismatches_north, west_frame_errors_north})
+  );
+
+  pipeline #(
+    .WIDTH      (4),
+    .STAGES     (STATUS_STAGES),
+    .RESET_WIDTH(4)
+  ) u_south_status (
+    .clk     (clk),
+    .rst_n   (reset_south_n),
+    .data_in ({south_clusters_dropped, south_seeds_dropped}),
+    .data_out({south_clusters_dropped_north, south_seeds_dropped_north})
+  );
+
+  pipeline #(
+    .WIDTH      (9),
+    .STAGES     (STATUS_STAGES),
+    .RESET_WIDTH(3)
+  ) u_east_status (
     .clk     (clk),
     .rst_n   (reset_east_n),
-    .data_in ({triplets_dropped, triplets_valid, map2_dropped, map1_dropped, seeds_dropped, mismatches,
-               frame_errors}),
-    .data_out({triplets_dropped_north, triplets_valid_north, clusters_dropped_north, seeds_dropped_north,
-               mismatches_north, frame_errors_north})
+    .data_in ({triplets_part, triplets_valid, east_clusters_dropped}),
+    .data_out({triplets_part_north, triplets_valid_north, east_clusters_dropped_north})
   );
+
+  // Totals beside the registers, with the north row's own pulses
+  logic [2:0] seeds_dropped_total;
+  logic [3:0] clusters_dropped_total;
+
+  assign seeds_dropped_total = 3'(seeds_dropped[0]) + 3'(seeds_dropped[1]) + 3'(south_seeds_dropped_north);
+  assign clusters_dropped_total = 4'(map1_dropped[0]) + 4'(map1_dropped[1]) + 4'(west_clusters_dropped_north)
+                                  + 4'(south_clusters_dropped_north) + 4'(east_clusters_dropped_north);
 
   // REGISTERS
   axi_registers u_registers (
@@ -846,12 +905,14 @@ module vsf_top
     .load_request    (load_request),
     .load_done       (load_done),
     .working         (working),
-    .frame_errors    (frame_errors_north),
-    .mismatches      (mismatches_north),
-    .seeds_dropped   (seeds_dropped_north),
-    .clusters_dropped(clusters_dropped_north),
+    .ring_valid      (ring_valid),
+    .ring_part       (ring_part),
+    .frame_errors    (west_frame_errors_north),
+    .mismatches      (west_mismatches_north),
+    .seeds_dropped   (seeds_dropped_total),
+    .clusters_dropped(clusters_dropped_total),
     .triplets_valid  (triplets_valid_north),
-    .triplets_dropped(triplets_dropped_north)
+    .triplets_part   (triplets_part_north)
   );
 
 endmodule
