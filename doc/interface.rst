@@ -140,7 +140,7 @@ Every event gives one vertex packet of five words, in event order: a header with
 Event flow
 ----------
 
-The ingest waits until each link offers a header. It compares the three event numbers: number *a* is older than *b* when (*b* - *a*) modulo 65536 lies between 1 and 32768. A link whose number is older than another's drops its packet, up to and including its end, and the drop is counted as a mismatch. The ingest then waits for that link's next header and compares again. When the three numbers are equal the ingest opens the event.
+The ingest waits until each link offers a header. It compares the three event numbers: number *a* is older than *b* when (*b* - *a*) modulo 65536 lies between 1 and 32768. Every link whose number is older than another's drops its packet in the same comparison, up to and including its end, and each drop is counted as a mismatch. A dropped packet that is also cut short counts once as a mismatch and once as a framing error. The ingest then waits for that link's next header and compares again. When the three numbers are equal the ingest opens the event.
 
 The ingest opens an event only when every partition has started the last event that it closed. Since a partition starts an event only after it has finished the one before, this also means that the memory half that the new event will fill has been released. While the ingest waits, the headers stay in the receivers and the links see ``ready`` fall.
 
@@ -202,7 +202,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - WO
      - [0]
      - 
-     - writing 1 commits the shadow set; reads 0
+     - writing 1 to bit 0 (with ``wstrb[0]`` set) commits the shadow set; reads 0
    * - 0x10
      - ``BEAM``
      - RW
@@ -250,7 +250,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - RO
      - [31:0]
      - 0
-     - words dropped outside a packet, and packets cut short
+     - words dropped outside a packet (a lone ``eop`` word too), and one for each packet cut short
    * - 0x30
      - ``MISMATCHES``
      - RO
@@ -262,7 +262,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - RO
      - [31:0]
      - 0
-     - accepted triplets whose beamline z falls outside the histogram
+     - accepted triplets whose beamline z falls outside the histogram, summed over the four quadrants
 
 Reserved bits read 0. The shadow registers (0x10 to 0x1C) read back what was written. The status counters are in the core domain, count modulo 2\ :sup:`32`, and read 0 while the core is in reset.
 
