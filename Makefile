@@ -72,3 +72,32 @@ signoff-config-%:
 all: synth place
 
 .PHONY: all synth floorplan place bench check signoff-early signoff signoff-config FORCE
+
+# CONTINUOUS INTEGRATION
+# Function checks at both levels, then the layout through placement, the floorplan
+# checks on the placed design and on deliberately damaged copies, and early sign-off.
+ci: ci-function ci-layout
+
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*_function
+
+ci-layout: synth place quadrant-abstract
+	$(MAKE) check
+	$(MAKE) check-faults
+	$(MAKE) signoff-early
+
+# Each check must fail on a placed DEF with one planted fault
+FAULTS := build/faults
+
+check-faults: quadrant-place top-place
+	mkdir -p $(FAULTS)
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_pin.def pin-across hist_valid
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_pin.def > $(FAULTS)/quadrant_pin.log 2>&1
+	grep 'FAIL pin_edges' $(FAULTS)/quadrant_pin.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_macro.def turn-macro sky130_sram_2kbyte_1rw1r_32x512_8
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_macro.def > $(FAULTS)/top_macro.log 2>&1
+	grep 'FAIL macro' $(FAULTS)/top_macro.log
+
+.PHONY: ci ci-function ci-layout check-faults

@@ -1,0 +1,121 @@
+Pittsboro-VSF plan
+==================
+
+Pittsboro-VSF finds vertex seeds for one barrel sector. Clusters of three pixel layers arrive on three 32-bit links. The top level ``vsf_top`` sorts each event into four phi quadrants held in twelve SRAMs, four copies of the hardened partition ``vsf_quadrant`` form triplets and fill a 64-bin beamline-z histogram each, and the top merges the four histograms and sends the four highest peaks. The kit is sky130hd, and the core clock is 104 MHz at the slow corner (ss, 1.60 V, 100 C), with hold also checked at the fast corner. Ports, registers and the arithmetic are specified in the interface note (doc/interface.rst); this note gives the structure, the floorplan, the clocking and the budgets derived from them.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``vsf_top``
+     - top level
+     - link receivers, ingest, 12 map controllers, 12 SRAMs, 4 quadrant sequencers, merge, AXI4-Lite registers, 4 partitions
+   * - ``vsf_quadrant``
+     - partition
+     - ``u_quadrant0`` to ``u_quadrant3``, one per phi quadrant, placed R0, MY, MX and R180
+   * - ``clk``
+     - clock
+     - core, 9.615 ns
+   * - ``axi_clk``
+     - clock
+     - AXI4-Lite, 19.23 ns, from the root of ``clk``, rising on every second rising edge of ``clk``
+   * - ``func``
+     - mode
+     - functional, ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - scan shift, both clocks at 50 ns, ``scan_en`` = 1
+
+The two clocks are synchronous and are timed together; there is no synchronizer in the design. ``axi_clk`` clocks only the AXI4-Lite slave and the shadow registers. The commit crosses into the core domain as a strobe one ``axi_clk`` cycle long, which the core domain detects by its rising edge, so an AXI reset can never produce a commit.
+
+Data flow
+---------
+
+Each link has a receiver with a two-word buffer and the framing check. The ingest aligns the three links on the event number and sends one write stream per layer toward the map controllers, closed by an end-of-event token. The streams run from the west edge to the far column of memories (about 2.3 mm) through register stages, since they carry no latency requirement.
+
+A map controller sits beside its macro. It keeps the fill counts of both halves, writes the fill half on port 0 and serves the partition's reads from the read half on port 1. A quadrant sequencer per quadrant collects the three tokens of an event and the partition's ``event_done``, then starts the partition and switches the quadrant's three read halves together. The ingest opens the next event only after every partition has started the last one closed, which releases the half that the new event fills and keeps one configuration per event in all four quadrants.
+
+Inside a partition, ``window`` reads the seeds of the event in order and computes two 2 by 2 bin windows per seed, on layers 1 and 2, then reads the 16 candidates of each window into a double-buffered candidate store. The 64 work units of a seed are dealt in turn to the ``ENGINES`` triplet engines, each with four compare lanes. Accepted triplets update ``histogram``, which is streamed to the merge at the end of the event. ``quadrant_control`` holds the event sequence and the configuration sampled at the event's start.
+
+Seed interval
+~~~~~~~~~~~~~
+
+A full window is 16 by 16 candidates, or 64 work units. With units dealt in turn, ``ENGINES`` engines take 64 / ``ENGINES`` cycles, rounded up: 22 cycles at three engines. The windows of the next seed are read meanwhile in 16 cycles plus the read latency of 4 cycles, which is 20 cycles, so the engines set the interval at one seed every 22 cycles. Dealing whole layer-1 candidates would cost 24 cycles at three engines, because 16 candidates do not divide by three.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read crosses four edges, which is the requirement's bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - n
+     - partition address register
+     - partition, at its port
+   * - n+1
+     - map controller address register
+     - at the macro's port-0 corner, where seven of the ``addr1`` pins lie
+   * - n+2
+     - macro's input latch
+     - macro
+   * - n+3
+     - capture register
+     - beside ``dout1``
+   * - n+4
+     - partition input register
+     - partition, at its port
+
+Read data leaves the macro 0.4 to 0.55 ns after the falling edge in its typical view. With the 10% derate that the typical-only view carries, data is at ``dout1`` about 5.4 ns after the rising edge, which leaves about 3.8 ns for the wire to the capture register and its setup after 0.3 ns of uncertainty. The capture register must therefore sit within about 50 um of the ``dout1`` pins, and nothing may lie between them.
+
+Floorplan
+---------
+
+The four partitions form a 2 by 2 cluster in the middle of the die with plain channels of 40 um between them. Quadrant 0 is at the north-west and placed R0, quadrant 1 at the north-east mirrored about the vertical axis (MY), quadrant 2 at the south-west mirrored about the horizontal axis (MX), and quadrant 3 at the south-east rotated by 180 degrees. Every partition therefore turns its frame north and west edges, which hold the memory ports, outward toward its memories, and its south-east corner, which holds ``clk``, ``rst_n`` and ``scan_en``, to the centre of the cluster.
+
+The twelve memories form a ring around the cluster with 60 um channels. The north row holds the layer-1 map of quadrant 0, the seed lists of quadrants 0 and 1 and the layer-1 map of quadrant 1; the south row mirrors it for quadrants 2 and 3. The west column holds the layer-2 maps of quadrants 0 and 2 with the ingest between them at the link pins, and the east column the layer-2 maps of quadrants 1 and 3 with the east merge stage and the vertex port. Macros are only flipped, never turned, so that their met4 supply bars stay vertical under the met5 straps, and each is flipped so that ``dout1`` faces the channel toward its partition. The AXI4-Lite, clock, reset and scan pins lie on the north edge in the gap between the two seed lists, with the AXI registers below them.
+
+Sizes
+~~~~~
+
+A partition is sized for 60% utilization of its netlist with scan flops mapped, since scan flops, taps, the clock tree and repair add about ten points later and a final 68% is what routes on met1 to met4. The plan's estimate of 19,000 to 20,000 cells gives a partition of about 580 by 665 um. The die then follows from the macro sizes (512x32: 683.1 by 416.54 um; 256x32: 479.78 by 397.5 um):
+
+- width: two memory columns of 683.1 um, two 60 um ring channels, the cluster (2 x 580 + 40 um) and two 20 um edges, about 2,730 um;
+- height: two memory rows of 416.54 um, two 30 um edge channels, two 60 um ring channels and the cluster (2 x 665 + 40 um), about 2,390 um;
+- area about 6.5 mm2 and aspect ratio 1.14, within the specification's 7.0 mm2 and 1.2:1.
+
+The outline is fixed at RTL freeze from the measured partition size.
+
+Channels
+~~~~~~~~
+
+The sky130hd routing pitches are 0.46 um on met2 (vertical), 0.68 um on met3 (horizontal), 0.92 um on met4 (vertical) and 3.4 um on met5 (horizontal). A 40 um vertical channel therefore has 86 met2 and 43 met4 tracks; after the met4 straps about 120 are usable. The vertical centre channel carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring. A 60 um ring channel has 88 met3 tracks along it and 130 met2 tracks across.
+
+Each partition exchanges 125 signals with its three memories (41 with the seed list and 42 with each map), 68 configuration bits, 10 event signals, 68 histogram signals, 12 scan data signals and 3 clock, reset and scan-enable signals, 286 in all. Its north edge (about 580 um) holds the seed list, layer-1 map, event, configuration and scan pins, 173 in all, at one pin in three met2 tracks at most.
+
+Clock tree
+----------
+
+The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours.
+
+The neighbours' port registers (the link receivers and the vertex serializer, on our root) are taken to be clocked at the mean arrival of our port registers, at every corner. The port budgets count from that arrival for setup and for hold. This is a requirement on the integration: the chip's tree must bring the neighbours' clock to the same insertion delay.
+
+Power
+-----
+
+The top's grid has met5 straps (horizontal) across the whole die and met4 straps (vertical) over the top's own cell areas only, since the macros and the partitions own met4. The met5 straps cross each macro's vertical met4 supply bars and each partition's met4 straps. The chip feeds the grid at the west and east ends of the met5 straps. A partition has its own met1 rails and met4 straps, with its supply pins on met4.
+
+The requirement's 3% static drop is shared out as 2% for the top, from the feed points to every partition pin, macro and cell, and 1% inside a partition, because the two drops add. Each macro's computed power is increased by the requirement's 5 mW (512x32) or 3 mW (256x32), which leaves margin.
+
+Scan
+----
+
+Every flop is scanned. Chains hold at most 1,000 flops, never mix clock domains, and are stitched by location after the first global placement. A partition has six chains and the top eight of its own; the top brings the 24 partition chains to its ports beside its own. Clock gates use the sdlclkp cell with its test enable on ``scan_en``, and every gate opens while its domain's reset is asserted, so that a synchronous reset reaches gated registers.
