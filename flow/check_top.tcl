@@ -398,10 +398,11 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
 report scan_chains $problems "top chains $first_top to $last_top hold [join $lengths {, }] registers; chains 0 to [expr {$first_top - 1}] pass to the partitions"
 
 # POWER FEED
-# The chip feeds the met5 straps at their west and east ends; the points are
-# printed for the sign-off configuration's power sources.
+# The chip feeds the met5 straps at their west and east ends. The points are
+# written for the sign-off configuration's power sources.
 set problems {}
 set feed_counts {}
+set sources {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set points {}
@@ -412,20 +413,28 @@ foreach name {VDD VSS} {
           continue
         }
         if {[$wire xMin] == [$die xMin] && [$wire xMax] == [$die xMax]} {
-          set y [microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]
-          set half [microns [expr {[$wire dy] / 2}]]
-          lappend points [format {["met5", %.3f, %.3f]} $half $y]
-          lappend points [format {["met5", %.3f, %.3f]} [expr {[microns [$die xMax]] - $half}] $y]
+          lappend points [list [microns [expr {[$wire dy] / 2}]] [microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]]
         }
       }
     }
   }
   if {[llength $points] == 0} {
     lappend problems "no met5 strap of $name runs from the west edge to the east edge"
-  } else {
-    puts "sources.$name = \[[join $points {, }]\]"
   }
-  lappend feed_counts "[expr {[llength $points] / 2}] $name"
+  set lines {}
+  foreach point [lsort -real -index 1 $points] {
+    lassign $point half y
+    lappend lines [format {  ["met5", %.2f, %.2f], ["met5", %.2f, %.2f],} $half $y [expr {[microns [$die xMax]] - $half}] $y]
+  }
+  append sources "sources.$name = \[\n[join $lines \n]\n\]\n"
+  lappend feed_counts "[llength $points] $name"
+}
+if {[info exists ::env(TOP_WORK)]} {
+  set path $::env(TOP_WORK)/power_sources.toml
+  set file [open $path w]
+  puts -nonewline $file $sources
+  close $file
+  puts "Power sources written to $path"
 }
 report power_feed $problems "met5 straps edge to edge: [join $feed_counts {, }]"
 

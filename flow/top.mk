@@ -17,7 +17,7 @@ PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vsf_quadrant_fast.lib
 
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/base
 TOP_PLACED_DEF := $(TOP_WORK)/vsf_top_placed.def
-TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_pdn.tcl top_place.tcl scan_swap.tcl scan_stitch.tcl)
+TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_pdn.tcl top_channels.tcl top_place.tcl scan_swap.tcl scan_stitch.tcl)
 
 # The netlist and constraints are copied in as the flow's synthesis results,
 # and -o keeps the flow from running synthesis again on every call.

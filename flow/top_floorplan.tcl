@@ -139,7 +139,11 @@ set cluster_bottom [expr {[snap [expr {$south_top + $ring_channel + $partition_h
 set west_right [expr {$cluster_left + $partition_width}]
 set east_left [expr {[snap [expr {$west_right + $plain_channel + $partition_width}] $track_x down] - $partition_width}]
 set south_top_edge [expr {$cluster_bottom + $partition_height}]
-set north_bottom [snap [expr {$south_top_edge + $plain_channel}] $row_height down]
+# The horizontal channel is as wide as the specification allows on the met3
+# grid, which keeps the partitions' met3 pins on tracks; the histogram wires
+# of two partitions leave it at each end.
+set met3_pitch [microns [[[$db getTech] findLayer met3] getPitch]]
+set north_bottom [expr {$south_top_edge + [snap $plain_channel $met3_pitch down]}]
 set cluster_right [expr {$east_left + $partition_width}]
 set cluster_top [expr {$north_bottom + $partition_height}]
 set cluster_center_x [expr {($west_right + $east_left) / 2.0}]
@@ -238,9 +242,98 @@ puts [format "North edge %.2f um above the north row, seed gap %.2f um" \
   [expr {$die_height - $north_top}] [expr {$seed_east_x - $seed_west_x - $seed_width}]]
 
 # CHANNEL BLOCKAGES
-# The plain channels inside the cluster carry only clk, rst_n and scan_en.
-create_blockage -soft -region [list $west_right $cluster_bottom $east_left $cluster_top]
-create_blockage -soft -region [list $cluster_left $south_top_edge $cluster_right $north_bottom]
+# The plain channels hold no cells but at the centre, where the partitions'
+# clk, rst_n and scan_en pins lie. A few rows stay there for the register that
+# drives the partitions' rst_n pins and for the clock tap (flow/top_channels.tcl).
+proc pin_extent {insts pattern} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [microns [$box xMin]] [microns [$box xMax]]
+        lappend ys [microns [$box yMin]] [microns [$box yMax]]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set centre_width 30.0
+set centre_rows 4
+set centre_x [expr {($west_right + $east_left) / 2.0}]
+set centre_bottom [snap [expr {($south_top_edge + $north_bottom) / 2.0 - $centre_rows * $row_height / 2.0}] $row_height down]
+set centre_top [expr {$centre_bottom + $centre_rows * $row_height}]
+set centre_left [snap [expr {$centre_x - $centre_width / 2.0}] $site_width down]
+set centre_right [snap [expr {$centre_x + $centre_width / 2.0}] $site_width up]
+create_blockage -soft -region [list $west_right $cluster_bottom $east_left $centre_bottom]
+create_blockage -soft -region [list $west_right $centre_top $east_left $cluster_top]
+create_blockage -soft -region [list $west_right $centre_bottom $centre_left $centre_top]
+create_blockage -soft -region [list $centre_right $centre_bottom $east_left $centre_top]
+puts [format "Centre rows %.2f %.2f %.2f %.2f um" $centre_left $centre_bottom $centre_right $centre_top]
+
+# The histogram wires of two partitions, 134 in all, leave the horizontal
+# channel at each end and fill its horizontal tracks there. The blockage reaches
+# across the ring channel at each end, so that no rows or supply rails take
+# those tracks and the wires cross the ring channel's own where no cells stand.
+# The merge stages sit beyond.
+set mouth_reach $ring_channel
+create_blockage -soft -region [list [expr {$cluster_left - $mouth_reach}] $south_top_edge $west_right $north_bottom]
+create_blockage -soft -region [list $east_left $south_top_edge [expr {$cluster_right + $mouth_reach}] $north_bottom]
+
+# In front of the north partitions' configuration and scan pins and at the
+# head of the vertical channel, the ring channel carries the working set to
+# both partitions and the clock, reset and scan wires. The AXI registers stay
+# in the gap between the seed lists above it.
+set front [pin_extent [list [dict get $partitions 0] [dict get $partitions 1]] cfg_*]
+set seed_bottom {}
+foreach quadrant {0 1} {
+  lappend seed_bottom [microns [[[dict get $roles [list $quadrant seed]] getBBox] yMin]]
+}
+set seed_bottom [tcl::mathfunc::min {*}$seed_bottom]
+create_blockage -soft -region [list [lindex $front 0] $cluster_top [lindex $front 2] $seed_bottom]
+
+# The ring channels beside the layer-2 maps carry the write streams,
+# configuration, status and scan of the north and south rows past the maps,
+# besides the maps' own read wires. The row controllers would spill into them
+# and leave too few vertical tracks, so they hold no cells over each map's
+# height.
+foreach quadrant {0 1 2 3} {
+  set map_box [[dict get $roles [list $quadrant map2]] getBBox]
+  set partition_box [[dict get $partitions $quadrant] getBBox]
+  if {[$map_box xMax] <= [$partition_box xMin]} {
+    set left [expr {[microns [$map_box xMax]] + $macro_halo}]
+    set right [expr {[microns [$partition_box xMin]] - $partition_halo}]
+  } else {
+    set left [expr {[microns [$partition_box xMax]] + $partition_halo}]
+    set right [expr {[microns [$map_box xMin]] - $macro_halo}]
+  }
+  create_blockage -soft -region [list $left [microns [$map_box yMin]] $right [microns [$map_box yMax]]]
+}
+
+# Where a ring channel meets the strip between a layer-1 and a layer-2 map,
+# both maps' read data turn toward the partition, and a controller split
+# between that strip and the one beside the seed list would join its halves.
+# The corner holds no cells from the partition to the first dout1 pin.
+set dout1_margin 10.0
+foreach quadrant {0 1 2 3} {
+  set upper [dict get $roles [list $quadrant map1]]
+  set lower [dict get $roles [list $quadrant map2]]
+  if {[[$upper getBBox] yMin] < [[$lower getBBox] yMin]} {
+    lassign [list $lower $upper] upper lower
+  }
+  set partition_box [[dict get $partitions $quadrant] getBBox]
+  set dout1 [pin_extent [list $upper $lower] dout1*]
+  if {[lindex $dout1 0] > [microns [$partition_box xMax]]} {
+    set left [expr {[microns [$partition_box xMax]] + $partition_halo}]
+    set right [expr {[lindex $dout1 0] - $dout1_margin}]
+  } else {
+    set left [expr {[lindex $dout1 2] + $dout1_margin}]
+    set right [expr {[microns [$partition_box xMin]] - $partition_halo}]
+  }
+  create_blockage -soft -region [list $left [microns [[$lower getBBox] yMax]] $right [microns [[$upper getBBox] yMin]]]
+}
 
 # PINS
 proc ports {pattern} {
@@ -326,11 +419,41 @@ set vertex_span [expr {([llength $vertex_pins] - 1) * $link_step}]
 place_pin_row $vertex_pins east [expr {$ingest_center - $vertex_span / 2.0}] $link_step $link_step met3
 
 # AXI4-Lite, clocks, resets and scan in the gap between the seed lists, with
-# clk at the head of the vertical center channel. Pins alternate between met2
-# and met4, 0.92 um apart on each layer.
+# clk at the head of the vertical centre channel. Pins alternate between met2
+# and met4, 0.92 um apart on each layer. Each partition's scan ports lie on
+# the side of clk where its chains run: quadrant 0's pins are west of the
+# centre channel and quadrant 2's chains go down the west side, quadrants 1 and
+# 3 likewise east. The AXI write channel lies west and the read channel east,
+# so that the pins keep clear of the seed lists' edges.
+proc partition_scan_ports {partition} {
+  set names {}
+  foreach iterm [$partition getITerms] {
+    if {[regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set chain_ports [dict create]
+set partition_chains {}
+foreach quadrant {0 1 2 3} {
+  dict set chain_ports $quadrant [partition_scan_ports [dict get $partitions $quadrant]]
+  lappend partition_chains {*}[dict get $chain_ports $quadrant]
+}
+set top_chains {}
+foreach name [concat [ports scan_in*] [ports scan_out*]] {
+  if {[lsearch -exact $partition_chains $name] < 0} {
+    lappend top_chains $name
+  }
+}
+
 set west_of_clock [concat [ports s_axi_aw*] [ports s_axi_w*] [ports s_axi_b*] \
-  [ports s_axi_ar*] [ports s_axi_r*] [ports axi_clk] [ports axi_rst_n]]
-set east_of_clock [concat [ports rst_n] [ports scan_en] [ports scan_in*] [ports scan_out*]]
+  [ports axi_clk] [ports axi_rst_n] [dict get $chain_ports 2] [dict get $chain_ports 0]]
+set east_of_clock [concat [ports rst_n] [ports scan_en] [dict get $chain_ports 1] \
+  [dict get $chain_ports 3] $top_chains [ports s_axi_ar*] [ports s_axi_r*]]
 set start [expr {$cluster_center_x - ([llength $west_of_clock] + 2) * 0.46}]
 set position [place_pin_row $west_of_clock north $start 0.23 0.92 {met2 met4}]
 set position [place_pin_row [ports clk] north [expr {max($position, $cluster_center_x)}] 0.46 0.92 met4]

@@ -94,177 +94,180 @@ driver = "sky130_fd_sc_hd__buf_4"
 # The chip feeds the grid at both ends of every met5 strap, on the west and east edges
 [power]
 sources.VDD = [
-  ["met5", 1.00, 59.84], ["met5", 2725.88, 59.84],
-  ["met5", 1.00, 87.04], ["met5", 2725.88, 87.04],
-  ["met5", 1.00, 114.24], ["met5", 2725.88, 114.24],
-  ["met5", 1.00, 141.44], ["met5", 2725.88, 141.44],
-  ["met5", 1.00, 168.64], ["met5", 2725.88, 168.64],
-  ["met5", 1.00, 195.84], ["met5", 2725.88, 195.84],
-  ["met5", 1.00, 223.04], ["met5", 2725.88, 223.04],
-  ["met5", 1.00, 250.24], ["met5", 2725.88, 250.24],
-  ["met5", 1.00, 277.44], ["met5", 2725.88, 277.44],
-  ["met5", 1.00, 304.64], ["met5", 2725.88, 304.64],
-  ["met5", 1.00, 331.84], ["met5", 2725.88, 331.84],
-  ["met5", 1.00, 359.04], ["met5", 2725.88, 359.04],
-  ["met5", 1.00, 386.24], ["met5", 2725.88, 386.24],
-  ["met5", 1.00, 413.44], ["met5", 2725.88, 413.44],
-  ["met5", 1.00, 440.64], ["met5", 2725.88, 440.64],
-  ["met5", 1.00, 467.84], ["met5", 2725.88, 467.84],
-  ["met5", 1.00, 495.04], ["met5", 2725.88, 495.04],
-  ["met5", 1.00, 522.24], ["met5", 2725.88, 522.24],
-  ["met5", 1.00, 549.44], ["met5", 2725.88, 549.44],
-  ["met5", 1.00, 576.64], ["met5", 2725.88, 576.64],
-  ["met5", 1.00, 603.84], ["met5", 2725.88, 603.84],
-  ["met5", 1.00, 631.04], ["met5", 2725.88, 631.04],
-  ["met5", 1.00, 658.24], ["met5", 2725.88, 658.24],
-  ["met5", 1.00, 685.44], ["met5", 2725.88, 685.44],
-  ["met5", 1.00, 712.64], ["met5", 2725.88, 712.64],
-  ["met5", 1.00, 739.84], ["met5", 2725.88, 739.84],
-  ["met5", 1.00, 767.04], ["met5", 2725.88, 767.04],
-  ["met5", 1.00, 794.24], ["met5", 2725.88, 794.24],
-  ["met5", 1.00, 821.44], ["met5", 2725.88, 821.44],
-  ["met5", 1.00, 848.64], ["met5", 2725.88, 848.64],
-  ["met5", 1.00, 875.84], ["met5", 2725.88, 875.84],
-  ["met5", 1.00, 903.04], ["met5", 2725.88, 903.04],
-  ["met5", 1.00, 930.24], ["met5", 2725.88, 930.24],
-  ["met5", 1.00, 957.44], ["met5", 2725.88, 957.44],
-  ["met5", 1.00, 984.64], ["met5", 2725.88, 984.64],
-  ["met5", 1.00, 1011.84], ["met5", 2725.88, 1011.84],
-  ["met5", 1.00, 1039.04], ["met5", 2725.88, 1039.04],
-  ["met5", 1.00, 1066.24], ["met5", 2725.88, 1066.24],
-  ["met5", 1.00, 1093.44], ["met5", 2725.88, 1093.44],
-  ["met5", 1.00, 1120.64], ["met5", 2725.88, 1120.64],
-  ["met5", 1.00, 1147.84], ["met5", 2725.88, 1147.84],
-  ["met5", 1.00, 1175.04], ["met5", 2725.88, 1175.04],
-  ["met5", 1.00, 1202.24], ["met5", 2725.88, 1202.24],
-  ["met5", 1.00, 1229.44], ["met5", 2725.88, 1229.44],
-  ["met5", 1.00, 1256.64], ["met5", 2725.88, 1256.64],
-  ["met5", 1.00, 1283.84], ["met5", 2725.88, 1283.84],
-  ["met5", 1.00, 1311.04], ["met5", 2725.88, 1311.04],
-  ["met5", 1.00, 1338.24], ["met5", 2725.88, 1338.24],
-  ["met5", 1.00, 1365.44], ["met5", 2725.88, 1365.44],
-  ["met5", 1.00, 1392.64], ["met5", 2725.88, 1392.64],
-  ["met5", 1.00, 1419.84], ["met5", 2725.88, 1419.84],
-  ["met5", 1.00, 1447.04], ["met5", 2725.88, 1447.04],
-  ["met5", 1.00, 1474.24], ["met5", 2725.88, 1474.24],
-  ["met5", 1.00, 1501.44], ["met5", 2725.88, 1501.44],
-  ["met5", 1.00, 1528.64], ["met5", 2725.88, 1528.64],
-  ["met5", 1.00, 1555.84], ["met5", 2725.88, 1555.84],
-  ["met5", 1.00, 1583.04], ["met5", 2725.88, 1583.04],
-  ["met5", 1.00, 1610.24], ["met5", 2725.88, 1610.24],
-  ["met5", 1.00, 1637.44], ["met5", 2725.88, 1637.44],
-  ["met5", 1.00, 1664.64], ["met5", 2725.88, 1664.64],
-  ["met5", 1.00, 1691.84], ["met5", 2725.88, 1691.84],
-  ["met5", 1.00, 1719.04], ["met5", 2725.88, 1719.04],
-  ["met5", 1.00, 1746.24], ["met5", 2725.88, 1746.24],
-  ["met5", 1.00, 1773.44], ["met5", 2725.88, 1773.44],
-  ["met5", 1.00, 1800.64], ["met5", 2725.88, 1800.64],
-  ["met5", 1.00, 1827.84], ["met5", 2725.88, 1827.84],
-  ["met5", 1.00, 1855.04], ["met5", 2725.88, 1855.04],
-  ["met5", 1.00, 1882.24], ["met5", 2725.88, 1882.24],
-  ["met5", 1.00, 1909.44], ["met5", 2725.88, 1909.44],
-  ["met5", 1.00, 1936.64], ["met5", 2725.88, 1936.64],
-  ["met5", 1.00, 1963.84], ["met5", 2725.88, 1963.84],
-  ["met5", 1.00, 1991.04], ["met5", 2725.88, 1991.04],
-  ["met5", 1.00, 2018.24], ["met5", 2725.88, 2018.24],
-  ["met5", 1.00, 2045.44], ["met5", 2725.88, 2045.44],
-  ["met5", 1.00, 2072.64], ["met5", 2725.88, 2072.64],
-  ["met5", 1.00, 2099.84], ["met5", 2725.88, 2099.84],
-  ["met5", 1.00, 2127.04], ["met5", 2725.88, 2127.04],
-  ["met5", 1.00, 2154.24], ["met5", 2725.88, 2154.24],
-  ["met5", 1.00, 2181.44], ["met5", 2725.88, 2181.44],
-  ["met5", 1.00, 2208.64], ["met5", 2725.88, 2208.64],
-  ["met5", 1.00, 2235.84], ["met5", 2725.88, 2235.84],
-  ["met5", 1.00, 2263.04], ["met5", 2725.88, 2263.04],
-  ["met5", 1.00, 2290.24], ["met5", 2725.88, 2290.24],
-  ["met5", 1.00, 2317.44], ["met5", 2725.88, 2317.44],
-  ["met5", 1.00, 2344.64], ["met5", 2725.88, 2344.64],
+  ["met5", 0.80, 59.84], ["met5", 2765.64, 59.84],
+  ["met5", 0.80, 87.04], ["met5", 2765.64, 87.04],
+  ["met5", 0.80, 114.24], ["met5", 2765.64, 114.24],
+  ["met5", 0.80, 141.44], ["met5", 2765.64, 141.44],
+  ["met5", 0.80, 168.64], ["met5", 2765.64, 168.64],
+  ["met5", 0.80, 195.84], ["met5", 2765.64, 195.84],
+  ["met5", 0.80, 223.04], ["met5", 2765.64, 223.04],
+  ["met5", 0.80, 250.24], ["met5", 2765.64, 250.24],
+  ["met5", 0.80, 277.44], ["met5", 2765.64, 277.44],
+  ["met5", 0.80, 304.64], ["met5", 2765.64, 304.64],
+  ["met5", 0.80, 331.84], ["met5", 2765.64, 331.84],
+  ["met5", 0.80, 359.04], ["met5", 2765.64, 359.04],
+  ["met5", 0.80, 386.24], ["met5", 2765.64, 386.24],
+  ["met5", 0.80, 413.44], ["met5", 2765.64, 413.44],
+  ["met5", 0.80, 440.64], ["met5", 2765.64, 440.64],
+  ["met5", 0.80, 467.84], ["met5", 2765.64, 467.84],
+  ["met5", 0.80, 495.04], ["met5", 2765.64, 495.04],
+  ["met5", 0.80, 522.24], ["met5", 2765.64, 522.24],
+  ["met5", 0.80, 549.44], ["met5", 2765.64, 549.44],
+  ["met5", 0.80, 576.64], ["met5", 2765.64, 576.64],
+  ["met5", 0.80, 603.84], ["met5", 2765.64, 603.84],
+  ["met5", 0.80, 631.04], ["met5", 2765.64, 631.04],
+  ["met5", 0.80, 658.24], ["met5", 2765.64, 658.24],
+  ["met5", 0.80, 685.44], ["met5", 2765.64, 685.44],
+  ["met5", 0.80, 712.64], ["met5", 2765.64, 712.64],
+  ["met5", 0.80, 739.84], ["met5", 2765.64, 739.84],
+  ["met5", 0.80, 767.04], ["met5", 2765.64, 767.04],
+  ["met5", 0.80, 794.24], ["met5", 2765.64, 794.24],
+  ["met5", 0.80, 821.44], ["met5", 2765.64, 821.44],
+  ["met5", 0.80, 848.64], ["met5", 2765.64, 848.64],
+  ["met5", 0.80, 875.84], ["met5", 2765.64, 875.84],
+  ["met5", 0.80, 903.04], ["met5", 2765.64, 903.04],
+  ["met5", 0.80, 930.24], ["met5", 2765.64, 930.24],
+  ["met5", 0.80, 957.44], ["met5", 2765.64, 957.44],
+  ["met5", 0.80, 984.64], ["met5", 2765.64, 984.64],
+  ["met5", 0.80, 1011.84], ["met5", 2765.64, 1011.84],
+  ["met5", 0.80, 1039.04], ["met5", 2765.64, 1039.04],
+  ["met5", 0.80, 1066.24], ["met5", 2765.64, 1066.24],
+  ["met5", 0.80, 1093.44], ["met5", 2765.64, 1093.44],
+  ["met5", 0.80, 1120.64], ["met5", 2765.64, 1120.64],
+  ["met5", 0.80, 1147.84], ["met5", 2765.64, 1147.84],
+  ["met5", 0.80, 1175.04], ["met5", 2765.64, 1175.04],
+  ["met5", 0.80, 1202.24], ["met5", 2765.64, 1202.24],
+  ["met5", 0.80, 1229.44], ["met5", 2765.64, 1229.44],
+  ["met5", 0.80, 1256.64], ["met5", 2765.64, 1256.64],
+  ["met5", 0.80, 1283.84], ["met5", 2765.64, 1283.84],
+  ["met5", 0.80, 1311.04], ["met5", 2765.64, 1311.04],
+  ["met5", 0.80, 1338.24], ["met5", 2765.64, 1338.24],
+  ["met5", 0.80, 1365.44], ["met5", 2765.64, 1365.44],
+  ["met5", 0.80, 1392.64], ["met5", 2765.64, 1392.64],
+  ["met5", 0.80, 1419.84], ["met5", 2765.64, 1419.84],
+  ["met5", 0.80, 1447.04], ["met5", 2765.64, 1447.04],
+  ["met5", 0.80, 1474.24], ["met5", 2765.64, 1474.24],
+  ["met5", 0.80, 1501.44], ["met5", 2765.64, 1501.44],
+  ["met5", 0.80, 1528.64], ["met5", 2765.64, 1528.64],
+  ["met5", 0.80, 1555.84], ["met5", 2765.64, 1555.84],
+  ["met5", 0.80, 1583.04], ["met5", 2765.64, 1583.04],
+  ["met5", 0.80, 1610.24], ["met5", 2765.64, 1610.24],
+  ["met5", 0.80, 1637.44], ["met5", 2765.64, 1637.44],
+  ["met5", 0.80, 1664.64], ["met5", 2765.64, 1664.64],
+  ["met5", 0.80, 1691.84], ["met5", 2765.64, 1691.84],
+  ["met5", 0.80, 1719.04], ["met5", 2765.64, 1719.04],
+  ["met5", 0.80, 1746.24], ["met5", 2765.64, 1746.24],
+  ["met5", 0.80, 1773.44], ["met5", 2765.64, 1773.44],
+  ["met5", 0.80, 1800.64], ["met5", 2765.64, 1800.64],
+  ["met5", 0.80, 1827.84], ["met5", 2765.64, 1827.84],
+  ["met5", 0.80, 1855.04], ["met5", 2765.64, 1855.04],
+  ["met5", 0.80, 1882.24], ["met5", 2765.64, 1882.24],
+  ["met5", 0.80, 1909.44], ["met5", 2765.64, 1909.44],
+  ["met5", 0.80, 1936.64], ["met5", 2765.64, 1936.64],
+  ["met5", 0.80, 1963.84], ["met5", 2765.64, 1963.84],
+  ["met5", 0.80, 1991.04], ["met5", 2765.64, 1991.04],
+  ["met5", 0.80, 2018.24], ["met5", 2765.64, 2018.24],
+  ["met5", 0.80, 2045.44], ["met5", 2765.64, 2045.44],
+  ["met5", 0.80, 2072.64], ["met5", 2765.64, 2072.64],
+  ["met5", 0.80, 2099.84], ["met5", 2765.64, 2099.84],
+  ["met5", 0.80, 2127.04], ["met5", 2765.64, 2127.04],
+  ["met5", 0.80, 2154.24], ["met5", 2765.64, 2154.24],
+  ["met5", 0.80, 2181.44], ["met5", 2765.64, 2181.44],
+  ["met5", 0.80, 2208.64], ["met5", 2765.64, 2208.64],
+  ["met5", 0.80, 2235.84], ["met5", 2765.64, 2235.84],
+  ["met5", 0.80, 2263.04], ["met5", 2765.64, 2263.04],
+  ["met5", 0.80, 2290.24], ["met5", 2765.64, 2290.24],
+  ["met5", 0.80, 2317.44], ["met5", 2765.64, 2317.44],
+  ["met5", 0.80, 2344.64], ["met5", 2765.64, 2344.64],
+  ["met5", 0.80, 2371.84], ["met5", 2765.64, 2371.84],
+  ["met5", 0.80, 2399.04], ["met5", 2765.64, 2399.04],
 ]
 sources.VSS = [
-  ["met5", 1.00, 46.24], ["met5", 2725.88, 46.24],
-  ["met5", 1.00, 73.44], ["met5", 2725.88, 73.44],
-  ["met5", 1.00, 100.64], ["met5", 2725.88, 100.64],
-  ["met5", 1.00, 127.84], ["met5", 2725.88, 127.84],
-  ["met5", 1.00, 155.04], ["met5", 2725.88, 155.04],
-  ["met5", 1.00, 182.24], ["met5", 2725.88, 182.24],
-  ["met5", 1.00, 209.44], ["met5", 2725.88, 209.44],
-  ["met5", 1.00, 236.64], ["met5", 2725.88, 236.64],
-  ["met5", 1.00, 263.84], ["met5", 2725.88, 263.84],
-  ["met5", 1.00, 291.04], ["met5", 2725.88, 291.04],
-  ["met5", 1.00, 318.24], ["met5", 2725.88, 318.24],
-  ["met5", 1.00, 345.44], ["met5", 2725.88, 345.44],
-  ["met5", 1.00, 372.64], ["met5", 2725.88, 372.64],
-  ["met5", 1.00, 399.84], ["met5", 2725.88, 399.84],
-  ["met5", 1.00, 427.04], ["met5", 2725.88, 427.04],
-  ["met5", 1.00, 454.24], ["met5", 2725.88, 454.24],
-  ["met5", 1.00, 481.44], ["met5", 2725.88, 481.44],
-  ["met5", 1.00, 508.64], ["met5", 2725.88, 508.64],
-  ["met5", 1.00, 535.84], ["met5", 2725.88, 535.84],
-  ["met5", 1.00, 563.04], ["met5", 2725.88, 563.04],
-  ["met5", 1.00, 590.24], ["met5", 2725.88, 590.24],
-  ["met5", 1.00, 617.44], ["met5", 2725.88, 617.44],
-  ["met5", 1.00, 644.64], ["met5", 2725.88, 644.64],
-  ["met5", 1.00, 671.84], ["met5", 2725.88, 671.84],
-  ["met5", 1.00, 699.04], ["met5", 2725.88, 699.04],
-  ["met5", 1.00, 726.24], ["met5", 2725.88, 726.24],
-  ["met5", 1.00, 753.44], ["met5", 2725.88, 753.44],
-  ["met5", 1.00, 780.64], ["met5", 2725.88, 780.64],
-  ["met5", 1.00, 807.84], ["met5", 2725.88, 807.84],
-  ["met5", 1.00, 835.04], ["met5", 2725.88, 835.04],
-  ["met5", 1.00, 862.24], ["met5", 2725.88, 862.24],
-  ["met5", 1.00, 889.44], ["met5", 2725.88, 889.44],
-  ["met5", 1.00, 916.64], ["met5", 2725.88, 916.64],
-  ["met5", 1.00, 943.84], ["met5", 2725.88, 943.84],
-  ["met5", 1.00, 971.04], ["met5", 2725.88, 971.04],
-  ["met5", 1.00, 998.24], ["met5", 2725.88, 998.24],
-  ["met5", 1.00, 1025.44], ["met5", 2725.88, 1025.44],
-  ["met5", 1.00, 1052.64], ["met5", 2725.88, 1052.64],
-  ["met5", 1.00, 1079.84], ["met5", 2725.88, 1079.84],
-  ["met5", 1.00, 1107.04], ["met5", 2725.88, 1107.04],
-  ["met5", 1.00, 1134.24], ["met5", 2725.88, 1134.24],
-  ["met5", 1.00, 1161.44], ["met5", 2725.88, 1161.44],
-  ["met5", 1.00, 1188.64], ["met5", 2725.88, 1188.64],
-  ["met5", 1.00, 1215.84], ["met5", 2725.88, 1215.84],
-  ["met5", 1.00, 1243.04], ["met5", 2725.88, 1243.04],
-  ["met5", 1.00, 1270.24], ["met5", 2725.88, 1270.24],
-  ["met5", 1.00, 1297.44], ["met5", 2725.88, 1297.44],
-  ["met5", 1.00, 1324.64], ["met5", 2725.88, 1324.64],
-  ["met5", 1.00, 1351.84], ["met5", 2725.88, 1351.84],
-  ["met5", 1.00, 1379.04], ["met5", 2725.88, 1379.04],
-  ["met5", 1.00, 1406.24], ["met5", 2725.88, 1406.24],
-  ["met5", 1.00, 1433.44], ["met5", 2725.88, 1433.44],
-  ["met5", 1.00, 1460.64], ["met5", 2725.88, 1460.64],
-  ["met5", 1.00, 1487.84], ["met5", 2725.88, 1487.84],
-  ["met5", 1.00, 1515.04], ["met5", 2725.88, 1515.04],
-  ["met5", 1.00, 1542.24], ["met5", 2725.88, 1542.24],
-  ["met5", 1.00, 1569.44], ["met5", 2725.88, 1569.44],
-  ["met5", 1.00, 1596.64], ["met5", 2725.88, 1596.64],
-  ["met5", 1.00, 1623.84], ["met5", 2725.88, 1623.84],
-  ["met5", 1.00, 1651.04], ["met5", 2725.88, 1651.04],
-  ["met5", 1.00, 1678.24], ["met5", 2725.88, 1678.24],
-  ["met5", 1.00, 1705.44], ["met5", 2725.88, 1705.44],
-  ["met5", 1.00, 1732.64], ["met5", 2725.88, 1732.64],
-  ["met5", 1.00, 1759.84], ["met5", 2725.88, 1759.84],
-  ["met5", 1.00, 1787.04], ["met5", 2725.88, 1787.04],
-  ["met5", 1.00, 1814.24], ["met5", 2725.88, 1814.24],
-  ["met5", 1.00, 1841.44], ["met5", 2725.88, 1841.44],
-  ["met5", 1.00, 1868.64], ["met5", 2725.88, 1868.64],
-  ["met5", 1.00, 1895.84], ["met5", 2725.88, 1895.84],
-  ["met5", 1.00, 1923.04], ["met5", 2725.88, 1923.04],
-  ["met5", 1.00, 1950.24], ["met5", 2725.88, 1950.24],
-  ["met5", 1.00, 1977.44], ["met5", 2725.88, 1977.44],
-  ["met5", 1.00, 2004.64], ["met5", 2725.88, 2004.64],
-  ["met5", 1.00, 2031.84], ["met5", 2725.88, 2031.84],
-  ["met5", 1.00, 2059.04], ["met5", 2725.88, 2059.04],
-  ["met5", 1.00, 2086.24], ["met5", 2725.88, 2086.24],
-  ["met5", 1.00, 2113.44], ["met5", 2725.88, 2113.44],
-  ["met5", 1.00, 2140.64], ["met5", 2725.88, 2140.64],
-  ["met5", 1.00, 2167.84], ["met5", 2725.88, 2167.84],
-  ["met5", 1.00, 2195.04], ["met5", 2725.88, 2195.04],
-  ["met5", 1.00, 2222.24], ["met5", 2725.88, 2222.24],
-  ["met5", 1.00, 2249.44], ["met5", 2725.88, 2249.44],
-  ["met5", 1.00, 2276.64], ["met5", 2725.88, 2276.64],
-  ["met5", 1.00, 2303.84], ["met5", 2725.88, 2303.84],
-  ["met5", 1.00, 2331.04], ["met5", 2725.88, 2331.04],
-  ["met5", 1.00, 2358.24], ["met5", 2725.88, 2358.24],
+  ["met5", 0.80, 46.24], ["met5", 2765.64, 46.24],
+  ["met5", 0.80, 73.44], ["met5", 2765.64, 73.44],
+  ["met5", 0.80, 100.64], ["met5", 2765.64, 100.64],
+  ["met5", 0.80, 127.84], ["met5", 2765.64, 127.84],
+  ["met5", 0.80, 155.04], ["met5", 2765.64, 155.04],
+  ["met5", 0.80, 182.24], ["met5", 2765.64, 182.24],
+  ["met5", 0.80, 209.44], ["met5", 2765.64, 209.44],
+  ["met5", 0.80, 236.64], ["met5", 2765.64, 236.64],
+  ["met5", 0.80, 263.84], ["met5", 2765.64, 263.84],
+  ["met5", 0.80, 291.04], ["met5", 2765.64, 291.04],
+  ["met5", 0.80, 318.24], ["met5", 2765.64, 318.24],
+  ["met5", 0.80, 345.44], ["met5", 2765.64, 345.44],
+  ["met5", 0.80, 372.64], ["met5", 2765.64, 372.64],
+  ["met5", 0.80, 399.84], ["met5", 2765.64, 399.84],
+  ["met5", 0.80, 427.04], ["met5", 2765.64, 427.04],
+  ["met5", 0.80, 454.24], ["met5", 2765.64, 454.24],
+  ["met5", 0.80, 481.44], ["met5", 2765.64, 481.44],
+  ["met5", 0.80, 508.64], ["met5", 2765.64, 508.64],
+  ["met5", 0.80, 535.84], ["met5", 2765.64, 535.84],
+  ["met5", 0.80, 563.04], ["met5", 2765.64, 563.04],
+  ["met5", 0.80, 590.24], ["met5", 2765.64, 590.24],
+  ["met5", 0.80, 617.44], ["met5", 2765.64, 617.44],
+  ["met5", 0.80, 644.64], ["met5", 2765.64, 644.64],
+  ["met5", 0.80, 671.84], ["met5", 2765.64, 671.84],
+  ["met5", 0.80, 699.04], ["met5", 2765.64, 699.04],
+  ["met5", 0.80, 726.24], ["met5", 2765.64, 726.24],
+  ["met5", 0.80, 753.44], ["met5", 2765.64, 753.44],
+  ["met5", 0.80, 780.64], ["met5", 2765.64, 780.64],
+  ["met5", 0.80, 807.84], ["met5", 2765.64, 807.84],
+  ["met5", 0.80, 835.04], ["met5", 2765.64, 835.04],
+  ["met5", 0.80, 862.24], ["met5", 2765.64, 862.24],
+  ["met5", 0.80, 889.44], ["met5", 2765.64, 889.44],
+  ["met5", 0.80, 916.64], ["met5", 2765.64, 916.64],
+  ["met5", 0.80, 943.84], ["met5", 2765.64, 943.84],
+  ["met5", 0.80, 971.04], ["met5", 2765.64, 971.04],
+  ["met5", 0.80, 998.24], ["met5", 2765.64, 998.24],
+  ["met5", 0.80, 1025.44], ["met5", 2765.64, 1025.44],
+  ["met5", 0.80, 1052.64], ["met5", 2765.64, 1052.64],
+  ["met5", 0.80, 1079.84], ["met5", 2765.64, 1079.84],
+  ["met5", 0.80, 1107.04], ["met5", 2765.64, 1107.04],
+  ["met5", 0.80, 1134.24], ["met5", 2765.64, 1134.24],
+  ["met5", 0.80, 1161.44], ["met5", 2765.64, 1161.44],
+  ["met5", 0.80, 1188.64], ["met5", 2765.64, 1188.64],
+  ["met5", 0.80, 1215.84], ["met5", 2765.64, 1215.84],
+  ["met5", 0.80, 1243.04], ["met5", 2765.64, 1243.04],
+  ["met5", 0.80, 1270.24], ["met5", 2765.64, 1270.24],
+  ["met5", 0.80, 1297.44], ["met5", 2765.64, 1297.44],
+  ["met5", 0.80, 1324.64], ["met5", 2765.64, 1324.64],
+  ["met5", 0.80, 1351.84], ["met5", 2765.64, 1351.84],
+  ["met5", 0.80, 1379.04], ["met5", 2765.64, 1379.04],
+  ["met5", 0.80, 1406.24], ["met5", 2765.64, 1406.24],
+  ["met5", 0.80, 1433.44], ["met5", 2765.64, 1433.44],
+  ["met5", 0.80, 1460.64], ["met5", 2765.64, 1460.64],
+  ["met5", 0.80, 1487.84], ["met5", 2765.64, 1487.84],
+  ["met5", 0.80, 1515.04], ["met5", 2765.64, 1515.04],
+  ["met5", 0.80, 1542.24], ["met5", 2765.64, 1542.24],
+  ["met5", 0.80, 1569.44], ["met5", 2765.64, 1569.44],
+  ["met5", 0.80, 1596.64], ["met5", 2765.64, 1596.64],
+  ["met5", 0.80, 1623.84], ["met5", 2765.64, 1623.84],
+  ["met5", 0.80, 1651.04], ["met5", 2765.64, 1651.04],
+  ["met5", 0.80, 1678.24], ["met5", 2765.64, 1678.24],
+  ["met5", 0.80, 1705.44], ["met5", 2765.64, 1705.44],
+  ["met5", 0.80, 1732.64], ["met5", 2765.64, 1732.64],
+  ["met5", 0.80, 1759.84], ["met5", 2765.64, 1759.84],
+  ["met5", 0.80, 1787.04], ["met5", 2765.64, 1787.04],
+  ["met5", 0.80, 1814.24], ["met5", 2765.64, 1814.24],
+  ["met5", 0.80, 1841.44], ["met5", 2765.64, 1841.44],
+  ["met5", 0.80, 1868.64], ["met5", 2765.64, 1868.64],
+  ["met5", 0.80, 1895.84], ["met5", 2765.64, 1895.84],
+  ["met5", 0.80, 1923.04], ["met5", 2765.64, 1923.04],
+  ["met5", 0.80, 1950.24], ["met5", 2765.64, 1950.24],
+  ["met5", 0.80, 1977.44], ["met5", 2765.64, 1977.44],
+  ["met5", 0.80, 2004.64], ["met5", 2765.64, 2004.64],
+  ["met5", 0.80, 2031.84], ["met5", 2765.64, 2031.84],
+  ["met5", 0.80, 2059.04], ["met5", 2765.64, 2059.04],
+  ["met5", 0.80, 2086.24], ["met5", 2765.64, 2086.24],
+  ["met5", 0.80, 2113.44], ["met5", 2765.64, 2113.44],
+  ["met5", 0.80, 2140.64], ["met5", 2765.64, 2140.64],
+  ["met5", 0.80, 2167.84], ["met5", 2765.64, 2167.84],
+  ["met5", 0.80, 2195.04], ["met5", 2765.64, 2195.04],
+  ["met5", 0.80, 2222.24], ["met5", 2765.64, 2222.24],
+  ["met5", 0.80, 2249.44], ["met5", 2765.64, 2249.44],
+  ["met5", 0.80, 2276.64], ["met5", 2765.64, 2276.64],
+  ["met5", 0.80, 2303.84], ["met5", 2765.64, 2303.84],
+  ["met5", 0.80, 2331.04], ["met5", 2765.64, 2331.04],
+  ["met5", 0.80, 2358.24], ["met5", 2765.64, 2358.24],
+  ["met5", 0.80, 2385.44], ["met5", 2765.64, 2385.44],
 ]

@@ -55,8 +55,12 @@ export SCAN_CHAIN_LIMIT = 1000
 export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # PLACEMENT
+# The top's cells fill a sixth of the free core, so the density sets how far
+# each unit spreads: at 0.55 the row controllers spilled along the ring
+# channels and met their own halves across the corners.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_place.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,175 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# CLUSTER
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vsf_quadrant"} {
+    lappend partitions $inst
+  }
+}
+set boxes [lmap inst $partitions {$inst getBBox}]
+set cluster_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+set cluster_bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+set cluster_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+set cluster_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+set cluster_x [expr {($cluster_left + $cluster_right) / 2}]
+set cluster_y [expr {($cluster_bottom + $cluster_top) / 2}]
+set west {}
+set east {}
+set south_top $cluster_bottom
+set north_bottom $cluster_top
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box xMax] < $cluster_x} {
+    lappend west $inst
+  } else {
+    lappend east $inst
+  }
+  if {[$box yMax] < $cluster_y} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set west_right [tcl::mathfunc::max {*}[lmap inst $west {[$inst getBBox] xMax}]]
+set east_left [tcl::mathfunc::min {*}[lmap inst $east {[$inst getBBox] xMin}]]
+
+proc pin_extent {insts pattern} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# CENTRE REGISTER
+# The rows at the centre of the cluster hold only cells that scripts put
+# there: the register that drives the partitions' rst_n pins, and later the
+# clock tap. Placement and repair would fill them with cells whose wires have
+# no way out but north.
+proc register_behind {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+set registers [lsort -unique [lmap inst $partitions {register_behind [$inst findITerm rst_n]}]]
+if {[llength $registers] != 1 || $registers eq ""} {
+  utl::error FLW 711 "the partitions' rst_n pins are not driven by one register"
+}
+set register [lindex $registers 0]
+
+set centre_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $cluster_left && [$box xMax] <= $cluster_right && [$box yMin] >= $cluster_bottom && [$box yMax] <= $cluster_top} {
+    lappend centre_rows $row
+  }
+}
+if {[llength $centre_rows] == 0} {
+  utl::error FLW 712 "no rows at the centre of the cluster"
+}
+set centre_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $centre_rows]
+set centre_left [tcl::mathfunc::min {*}[lmap row $centre_rows {[$row getBBox] xMin}]]
+set centre_right [tcl::mathfunc::max {*}[lmap row $centre_rows {[$row getBBox] xMax}]]
+
+# The register takes the lower middle row, centred across.
+set row [lindex $centre_rows [expr {([llength $centre_rows] - 1) / 2}]]
+set site_width [[$row getSite] getWidth]
+set x [expr {$centre_left + (($centre_right - $centre_left - [[$register getMaster] getWidth]) / 2 / $site_width) * $site_width}]
+$register setOrient [$row getOrient]
+$register setLocation $x [[$row getBBox] yMin]
+$register setPlacementStatus FIRM
+puts [format "Centre register %s at %.2f %.2f um" [$register getName] [microns $x] [microns [[$row getBBox] yMin]]]
+
+# Every free stretch of the centre rows is blocked. The blockages are hard,
+# since repair places and moves cells into soft ones, and they leave out the
+# register and the taps, which may not lie under one.
+foreach row $centre_rows {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isFixed] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]} {
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set free_from [$box xMin]
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span left right
+    if {$left > $free_from} {
+      create_blockage -region [list [microns $free_from] [microns [$box yMin]] [microns $left] [microns [$box yMax]]]
+    }
+    set free_from [expr {max($free_from, $right)}]
+  }
+}
+
+# CHANNEL ROUTING
+# Layer blockages close parts of the plain channels to signal wires. They come
+# after the grid, whose straps stay under them, and the placer's and repair's
+# wire estimates already go around them.
+proc close_layer {layer_name left bottom right top} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  odb::dbObstruction_create [ord::get_db_block] $layer $left $bottom $right $top
+}
+
+# The ends of the horizontal channel take the histogram wires of two
+# partitions each, about all their horizontal tracks. Its middle is closed on
+# the horizontal layers, so that no other net passes through; those cross the
+# cluster on met5 over the partitions instead.
+set margin [expr {round(10.0 * $dbu)}]
+set west_end [expr {[lindex [pin_extent $west hist_*] 2] + $margin}]
+set east_end [expr {[lindex [pin_extent $east hist_*] 0] - $margin}]
+foreach layer {met1 met3 met5} {
+  close_layer $layer $west_end $south_top $west_right $north_bottom
+  close_layer $layer $east_left $south_top $east_end $north_bottom
+}
+
+# Below the centre the vertical channel is closed on the vertical layers. The
+# centre is reached from the north only, where clk, rst_n and scan_en enter,
+# and the configuration and scan chains of quadrants 2 and 3 go around the
+# ring.
+set lowest_pin [tcl::mathfunc::min {*}[lmap pin {clk rst_n scan_en} {lindex [pin_extent $partitions $pin] 1}]]
+set halo [expr {round($::env(PARTITION_HALO) * $dbu)}]
+set south_end [expr {$lowest_pin - $margin - $halo}]
+foreach layer {met2 met4} {
+  close_layer $layer $west_right [expr {$cluster_bottom + $halo}] $east_left $south_end
+}
+puts [format "Horizontal channel closed from %.2f to %.2f and from %.2f to %.2f um, vertical channel below %.2f um" \
+  [microns $west_end] [microns $west_right] [microns $east_left] [microns $east_end] \
+  [microns $south_end]]
