@@ -26,7 +26,7 @@ package vsf_pkg;
   localparam int SEED_STAGES = 1;           // write-stream registers to the seed lists
   localparam int EAST_STAGES = 2;           // write-stream registers across the die to the east maps
   localparam int RING_STAGES = 2;           // configuration registers around the ring to quadrants 2 and 3
-  localparam int STATUS_STAGES = 1;         // registers on the regional status counts
+  localparam int STATUS_STAGES = 2;         // registers on the regional status counts
   localparam int MERGE_STAGES = 2;          // register slices from the west merge stage to the east
 
   // WORKING CONFIGURATION
