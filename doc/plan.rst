@@ -38,9 +38,18 @@ Data flow
 
 Each link has a receiver with a two-word buffer and the framing check. The ingest aligns the three links on the event number and sends one write stream per layer toward the map controllers, closed by an end-of-event token. The streams run from the west edge to the far column of memories (about 2.3 mm) through register stages, since they carry no latency requirement.
 
+The streams carry only what the memories keep: valid, the end-of-event token, ``z`` and ``phi``, 26 wires each. Each map controller derives the quadrant and bin from the word, and every memory stores the word with 0 in bits [31:24]. Since a token never travels in the same cycle as a cluster, the layer-2 token's word carries the event number to the merge. The configuration reaches quadrants 0 and 1 directly from the registers beside them, and quadrants 2 and 3 down the west and east sides in four 17-bit parts; the ingest opens an event only once both have the set. Status counts are summed in each region before they travel to the registers, over two register stages.
+
 A map controller sits beside its macro. It keeps the fill counts of both halves, writes the fill half on port 0 and serves the partition's reads from the read half on port 1. A quadrant sequencer per quadrant collects the three tokens of an event and the partition's ``event_done``, then starts the partition and switches the quadrant's three read halves together. The ingest opens the next event only after every partition has started the last one closed, which releases the half that the new event fills and keeps one configuration per event in all four quadrants.
 
 Inside a partition, ``window`` reads the seeds of the event in order and computes two 2 by 2 bin windows per seed, on layers 1 and 2, then reads the 16 candidates of each window into a double-buffered candidate store. The 64 work units of a seed are dealt in turn to the ``ENGINES`` triplet engines, each with four compare lanes. Accepted triplets update ``histogram``, which is streamed to the merge at the end of the event. ``quadrant_control`` holds the event sequence and the configuration sampled at the event's start.
+
+The merge's west stage sums quadrants 0 and 2 and sends one 17-bit lane a cycle across the die to the east stage, which adds quadrants 1 and 3 and ranks the bins in rising order into a sorted list of four. The merge needs about 70 cycles an event, against some 2,900 for a full event, so it never limits throughput.
+
+Resets
+~~~~~~
+
+``rst_n`` is registered once in each region of the die (west, north, south, east and the cluster centre), and every unit takes the register of its region. No reset path then crosses the die and a unit in one cycle, and the logic sees the reset one edge late. The partitions' ``rst_n`` comes from the register at the cluster centre. ``axi_rst_n`` stays local to the AXI registers in the north gap.
 
 Seed interval
 ~~~~~~~~~~~~~
@@ -119,3 +128,34 @@ Scan
 ----
 
 Every flop is scanned. Chains hold at most 1,000 flops, never mix clock domains, and are stitched by location after the first global placement. A partition has six chains and the top eight of its own; the top brings the 24 partition chains to its ports beside its own. Clock gates use the sdlclkp cell with its test enable on ``scan_en``, and every gate opens while its domain's reset is asserted, so that a synchronous reset reaches gated registers.
+
+Partition port budgets
+----------------------
+
+Every signal that crosses a partition's edge runs from a register on one side to a register on the other, so each crossing is split between the partition and the top. The memory ring is symmetric about both axes, so the longest route from a partition pin to a memory pin, about 700 um, is the same in all four placements (R0, MY, MX and R180), and one set of budgets serves all four. A flop's clock-to-output at the slow corner (0.68 ns) with 700 um of repeated wire reaches the next D pin in 1.91 ns, with 0.14 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Outside the partition (ns)
+     - Inside the partition (ns)
+     - Reasoning
+   * - memory reads, event, histogram, configuration
+     - 4.81 (inputs and outputs)
+     - 4.51
+     - An input comes from the capture register at ``dout1`` or a top register over up to 700 um (1.9 ns), plus 0.3 ns of port skew; an output goes to the address register at the macro's port-0 corner (about 1.7 ns). The partition's own register and its route to the pin take 1.2 to 1.6 ns. Both sides keep about 2.6 ns of margin.
+   * - ``rst_n``
+     - 3.0
+     - 6.3
+     - The top's reset register sits at the cluster centre (about 1.1 ns and skew). The partition's reset tree to about 4,800 flops and its clock gates needs about 2.5 ns.
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 6.5
+     - 2.8
+     - About 2.9 mm around the ring to quadrants 2 and 3, at about 5.1 ns.
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 30
+     - 19.7
+     - The top's 20 ns port budget plus the same route.
+
+``hist_ready`` is used inside the partition in the cycle it arrives (see the interface note), so its inside share holds about 2.9 ns of logic. Configuration for quadrants 2 and 3 holds only if the last register of its ring transport lies within about 700 um of the partition's pins.

@@ -69,5 +69,7 @@ $(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
 top-place: $(TOP_PLACED_DEF)
 
 # CHECK
-top-check: $(TOP_PLACED_DEF)
+# TOP_CHECK_LAYOUT names another DEF than the placed one.
+TOP_CHECK_LAYOUT ?= $(TOP_PLACED_DEF)
+top-check: $(TOP_CHECK_LAYOUT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/check_top.tcl CHECK_LAYOUT=$<
