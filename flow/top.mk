@@ -24,9 +24,10 @@ TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_WORK=$(TOP_WORK) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) \
 	PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
-	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc NUM_CORES=$(TOP_CORES)
+TOP_CORES ?= 8
 
-.PHONY: top-floorplan top-place top-check
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check
 
 # SRAM VIEWS
 # Run-time copies: the Liberty loses the 0.04 ns slew limit on the address and
@@ -53,7 +54,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	cp $(TOP_NETLIST) $@
 
 # FLOORPLAN
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SRAM_VIEWS) $(TOP_SCRIPTS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SRAM_VIEWS) $(TOP_SCRIPTS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 	$(TOP_FLOW) do-1_synth do-floorplan
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -73,3 +74,20 @@ top-place: $(TOP_PLACED_DEF)
 TOP_CHECK_LAYOUT ?= $(TOP_PLACED_DEF)
 top-check: $(TOP_CHECK_LAYOUT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/check_top.tcl CHECK_LAYOUT=$<
+
+# STAGE INPUTS
+# Each stage after placement waits on a stamp of its scripts and settings,
+# which changes only when their content does.
+TOP_STAMPS := build/stamps/top
+STAMP_FILES_top_cts = $(TOP_CONFIG) $(TOP_SDC) flow/quadrant_padding.tcl flow/top_cts_tap.tcl flow/top_cts.tcl
+STAMP_FILES_top_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
+STAMP_FILES_top_route = $(TOP_CONFIG)
+STAMP_FILES_top_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
+
+# CLOCK TREE
+# The tree with the centre tap, the SRAM clock pins on the register tree,
+# the constraints read again against it, and setup and hold repair.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)_cts.sum $(PARTITION_FAST_LIB)
+	$(TOP_FLOW) do-cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
