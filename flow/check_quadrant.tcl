@@ -247,8 +247,13 @@ verdict [expr {$lowest eq "met1" && $highest eq "met4" && [llength $above] == 0}
   [expr {[llength $above] ? "shapes above $highest: [join [lrange $above 0 9] {, }]" : "settings $lowest to $highest, nothing above $highest"}]
 
 # SCAN CHAINS
+# Repeaters that the tree, the repair and hold fixing put into a chain
 proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlybuf4s[0-9]+|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # Source of a net through buffers: a port name or a driving pin.
@@ -301,7 +306,7 @@ proc clock_root {inst} {
     set cell [$driver getInst]
     if {[$cell findITerm GCLK] ne "NULL"} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[$cell findITerm A] ne "NULL" && [llength [$cell getITerms]] <= 4} {
+    } elseif {[is_buffer $cell] || [is_inverter $cell]} {
       set net [[$cell findITerm A] getNet]
     } else {
       return [$cell getName]

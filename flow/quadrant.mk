@@ -7,6 +7,7 @@ QUADRANT_WORK ?= $(CURDIR)/build/flow/vsf_quadrant
 QUADRANT_RESULTS := $(QUADRANT_WORK)/results/sky130hd/vsf_quadrant/base
 QUADRANT_NETLIST ?= build/synth/vsf_quadrant/synth.v
 QUADRANT_SDC ?= constraints/vsf_quadrant_func.sdc
+PYTHON_EXE ?= python3
 
 # The netlist and constraints are copied in as the flow's synthesis results,
 # and -o keeps the flow from running synthesis again on every call.
@@ -14,25 +15,38 @@ QUADRANT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(QUADRANT_CONFIG) WORK_HOME=$(QUADRA
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(QUADRANT_NETLIST) SDC_FILE=$(CURDIR)/$(QUADRANT_SDC) \
 	-o $(QUADRANT_RESULTS)/1_2_yosys.v -o $(QUADRANT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: quadrant-floorplan quadrant-place quadrant-abstract quadrant-check quadrant-clean
+.PHONY: quadrant-floorplan quadrant-place quadrant-cts quadrant-grt quadrant-route quadrant-final \
+	quadrant-views quadrant-abstract quadrant-check quadrant-clean
+
+# STAGE INPUTS
+# Each stage waits on a stamp of its scripts and settings, which changes only
+# when their content does.
+STAMP_FILES_quadrant_netlist = $(QUADRANT_NETLIST) $(QUADRANT_SDC)
+STAMP_FILES_quadrant_floorplan = $(QUADRANT_CONFIG) flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
+STAMP_FILES_quadrant_place = $(QUADRANT_CONFIG) flow/scan_stitch.tcl
+STAMP_FILES_quadrant_cts = $(QUADRANT_CONFIG) $(QUADRANT_SDC) flow/quadrant_padding.tcl flow/quadrant_cts.tcl
+STAMP_FILES_quadrant_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl
+STAMP_FILES_quadrant_route = $(QUADRANT_CONFIG)
+STAMP_FILES_quadrant_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
+STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/quadrant_views.tcl
+QUADRANT_STAMPS := build/stamps/quadrant
 
 # SYNTHESIS RESULTS
 # A new netlist or new constraints start the layout afresh.
-$(QUADRANT_RESULTS)/1_2_yosys.v: $(QUADRANT_NETLIST) $(QUADRANT_SDC)
+$(QUADRANT_RESULTS)/1_2_yosys.v: $(QUADRANT_STAMPS)_netlist.sum
 	rm -rf $(QUADRANT_RESULTS) $(QUADRANT_WORK)/logs $(QUADRANT_WORK)/reports $(QUADRANT_WORK)/objects
 	mkdir -p $(QUADRANT_RESULTS)
 	cp $(QUADRANT_SDC) $(QUADRANT_RESULTS)/1_2_yosys.sdc
 	cp $(QUADRANT_NETLIST) $@
 
 # FLOORPLAN
-$(QUADRANT_RESULTS)/2_floorplan.odb: $(QUADRANT_RESULTS)/1_2_yosys.v $(QUADRANT_CONFIG) \
-		flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
+$(QUADRANT_RESULTS)/2_floorplan.odb: $(QUADRANT_RESULTS)/1_2_yosys.v $(QUADRANT_STAMPS)_floorplan.sum
 	$(QUADRANT_FLOW) do-1_synth do-floorplan
 
 quadrant-floorplan: $(QUADRANT_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/2_floorplan.odb $(QUADRANT_STAMPS)_place.sum
 	$(QUADRANT_FLOW) do-place
 
 $(QUADRANT_RESULTS)/placed.def: $(QUADRANT_RESULTS)/3_place.odb
@@ -41,29 +55,71 @@ $(QUADRANT_RESULTS)/placed.def: $(QUADRANT_RESULTS)/3_place.odb
 
 quadrant-place: $(QUADRANT_RESULTS)/placed.def
 
+# CLOCK TREE
+# The tree, the constraints read again against it, and the setup and hold
+# repair in the hook after it.
+$(QUADRANT_RESULTS)/4_cts.odb: $(QUADRANT_RESULTS)/3_place.odb $(QUADRANT_STAMPS)_cts.sum
+	$(QUADRANT_FLOW) do-cts
+
+quadrant-cts: $(QUADRANT_RESULTS)/4_cts.odb
+
+# ROUTING
+# Global routing with its repair and the antenna diodes is a stage of its
+# own, so that overflow and timing can be judged before detailed routing.
+$(QUADRANT_RESULTS)/5_1_grt.odb: $(QUADRANT_RESULTS)/4_cts.odb $(QUADRANT_STAMPS)_grt.sum
+	$(QUADRANT_FLOW) do-5_1_grt
+
+quadrant-grt: $(QUADRANT_RESULTS)/5_1_grt.odb
+
+# Detailed routing, the antenna repair after it, and filler cells
+$(QUADRANT_RESULTS)/5_route.odb: $(QUADRANT_RESULTS)/5_1_grt.odb $(QUADRANT_STAMPS)_route.sum
+	$(QUADRANT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+quadrant-route: $(QUADRANT_RESULTS)/5_route.odb
+
+# FINAL
+# The final database, DEF, netlist and report, then the GDS. The streamed
+# GDS has its pin shapes on the pin datatype alone, so they are copied to
+# the drawing datatype for the top's wires and the kit's rule deck.
+$(QUADRANT_RESULTS)/6_final.def: $(QUADRANT_RESULTS)/5_route.odb $(QUADRANT_STAMPS)_final.sum
+	$(QUADRANT_FLOW) do-finish
+
+$(QUADRANT_RESULTS)/6_final.gds: $(QUADRANT_RESULTS)/6_final.def
+	$(QUADRANT_FLOW) do-gds
+	$(PYTHON_EXE) flow/quadrant_gds_pins.py $(QUADRANT_RESULTS)/6_1_merged.gds $@
+
+quadrant-final: $(QUADRANT_RESULTS)/6_final.gds
+
 # VIEWS FOR THE TOP
-# One corner a session, because with several loaded every view gets the slow
-# corner's clock-to-output. The slow session also writes the abstract.
+# The abstract and the timing views of the routed partition. One corner a
+# session, because with several loaded every view gets the slow corner's
+# clock-to-output. The slow session also writes the abstract.
 QUADRANT_VIEWS := $(QUADRANT_RESULTS)/views
 QUADRANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-QUADRANT_VIEW_INPUTS := $(QUADRANT_RESULTS)/3_place.odb $(QUADRANT_SDC) flow/quadrant_views.tcl
-QUADRANT_VIEW = VIEW_DATABASE=$(QUADRANT_RESULTS)/3_place.odb VIEW_SDC=$(QUADRANT_SDC) VIEW_DIR=$(QUADRANT_VIEWS) \
+QUADRANT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+QUADRANT_VIEW_INPUTS := $(QUADRANT_RESULTS)/6_final.def $(QUADRANT_STAMPS)_views.sum
+QUADRANT_VIEW = VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb VIEW_SDC=$(QUADRANT_SDC) VIEW_DIR=$(QUADRANT_VIEWS) \
 	$(PNR_EXE) -exit -no_splash flow/quadrant_views.tcl
 
 $(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib &: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
 	VIEW_CORNER=slow VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		VIEW_LEF=$(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEW)
+		VIEW_RC_RULES=$(QUADRANT_RC_RULES).max.calibre VIEW_LEF=$(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEW)
 
 $(QUADRANT_VIEWS)/vsf_quadrant_typical.lib: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
-	VIEW_CORNER=typical VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(QUADRANT_VIEW)
+	VIEW_CORNER=typical VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+		VIEW_RC_RULES=$(QUADRANT_RC_RULES).nom.calibre $(QUADRANT_VIEW)
 
 $(QUADRANT_VIEWS)/vsf_quadrant_fast.lib: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
-	VIEW_CORNER=fast VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(QUADRANT_VIEW)
+	VIEW_CORNER=fast VIEW_LIBERTY=$(QUADRANT_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+		VIEW_RC_RULES=$(QUADRANT_RC_RULES).min.calibre $(QUADRANT_VIEW)
 
-quadrant-abstract: $(QUADRANT_VIEWS)/vsf_quadrant.lef $(foreach corner,slow typical fast,$(QUADRANT_VIEWS)/vsf_quadrant_$(corner).lib)
+quadrant-views: $(QUADRANT_VIEWS)/vsf_quadrant.lef $(foreach corner,slow typical fast,$(QUADRANT_VIEWS)/vsf_quadrant_$(corner).lib)
+
+# The top reads the routed partition's views
+quadrant-abstract: quadrant-views
 
 # CHECK
 # QUADRANT_CHECK_LAYOUT names another DEF or database than the placed one.

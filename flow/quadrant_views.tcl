@@ -20,13 +20,21 @@ set view_sdc $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # PARASITICS
+# Extracted from the routed wires with the rules of this corner
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+set spef $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).spef
+write_spef $spef
+read_spef $spef
 
 # VIEWS
+# The arcs carry the partition's own clock tree, so the top balances its
+# tree to the partition's flops through them.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 

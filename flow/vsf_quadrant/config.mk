@@ -48,11 +48,42 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # The port budgets follow the built tree, so the constraints are read again
 # after clock tree synthesis and the repair runs there. The flow unsets
 # SDC_FILE before that step, so its path travels under another name.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quadrant_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# An inverter tree reaches the registers sooner at ss than the stock
+# buffers (2.12 to 2.24 ns against 2.27 to 2.39 ns), within the plan's
+# 2.3 ns and with 0.12 ns of skew.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+
+# REPAIR MARGINS
+# Hold is repaired at the fast corner with margin for extraction, and setup
+# keeps a little in hand for the difference between estimated and
+# extracted wires.
+export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
+
+# Points of utilization that setup repair may add after the clock tree
+export SETUP_REPAIR_AREA = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quadrant_route.tcl
 export OR_SEED = 17
+
+# ANTENNAS
+# The global-route repair runs in its own hook with a ratio margin. The
+# repair after detailed routing stays as the flow has it.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quadrant_antenna.tcl
+
+# FINAL
+# Extraction for the final report at the slow corner's wires. The grid is
+# fed at the partition's met4 pins.
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export PWR_NETS_VOLTAGES = VPWR 1.6
+export GND_NETS_VOLTAGES = VGND 0.0

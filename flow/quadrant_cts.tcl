@@ -1,0 +1,49 @@
+# CONSTRAINTS
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Scan enable is left free while the flow repairs, so that the short shift
+# paths between neighbouring flops get their hold repaired too. Sign-off
+# holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# UTILIZATION
+# Cell area over the core, taps included
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+}
+
+# REPAIR
+# Setup repair sizes cells across the whole design when any end fails, and
+# took 10% more area for a handful of ends 0.2 ns short. A ceiling a few
+# points above the tree's utilization keeps room for hold cells and routing.
+estimate_parasitics -placement
+set setup_ceiling [expr {[core_utilization] + $::env(SETUP_REPAIR_AREA)}]
+puts [format "Setup repair ceiling %.1f%% of the core" $setup_ceiling]
+repair_timing_helper -setup -max_utilization $setup_ceiling
+repair_timing_helper -hold
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "Utilization after repair %.1f%%" [core_utilization]]
+
+# REPORT
+foreach corner {slow fast} {
+  report_clock_latency -clock clk -corner $corner -digits 3
+  report_clock_skew -clock clk -corner $corner -digits 3
+}
+report_tns -digits 3
+report_check_types -max_delay -corner slow -digits 3
+report_check_types -min_delay -corner fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
