@@ -306,7 +306,9 @@ module histogram_merge
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // Judged at the falling edge, on the state that the last rising edge left, so that the
+  // unknown state before the first reset never reaches a check.
+  always @(negedge clk) begin
     if (east_rst_n) begin
       if (take)
         assert (last == east_last);

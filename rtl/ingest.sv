@@ -242,7 +242,9 @@ module ingest (
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // Judged at the falling edge, on the state that the last rising edge left, so that the
+  // unknown state before the first reset never reaches a check.
+  always @(negedge clk) begin
     if (rst_n) begin
       for (int link = 0; link < 3; link++)
         if (link_state[link] == WAITING && word_valid[link])

@@ -155,7 +155,9 @@ module map_controller #(
     check_address[3] <= check_address[2];
   end
 
-  always_ff @(posedge clk) begin
+  // Judged at the falling edge, on the state that the last rising edge left, so that the
+  // unknown state before the first reset never reaches a check.
+  always @(negedge clk) begin
     if (rst_n) begin
       if (check_read[1])
         assert (!read_select_n && read_address_held == check_address[1]);
@@ -164,7 +166,7 @@ module map_controller #(
   end
 
   // HALF CHECKS
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       if (write_valid)
         assert (fill_half != read_half);

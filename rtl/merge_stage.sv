@@ -66,7 +66,9 @@ module merge_stage (
   end
 
   // CHECKS
-  always_ff @(posedge clk)
+  // Judged at the falling edge, on the state that the last rising edge left, so that the
+  // unknown state before the first reset never reaches a check.
+  always @(negedge clk)
     if (rst_n && take)
       assert (first_valid && second_valid && first_last == second_last);
 

@@ -25,7 +25,9 @@ module sram_seed (
   );
 
   // PORT CONFLICT
-  always_ff @(posedge clk)
+  // Judged at the falling edge, on the state that the last rising edge left, so that the
+  // unknown state before the first reset never reaches a check.
+  always @(negedge clk)
     if (rst_n && !write_select_n && !read_select_n)
       assert (write_address != read_address);
 

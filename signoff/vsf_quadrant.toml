@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["seed_data[24]", "seed_data[25]", "seed_data[26]", "seed_data[27]", "seed_data[28]", "seed_data[29]", "seed_data[30]", "seed_data[31]", "map1_data[24]", "map1_data[25]", "map1_data[26]", "map1_data[27]", "map1_data[28]", "map1_data[29]", "map1_data[30]", "map1_data[31]", "map2_data[24]", "map2_data[25]", "map2_data[26]", "map2_data[27]", "map2_data[28]", "map2_data[29]", "map2_data[30]", "map2_data[31]"]
+reason = "the memories store 0 in bits 31:24 (interface specification, Event flow), so the partition reads only z and phi"
+
 # TIMING
 [timing]
 max_slew_ns = 0.5
