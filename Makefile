@@ -22,6 +22,8 @@ FORCE:
 # TOOLS AND STAGES
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
+-include tools/equiv.mk
 -include $(wildcard flow/*.mk)
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)

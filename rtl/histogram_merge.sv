@@ -264,9 +264,17 @@ module histogram_merge
   end
 
   always_ff @(posedge clk) begin
-    if (load_word) begin
+    if (!east_rst_n) begin
+      vertex_bop <= 1'b0;
+      vertex_eop <= 1'b0;
+    end else if (load_word) begin
       vertex_bop <= word_index == 3'd0;
       vertex_eop <= word_index == 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_word) begin
       if (word_index == 3'd0)
         vertex_data <= {16'd0, header_queue[queue_read]};
       else

@@ -1,0 +1,1 @@
+tests/reset/quadrant_reset_tb.sv
