@@ -48,7 +48,8 @@ set_dont_touch $clock_gates
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check of the laid-out netlist
+synthesize -stages $out_dir/stages
 
 # REPORTS
 report_results
