@@ -14,6 +14,7 @@ PARTITION_VIEWS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/
 PARTITION_LEF ?= $(PARTITION_VIEWS)/vsf_quadrant.lef
 PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/vsf_quadrant_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/vsf_quadrant_fast.lib
+PARTITION_GDS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base/6_final.gds
 
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/base
 TOP_PLACED_DEF := $(TOP_WORK)/vsf_top_placed.def
@@ -23,11 +24,11 @@ TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_
 # and -o keeps the flow from running synthesis again on every call.
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_WORK=$(TOP_WORK) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) \
-	PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
+	PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) PARTITION_GDS=$(PARTITION_GDS) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc NUM_CORES=$(TOP_CORES)
 TOP_CORES ?= 8
 
-.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check top-clock-insertion
 
 # SRAM VIEWS
 # Run-time copies: the Liberty loses the 0.04 ns slew limit on the address and
@@ -81,7 +82,7 @@ top-check: $(TOP_CHECK_LAYOUT)
 TOP_STAMPS := build/stamps/top
 STAMP_FILES_top_cts = $(TOP_CONFIG) $(TOP_SDC) flow/quadrant_padding.tcl flow/top_cts_tap.tcl flow/top_cts.tcl
 STAMP_FILES_top_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
-STAMP_FILES_top_route = $(TOP_CONFIG)
+STAMP_FILES_top_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
 STAMP_FILES_top_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
 
 # CLOCK TREE
@@ -91,3 +92,47 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)_cts.sum $(PAR
 	$(TOP_FLOW) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# ROUTING
+# Global routing with its repair and the antenna diodes is a stage of its
+# own, so that overflow and timing can be judged before detailed routing.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)_grt.sum
+	$(TOP_FLOW) do-5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed routing, the antenna repair after it, and filler cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)_route.sum
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# FINAL
+# The final database, DEF, netlist, SPEF and report, then the GDS with the
+# SRAMs' and the partition's GDS merged in. The streamed GDS has the top's
+# own pin shapes on the pin datatype alone, so they are copied to the drawing
+# datatype as in the partition's.
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)_final.sum
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(PARTITION_GDS)
+	$(TOP_FLOW) do-gds
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/quadrant_gds_pins.py $(TOP_RESULTS)/6_1_merged.gds $@
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# CLOCK INSERTION
+# Insertion delay at ss from the clk pin to every flop and SRAM through both
+# levels, on the routed netlists and their extracted parasitics, with the
+# specification's limits for the report.
+TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PARTITION_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
+STA_EXE ?= sta
+
+top-clock-insertion: $(TOP_RESULTS)/6_final.def
+	set -o pipefail; SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	SRAM_LIBS="$(filter %.lib,$(TOP_SRAM_VIEWS))" \
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	INSERTION_LIMIT=6.8 PARTITION_PIN_BUDGET=2.5 \
+	$(STA_EXE) -exit -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_WORK)/clock_insertion.log

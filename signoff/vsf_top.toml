@@ -1,6 +1,7 @@
 include = "signoff/vsf_top.limits.toml"
 design = "designs/vsf_top.json"
 related_clocks = [["clk", "axi_clk"]]
+patience = 3
 
 [files]
 synth = "build/synth/vsf_top/synth.v"
