@@ -17,7 +17,7 @@ KIND_END = 2
 NO_POLL = 0xFFFFFFFF
 TRACKED = 0xFFFFFFFF
 
-LINK_DEPTH = 4096           # entries a link file may hold
+LINK_DEPTH = 8192           # entries a link file may hold
 RECORD_DEPTH = 4096         # lines of the expected vertex file
 HEADER_LIMIT = 1024         # headers a link may carry in one run
 
@@ -194,6 +194,109 @@ def exact_event(rng, config, pairs=16):
             placed += 1
         if placed < pairs // 2:
             raise ValueError("exact event: too few pairs fit the windows")
+
+    for layer in layers:
+        rng.shuffle(layer)
+    return layers
+
+
+def split_event(rng, config, targets, pattern):
+    """One seed in each quadrant whose layer-1 candidates feed two histogram bins.
+
+    The configuration has ratios of 1.0, extrap 0, back 1.0 and wide tolerances, so both
+    windows sit on the cell corner nearest the seed, every pair passes and the bin of a
+    layer-1 candidate is (2 z0 - z1 - beam_z + 512) >> 4. Candidate m (window order, slot
+    m mod 4 of window bin m / 4) goes to targets[quadrant] where pattern[m] is set, else
+    three bins above it (lower z cell) or below it (upper z cell). Every candidate gets
+    16 triplets, four in each work unit.
+    """
+    layers = [[], [], []]
+    for quadrant in range(4):
+        target = targets[quadrant]
+
+        # 2 z0 - beam_z + 512 - 16 target = corner + offset puts the target's z1 range
+        # across the cell edge
+        offset = 8 - (config.beam_z & 1)
+        rest = offset + 16 * target + config.beam_z - 512
+        corner_z = min(max((rest + 128) >> 8 << 8, 256), 3840)
+        z0 = (corner_z + rest) // 2
+        if not corner_z - 128 <= z0 < corner_z + 128:
+            raise ValueError("split event: seed too far from its corner")
+        top = 2 * z0 - config.beam_z + 512
+
+        corner_phi = quadrant * 1024 + rng.choice((256, 512, 768))
+        layers[0].append((z0, corner_phi + rng.randint(-100, 99), rng.randint(0, 255)))
+
+        for index in range(16):
+            upper_z = index >= 8
+            upper_phi = (index >> 2) & 1
+            if pattern[index]:
+                bin_index = target
+            else:
+                bin_index = target - 3 if upper_z else target + 3
+            low = top - 16 * bin_index - 15
+            high = top - 16 * bin_index
+            if upper_z:
+                low = max(low, corner_z)
+            else:
+                high = min(high, corner_z - 1)
+            z1 = rng.randint(low, high)
+            phi1 = corner_phi + (rng.randint(0, 99) if upper_phi else -rng.randint(1, 100))
+            layers[1].append((z1, phi1, rng.randint(0, 255)))
+
+            z2 = corner_z + (rng.randint(0, 99) if upper_z else -rng.randint(1, 100))
+            phi2 = corner_phi + (rng.randint(0, 99) if upper_phi else -rng.randint(1, 100))
+            layers[2].append((z2, phi2, rng.randint(0, 255)))
+    return layers
+
+
+def boundary_seeds(config):
+    """Seeds of one configuration whose zc (equal ratios) falls on a start cell's rounding edge.
+
+    Returns two lists of z0 with zc = 256 m + 128 (start m) and zc = 256 m + 127
+    (start m - 1), for m of 1 to 14, so that a start one cell off stays inside the grid.
+    """
+    upper = []
+    lower = []
+    for z0 in range(4096):
+        zc = config.beam_z + (((z0 - config.beam_z) * config.ratio1) >> 8)
+        if not 256 + 127 <= zc <= 14 * 256 + 128:
+            continue
+        if zc & 0xFF == 0x80:
+            upper.append(z0)
+        elif zc & 0xFF == 0x7F:
+            lower.append(z0)
+    return upper, lower
+
+
+def boundary_event(rng, config, sides):
+    """One seed a quadrant with zc and phi exactly on the edge where a start cell rounds.
+
+    The configuration has equal ratios, extrap 0, back 0 and wide tolerances. sides gives
+    (z upper, phi upper) for each quadrant: an upper seed starts its window at the cell of
+    zc (or phi), a lower one a cell below. Four clusters a layer lie in the one window bin
+    that the rounding decides: row zs + 1 for an upper z seed, row zs for a lower one, and
+    the same for phi. Each seed gives 16 triplets in the bin of its z0, or outside the
+    histogram, where TRIPLETS_DROPPED counts them.
+    """
+    upper, lower = boundary_seeds(config)
+    layers = [[], [], []]
+    for quadrant in range(4):
+        upper_z, upper_phi = sides[quadrant]
+        z0 = rng.choice(upper if upper_z else lower)
+        zc = config.beam_z + (((z0 - config.beam_z) * config.ratio1) >> 8)
+        row = (zc >> 8) + 1 if upper_z else (zc >> 8) - 1
+
+        cell = rng.choice((1, 2))
+        p = cell * 256 + (128 if upper_phi else 127)
+        column = cell + 1 if upper_phi else cell - 1
+        layers[0].append((z0, quadrant * 1024 + p, rng.randint(0, 255)))
+
+        for layer in (1, 2):
+            for _ in range(4):
+                z = row * 256 + rng.randint(0, 255)
+                phi = quadrant * 1024 + column * 256 + rng.randint(0, 255)
+                layers[layer].append((z, phi, rng.randint(0, 255)))
 
     for layer in layers:
         rng.shuffle(layer)
@@ -488,7 +591,11 @@ def overflow():
     exact_high = Config(ratio1=0x200, ratio2=0x3AB, extrap=0x1AB, back=0x000, tol_z=0x00, tol_phi=0x00)
     exact_low = Config(ratio1=0x180, ratio2=0x2AA, extrap=0x254, back=0x000, tol_z=0x00, tol_phi=0x00)
     hot = Config(ratio1=0x100, ratio2=0x100, extrap=0x000, back=0x000, tol_z=0xFF, tol_phi=0xFF)
-    case = Case("overflow", [DEFAULT_CONFIG, wide, high_end, low_end, odd, exact_high, exact_low, hot], seed=401)
+    split = Config(ratio1=0x100, ratio2=0x100, extrap=0x000, back=0x100, tol_z=0xFF, tol_phi=0xFF)
+    edges = [Config(beam_z=beam_z, ratio1=ratio, ratio2=ratio, extrap=0x000, back=0x000, tol_z=0xFF, tol_phi=0xFF)
+             for beam_z, ratio in ((0x7A5, 0x3FF), (0x81B, 0x2AA), (0x846, 0x155), (0x7D9, 0x0CB))]
+    case = Case("overflow", [DEFAULT_CONFIG, wide, high_end, low_end, odd, exact_high, exact_low, hot, split] + edges,
+                seed=401)
     rng = case.rng
     geometry = Geometry(DEFAULT_CONFIG)
     beam = DEFAULT_CONFIG.beam_z
@@ -571,8 +678,32 @@ def overflow():
         per_quadrant = [counts[quadrant:] + counts[:quadrant] for quadrant in range(4)]
         case.event(number, hot_bin_event(rng, hot, targets, per_quadrant))
         number += 1
-    phases = [0, 1, 2, 2, 3, 4, 4, 5, 5, 6, 6]
-    choices = lambda index: [phases[index]] if index < len(phases) else [7]
+    phases = [0, 1, 2, 2, 3, 4, 4, 5, 5, 6, 6] + [7] * (number - 0x0710)
+    case.sync()
+
+    # every bin of every quadrant as a peak while the engines add 4, 8 or 12 to it in one
+    # cycle, alone or together: units are dealt to the engines in turn, and the pattern
+    # holds every combination of three neighbouring candidates in and out of the bin
+    sequence = (0, 0, 0, 1, 0, 1, 1, 1) * 2
+    for base in range(64):
+        turn = rng.randint(0, 15)
+        pattern = sequence[turn:] + sequence[:turn]
+        targets = [(base + 16 * quadrant) % 64 for quadrant in range(4)]
+        case.event(number, split_event(rng, split, targets, pattern))
+        phases.append(8)
+        number += 1
+
+    # seeds exactly on the rounding edges of the window start cells, with ratios and beam
+    # positions that use every bit
+    for config_id in range(9, 9 + len(edges)):
+        case.sync()
+        for index in range(4):
+            sides = [((index + quadrant) % 2 == 0, (index // 2 + quadrant) % 2 == 0) for quadrant in range(4)]
+            case.event(number, boundary_event(rng, case.configs[config_id], sides))
+            phases.append(config_id)
+            number += 1
+
+    choices = lambda index: [phases[index]]
     case.checkpoint(case.expect(start, case.mark(), choices))
     return case
 
@@ -615,7 +746,22 @@ def core_reset():
     case.event(0x0505, random_event(rng, geometry, after.beam_z, tracks=(8, 14), noise=(4, 8)))
     case.event(0x0506, random_event(rng, geometry, after.beam_z, tracks=(4, 8), noise=(4, 8)))
     case.event(0x0507, random_event(rng, geometry, after.beam_z, tracks=(4, 8), noise=(4, 8)))
-    case.checkpoint(case.expect(reset_end, case.mark(), every(2)))
+    second = case.sync()
+    case.checkpoint(case.expect(reset_end, second, every(2)))
+
+    # a reset of two cycles while every quadrant's engines are busy, with the links between
+    # packets, and the next event offered in the first cycle after it
+    layers = random_event(rng, geometry, after.beam_z, tracks=(8, 12), noise=(8, 12))
+    layers[0] += [noise_cluster(rng, quadrant) for quadrant in range(4) for _ in range(64)]
+    rng.shuffle(layers[0])
+    case.event(0x0508, layers)
+    case.sync(poll=False)
+
+    case.new_phase()
+    short_end = case.mark()
+    for number in (0x0509, 0x050A):
+        case.event(number, random_event(rng, geometry, beam, tracks=(8, 12), noise=(4, 8)))
+    case.checkpoint(case.expect(short_end, case.mark(), every(0)))
     return case
 
 

@@ -2,7 +2,7 @@
 module vsf_tb;
 
   // SIZES
-  localparam int LINK_DEPTH = 4096;
+  localparam int LINK_DEPTH = 8192;
   localparam int RECORD_DEPTH = 4096;
   localparam int STATUS_DEPTH = 64;
   localparam int CONFIG_DEPTH = 64;
@@ -15,6 +15,13 @@ module vsf_tb;
   localparam int LINK_STALL_CYCLES = 20000;
   localparam int AXI_WAIT_CYCLES = 64;      // axi_clk cycles for a handshake
   localparam int ERRORS_SHOWN = 20;
+
+  // THROUGHPUT
+  // A full-window seed takes the engines' share of its 64 units, or the reads of the next
+  // window if they take longer.
+  localparam int ENGINE_CYCLES = (vsf_pkg::UNITS + vsf_pkg::ENGINES - 1) / vsf_pkg::ENGINES;
+  localparam int WINDOW_READ_CYCLES = 20;   // 16 reads and the read latency
+  localparam int SEED_INTERVAL_LIMIT = ENGINE_CYCLES > WINDOW_READ_CYCLES ? ENGINE_CYCLES : WINDOW_READ_CYCLES;
 
   // A header accepted this many cycles after a COMMIT handshake must see the commit. It
   // covers the pending copy and the ingest's own registers ahead of the opening.
@@ -864,6 +871,11 @@ module vsf_tb;
       $display("FIGURE seed_interval_cycles %0d", (long_events - short_events) / 128);
     else
       $display("FIGURE seed_interval_cycles %0.2f", real'(long_events - short_events) / 128.0);
+
+    // stated seed interval
+    if (long_events - short_events > 128 * SEED_INTERVAL_LIMIT)
+      report_error($sformatf("a full-window seed takes %0.2f cycles, more than %0d",
+                      real'(long_events - short_events) / 128.0, SEED_INTERVAL_LIMIT));
     end_run(0);
   endtask
 
@@ -897,6 +909,7 @@ module vsf_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit commit_done;
+    int expected_groups;
 
     ready_mode = READY_RANDOM;
     start_run();
@@ -954,7 +967,27 @@ module vsf_tb;
       report_error("COMMIT accepted before the core reset ended");
     wait_clocks(4);
     expect_read(ADDRESS_STATUS, 32'h2, "STATUS after the core reset, with the commit pending");
-    end_run(1);
+
+    // every packet of the events after the reset is out before the next stretch
+    wait_sync(3);
+    expected_groups = poll_group_base + int'(sync_value[0]);
+    wait_groups(expected_groups);
+    check_counters(1);
+    release_links(3);
+
+    // a reset of two cycles while the engines work on an event, and a link word in the
+    // first cycle after it
+    wait_sync(4);
+    wait_clocks(300);
+    if (word_count != 0 || next_group != expected_groups)
+      report_error("a vertex packet came out of the event in flight");
+    rst_n = 1'b0;
+    wait_clocks(2);
+    rst_n = 1'b1;
+    core_reset_end = cycle;
+    vertex_after_reset(expected_groups);
+    release_links(4);
+    end_run(2);
   endtask
 
   task automatic axi_reset_pulse();
