@@ -29,7 +29,7 @@ include tools/tools.mk
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
 
 # The top is laid out around the placed partition's abstract and timing view
-top-floorplan top-place: build/synth/vsf_top/synth.v quadrant-abstract
+top-floorplan top-place top-cts top-grt top-route top-final: build/synth/vsf_top/synth.v quadrant-abstract
 
 floorplan: quadrant-floorplan top-floorplan
 
@@ -64,6 +64,8 @@ signoff-early-synth-%: build/synth/%/synth.v
 signoff: all
 	signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant
 	signoff run signoff/vsf_top.toml --out build/signoff/vsf_top
+	$(MAKE) own-checks equiv top-clock-insertion
+	python3 flow/route_gate.py
 
 signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))
 
@@ -71,23 +73,47 @@ signoff-config-%:
 	signoff validate signoff/$*.toml
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_cfg/$*
 
-all: synth place
+all: synth place route handoff
 
-.PHONY: all synth floorplan place bench check signoff-early signoff signoff-config FORCE
+route: quadrant-final quadrant-views top-final
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of the partition,
+# and GDS, netlist, parasitics and constraints of the top
+HANDOFF := build/handoff
+
+handoff: route
+	mkdir -p $(HANDOFF)/vsf_quadrant $(HANDOFF)/vsf_top
+	cp $(QUADRANT_RESULTS)/6_final.gds $(HANDOFF)/vsf_quadrant/vsf_quadrant.gds
+	cp $(QUADRANT_RESULTS)/6_final.v $(HANDOFF)/vsf_quadrant/vsf_quadrant.v
+	cp $(QUADRANT_RESULTS)/views/vsf_quadrant.lef $(QUADRANT_RESULTS)/views/vsf_quadrant_*.lib $(QUADRANT_RESULTS)/views/*.spef $(HANDOFF)/vsf_quadrant/
+	cp constraints/vsf_quadrant_*.sdc $(HANDOFF)/vsf_quadrant/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vsf_top/vsf_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vsf_top/vsf_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vsf_top/vsf_top.spef
+	cp constraints/vsf_top_*.sdc $(HANDOFF)/vsf_top/
+
+.PHONY: all synth floorplan place route handoff bench check signoff-early signoff signoff-config FORCE
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, then the layout through placement, the floorplan
-# checks on the placed design and on deliberately damaged copies, and early sign-off.
+# Function checks at both levels; the layout through detailed routing at both levels;
+# the floorplan checks on the placed designs and on damaged copies; router DRC and slack
+# against signoff/pending; equivalence of the last netlists; the scan and reset runs; and
+# early sign-off on the placed designs.
 ci: ci-function ci-layout
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function
 
-ci-layout: synth place quadrant-abstract
+ci-layout: synth place route
 	$(MAKE) check
 	$(MAKE) check-faults
+	python3 flow/route_gate.py
+	$(MAKE) equiv
+	$(MAKE) own-checks
+	$(MAKE) own-checks-faults
 	$(MAKE) signoff-early
 
 # Each check must fail on a placed DEF with one planted fault
