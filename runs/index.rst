@@ -78,3 +78,21 @@ One row per run that decided something; each record gives the cause, the fix and
      - 
      - 
      - 6.757 mm2, 17.6% of free core
+   * - 005
+     - ``vsf_quadrant``
+     - GDS, whole sign-off
+     - +0.149 (extracted)
+     - 0
+     - +0.131 at ff
+     - 0
+     - 0
+     - 72.3% with taps
+   * - 006
+     - ``vsf_top``
+     - GDS, whole sign-off
+     - +0.594 (extracted)
+     - 0
+     - +0.083 at ff
+     - 0
+     - 0
+     - 6.757 mm2, 77.6%
