@@ -103,6 +103,11 @@ A partition is sized for 60% utilization of its netlist with scan flops mapped, 
 
 The outline is fixed at RTL freeze from the measured partition size.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b4b2156. The measured partition is 599.84 by 688.16 um (its scan-mapped netlist at 60%), and with it the die is 2,766.44 by 2,442.56 um: 6.757 mm2 and an aspect ratio of 1.133. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 66.60 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. A later change to the design is made as an ECO on the routed database, with any RTL change as a patch applied to a copy.
+
 Channels
 ~~~~~~~~
 
