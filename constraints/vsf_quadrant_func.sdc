@@ -22,6 +22,8 @@ set_max_transition 0.5 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
+# The top's first buffer on a histogram output stands about 150 um away, past the channel mouth
+set_load 0.040 [get_ports hist_data*]
 
 # PORT BUDGETS
 # Each data port ends at a register on both sides. The top's share is half the period, which covers its register and up to 700 um of wire in every placement.
@@ -31,11 +33,16 @@ set top_share [expr {$core_period / 2}]
 
 # Memory reads, event, histogram and configuration
 set data_inputs [get_ports {seed_data* seed_valid map1_data* map1_valid map2_data* map2_valid event_start seed_count* hist_ready cfg_*}]
-set data_outputs [get_ports {seed_read seed_addr* map1_read map1_addr* map2_read map2_addr* event_done hist_valid hist_last hist_data*}]
+set data_outputs [get_ports {seed_read seed_addr* map1_read map1_addr* map2_read map2_addr* event_done}]
 set_input_delay {*}$core -max $top_share $data_inputs
 set_input_delay {*}$core -min 0.0 $data_inputs
 set_output_delay {*}$core -max $top_share $data_outputs
 set_output_delay {*}$core -min 0.0 $data_outputs
+
+# Histogram outputs leave the partition straight from a register, and the top adds the first merge sum behind up to 2 mm of wire, so the top takes 7.3 ns.
+set hist_outputs [get_ports {hist_valid hist_last hist_data*}]
+set_output_delay {*}$core -max 7.3 $hist_outputs
+set_output_delay {*}$core -min 0.0 $hist_outputs
 
 # Reset from the top's register at the cluster centre
 set_input_delay {*}$core -max 3.0 [get_ports rst_n]

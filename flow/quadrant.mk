@@ -25,11 +25,14 @@ STAMP_FILES_quadrant_netlist = $(QUADRANT_NETLIST) $(QUADRANT_SDC)
 STAMP_FILES_quadrant_floorplan = $(QUADRANT_CONFIG) flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
 STAMP_FILES_quadrant_place = $(QUADRANT_CONFIG) flow/scan_stitch.tcl
 STAMP_FILES_quadrant_cts = $(QUADRANT_CONFIG) $(QUADRANT_SDC) flow/quadrant_padding.tcl flow/quadrant_cts.tcl
-STAMP_FILES_quadrant_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl
+STAMP_FILES_quadrant_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl flow/quadrant_diodes.tcl
 STAMP_FILES_quadrant_route = $(QUADRANT_CONFIG)
 STAMP_FILES_quadrant_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
 STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/quadrant_views.tcl
 QUADRANT_STAMPS := build/stamps/quadrant
+
+# The netlist is read for its checksum, so it is made first
+$(QUADRANT_STAMPS)_netlist.sum: $(QUADRANT_NETLIST)
 
 # SYNTHESIS RESULTS
 # A new netlist or new constraints start the layout afresh.

@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment met1 0.1
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
+
+# INPUT DIODES
+source $::env(PROJECT_ROOT)/flow/quadrant_diodes.tcl

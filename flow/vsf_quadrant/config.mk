@@ -65,6 +65,11 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
+# Slew and load repair aim a little under the limits, since routed wires
+# left nine pins up to 0.53 ns against the 0.5 ns limit at ss.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # Points of utilization that setup repair may add after the clock tree
 export SETUP_REPAIR_AREA = 3
 
