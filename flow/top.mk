@@ -46,16 +46,34 @@ $(TOP_WORK)/macros/%.lef: $(SRAM_ROOT)/lef/%.lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# STAGE INPUTS
+# Each stage waits on a stamp of its scripts, settings and views, which
+# changes only when their content does. The files that a stamp reads are
+# made first.
+TOP_STAMPS := build/stamps/top
+STAMP_FILES_top_netlist = $(TOP_NETLIST) $(TOP_SDC)
+STAMP_FILES_top_floorplan = $(TOP_SCRIPTS) $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+STAMP_FILES_top_cts = $(TOP_CONFIG) $(TOP_SDC) $(PARTITION_FAST_LIB) flow/quadrant_padding.tcl flow/top_cts_tap.tcl flow/top_cts.tcl
+STAMP_FILES_top_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
+STAMP_FILES_top_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
+STAMP_FILES_top_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
+STAMP_FILES_top_gds = $(PARTITION_GDS) flow/quadrant_gds_pins.py
+
+$(TOP_STAMPS)_netlist.sum: $(patsubst $(TOP_PROJECT_ROOT)/%,%,$(TOP_NETLIST))
+$(TOP_STAMPS)_floorplan.sum: $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+$(TOP_STAMPS)_cts.sum: $(PARTITION_FAST_LIB)
+$(TOP_STAMPS)_gds.sum: $(PARTITION_GDS)
+
 # SYNTHESIS RESULTS
 # A new netlist or new constraints start the layout afresh.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)_netlist.sum
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
 
 # FLOORPLAN
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SRAM_VIEWS) $(TOP_SCRIPTS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)_floorplan.sum
 	$(TOP_FLOW) do-1_synth do-floorplan
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -76,19 +94,10 @@ TOP_CHECK_LAYOUT ?= $(TOP_PLACED_DEF)
 top-check: $(TOP_CHECK_LAYOUT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/check_top.tcl CHECK_LAYOUT=$<
 
-# STAGE INPUTS
-# Each stage after placement waits on a stamp of its scripts and settings,
-# which changes only when their content does.
-TOP_STAMPS := build/stamps/top
-STAMP_FILES_top_cts = $(TOP_CONFIG) $(TOP_SDC) flow/quadrant_padding.tcl flow/top_cts_tap.tcl flow/top_cts.tcl
-STAMP_FILES_top_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
-STAMP_FILES_top_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
-STAMP_FILES_top_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
-
 # CLOCK TREE
 # The tree with the centre tap, the SRAM clock pins on the register tree,
 # the constraints read again against it, and setup and hold repair.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)_cts.sum $(PARTITION_FAST_LIB)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)_cts.sum
 	$(TOP_FLOW) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -115,7 +124,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)_final.sum
 	$(TOP_FLOW) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(PARTITION_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_STAMPS)_gds.sum
 	$(TOP_FLOW) do-gds
 	$(PYTHON_EXE) $(TOP_FLOW_DIR)/quadrant_gds_pins.py $(TOP_RESULTS)/6_1_merged.gds $@
 
@@ -127,7 +136,6 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # specification's limits for the report.
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PARTITION_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
-STA_EXE ?= sta
 
 top-clock-insertion: $(TOP_RESULTS)/6_final.def
 	set -o pipefail; SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -135,4 +143,5 @@ top-clock-insertion: $(TOP_RESULTS)/6_final.def
 	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
 	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	INSERTION_LIMIT=6.8 PARTITION_PIN_BUDGET=2.5 \
-	$(STA_EXE) -exit -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_WORK)/clock_insertion.log
+	$(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_WORK)/clock_insertion.log
+	grep -q '^PASS' $(TOP_WORK)/clock_insertion.log
