@@ -64,7 +64,7 @@ signoff-early-synth-%: build/synth/%/synth.v
 signoff: all
 	signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant
 	signoff run signoff/vsf_top.toml --out build/signoff/vsf_top
-	$(MAKE) own-checks equiv top-clock-insertion
+	$(MAKE) own-checks equiv top-clock-insertion flat-timing
 	python3 flow/route_gate.py
 
 signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))

@@ -7,7 +7,7 @@ foreach lib $::env(SRAM_LIBS) {
 }
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
-link_design vsf_top
+link_design -hier vsf_top
 
 # PARASITICS
 # The top's own extraction, and the partition's for each copy by its path
@@ -106,3 +106,10 @@ foreach clock [lsort [dict keys $port_arrivals]] {
     $clock [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
     [expr {max($mean - [lindex $values 0], [lindex $values end] - $mean)}]]
 }
+
+# VERDICT
+if {[lindex $latest 0] > $::env(INSERTION_LIMIT)} {
+  puts "FAIL: insertion delay over the limit"
+  exit 1
+}
+puts "PASS: insertion delay within the limit"

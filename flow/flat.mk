@@ -1,0 +1,53 @@
+# FLAT TIMING
+# Both levels' routed netlists and extracted parasitics, timed as one design:
+# setup at ss and hold at ff, each in a session of its own, with the
+# partition's port budgets held against the top's share of every crossing.
+FLAT_WORK ?= $(CURDIR)/build/flat
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/flow/vsf_top/results/sky130hd/vsf_top/base
+FLAT_PARTITION_RESULTS ?= $(CURDIR)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
+FLAT_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+FLAT_SRAM_LIBS ?= $(foreach name,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(CURDIR)/build/flow/vsf_top/macros/$(name)_TT_1p8V_25C.lib)
+FLAT_THREADS ?= 2
+
+
+# Each corner reads wires extracted with its own rules: maximum RC with the
+# slow cells and minimum RC with the fast ones. The partition's come from its
+# timing views, the top's from an extraction of its own.
+FLAT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+FLAT_RC_ss := max
+FLAT_RC_ff := min
+FLAT_VIEW_ss := slow
+FLAT_VIEW_ff := fast
+FLAT_LIBERTY_ss := $(FLAT_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FLAT_LIBERTY_ff := $(FLAT_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+FLAT_COPIES := u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3
+
+.PHONY: flat-timing flat-timing-ss flat-timing-ff
+.SECONDARY: $(FLAT_WORK)/top/vsf_top_ss.spef $(FLAT_WORK)/top/vsf_top_ff.spef $(FLAT_WORK)/flat/vsf_top_ss.spef $(FLAT_WORK)/flat/vsf_top_ff.spef
+
+# The top's wires at each corner
+$(FLAT_WORK)/top/vsf_top_%.spef: $(FLAT_TOP_RESULTS)/6_final.odb flow/flat_extract.tcl
+	mkdir -p $(@D)
+	EXTRACT_DATABASE=$< EXTRACT_RC_RULES=$(FLAT_RC_RULES).$(FLAT_RC_$*).calibre EXTRACT_SPEF=$@ \
+		$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_extract.tcl > $(@D)/extract_$*.log 2>&1
+	test -s $@
+
+# Each copy's parasitics under its path, joined to the top's at its pins
+$(FLAT_WORK)/flat/vsf_top_%.spef: $(FLAT_WORK)/top/vsf_top_%.spef $(FLAT_PARTITION_RESULTS)/views/vsf_quadrant_slow.lib \
+	$(FLAT_PARTITION_RESULTS)/views/vsf_quadrant_fast.lib flow/flat_spef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/flat_spef.py $< $(FLAT_PARTITION_RESULTS)/views/vsf_quadrant_$(FLAT_VIEW_$*).spef $@ $(FLAT_COPIES)
+
+flat-timing: flat-timing-ss flat-timing-ff
+
+# A session that stops on an error still exits with zero, so only its PASS
+# line passes.
+flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
+	$(FLAT_WORK)/flat/vsf_top_%.spef $(FLAT_SRAM_LIBS)
+	mkdir -p $(FLAT_WORK)
+	set -o pipefail; FLAT_CORNER=$* CELL_LIBERTY=$(FLAT_LIBERTY_$*) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/flat/vsf_top_$*.spef \
+	TOP_SDC=constraints/vsf_top_func.sdc \
+	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_$*.log
+	grep -q '^PASS' $(FLAT_WORK)/flat_$*.log
