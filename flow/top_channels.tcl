@@ -108,10 +108,46 @@ set centre_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b 
 set centre_left [tcl::mathfunc::min {*}[lmap row $centre_rows {[$row getBBox] xMin}]]
 set centre_right [tcl::mathfunc::max {*}[lmap row $centre_rows {[$row getBBox] xMax}]]
 
+# The register drives four rst_n pins across the centre, which a size 1
+# flop reached at 0.53 ns at ss, so it takes size 4.
+set strong_name [regsub {_[0-9]+$} [[$register getMaster] getName] _4]
+set strong_master [[ord::get_db] findMaster $strong_name]
+if {$strong_master ne "NULL"} {
+  $register swapMaster $strong_master
+}
+
 # The register takes the lower middle row, centred across.
 set row [lindex $centre_rows [expr {([llength $centre_rows] - 1) / 2}]]
 set site_width [[$row getSite] getWidth]
 set x [expr {$centre_left + (($centre_right - $centre_left - [[$register getMaster] getWidth]) / 2 / $site_width) * $site_width}]
+
+# The partitions' size sets the centre, so the register steps a site at a
+# time outward from it until it clears the row's taps by a site.
+set register_width [[$register getMaster] getWidth]
+set row_box [$row getBBox]
+set row_taps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]] && [$box yMin] == [$row_box yMin]} {
+    lappend row_taps [list [$box xMin] [$box xMax]]
+  }
+}
+proc clears_taps {left width taps site} {
+  foreach tap $taps {
+    lassign $tap tap_left tap_right
+    if {$left < $tap_right + $site && $left + $width + $site > $tap_left} {
+      return 0
+    }
+  }
+  return 1
+}
+set centre_x $x
+for {set step 0} {$step < 200} {incr step} {
+  set x [expr {$centre_x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+  if {[clears_taps $x $register_width $row_taps $site_width]} {
+    break
+  }
+}
 $register setOrient [$row getOrient]
 $register setLocation $x [[$row getBBox] yMin]
 $register setPlacementStatus FIRM

@@ -184,6 +184,232 @@ foreach buffer $sram_buffers {
   $buffer setDoNotTouch 1
 }
 
+# LONG LEAVES
+# The builder clusters by diameter, yet a few leaves string their registers
+# along an SRAM edge, up to 0.9 mm from the driver, and their edges crawl
+# (330 ps at tt against the specification's 150). Upsizing the driver reached
+# 283 ps, so the far pins of such a leaf move behind a buffer of their own
+# at the nearest of them. Pins within 250 um of each other share a buffer,
+# and the new net is judged again, so that a long string gets a chain.
+proc clock_sink_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_[0-9]+$|__dlclkp_[0-9]+$|__sdlclkp_[0-9]+$} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# PORT BUFFER
+# The clk port drives the wire to the tree's first inverters, 0.6 ns at ss
+# behind the SDC's driving cell, so a buffer under the pin takes that wire.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+    lappend port_loads [pin_name $iterm]
+  }
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [expr {[microns [[$block getCoreArea] yMax]] - 10.0}]
+set port_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $port_loads] \
+  -buffer_name clock_port -net_name clock_port -location [list $port_x $port_y]]
+set port_buffer [$block findInst [get_full_name $port_buffer]]
+puts "[llength $port_loads] loads of the clk port behind [$port_buffer getName]"
+
+# TRUNK DRIVERS
+# Inverters of the upper levels drive up to 2 mm of wire, up to 0.75 ns at
+# ss in extraction, so each inverter that drives other inverters over more
+# than 600 um takes the largest size. Upsizing every trunk inverter sped the
+# capture of the partitions' histogram paths and missed setup by 1 ns.
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set upsized 0
+foreach net [clock_sink_nets $port_net] {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getInst] isDoNotTouch] || ![regexp {__clkinv_(4|8)$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
+    }
+  }
+  if {$trunk && [net_span $net] > 600 * $dbu} {
+    [$driver getInst] swapMaster $trunk_master
+    incr upsized
+  }
+}
+puts "$upsized trunk inverters upsized"
+
+set leaf_reach [expr {250 * $dbu}]
+
+# GATED ROOTS
+# A clock gate drives the wire to the root of its own tree, 0.64 ns at ss
+# from a size 1 gate. Gates that drive a tree over more than 200 um take
+# size 4, and where the root lies beyond reach, a buffer beside the gate
+# takes the wire.
+set gate_buffers {}
+set gates_upsized 0
+foreach net [clock_sink_nets $port_net] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {__s?dlclkp_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate_master [[[$driver getInst] getMaster] getName]
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_tree 1
+    }
+  }
+  if {$drives_tree && [regexp {_[12]$} $gate_master] && [net_span $net] > 200 * $dbu} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [regsub {_[12]$} $gate_master _4]]
+    incr gates_upsized
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend loads [pin_name $iterm]
+  }
+  if {$farthest <= $leaf_reach} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $loads] \
+    -buffer_name gate_drive -net_name gate_drive -location [list [microns $driver_x] [microns $driver_y]]]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend gate_buffers $buffer
+  puts [format "%s: %d loads up to %.0f um away behind %s" [$net getName] [llength $loads] [microns $farthest] [$buffer getName]]
+}
+puts "$gates_upsized clock gates upsized"
+set split_buffers {}
+set split_nets {}
+foreach clock_port {clk axi_clk} {
+  lappend split_nets {*}[clock_sink_nets [[$block findBTerm $clock_port] getNet]]
+}
+while {[llength $split_nets] > 0} {
+  set net [lindex $split_nets 0]
+  set split_nets [lrange $split_nets 1 end]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+
+  # Standard-cell clock pins beyond reach of the driver
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {__clk(buf|inv)_[0-9]+$} $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+
+  # Groups of far pins linked within reach of each other
+  while {[llength $far] > 0} {
+    set group [list [lindex $far 0]]
+    set far [lrange $far 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach candidate $far {
+        lassign $candidate - x y
+        set linked 0
+        foreach member $group {
+          lassign $member - member_x member_y
+          if {abs($x - $member_x) + abs($y - $member_y) <= $leaf_reach} {
+            set linked 1
+            break
+          }
+        }
+        if {$linked} {
+          lappend group $candidate
+          set grown 1
+        } else {
+          lappend rest $candidate
+        }
+      }
+      set far $rest
+    }
+
+    # Buffer at the group's pin nearest the driver
+    set group [lsort -integer -index 3 $group]
+    lassign [lindex $group 0] - near_x near_y
+    set pins [lmap member $group {pin_name [lindex $member 0]}]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $pins] \
+      -buffer_name leaf_split -net_name leaf_split -location [list [microns $near_x] [microns $near_y]]]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend split_buffers $buffer
+
+    # A buffer for the centre register takes a free stretch of the centre
+    # rows, which are closed to the legalizer
+    set centre_group 0
+    foreach member $group {
+      if {[[[lindex $member 0] getInst] getPlacementStatus] eq "FIRM"} {
+        set centre_group 1
+      }
+    }
+    if {$centre_group && [catch {centre_place $buffer $near_x $near_y} message]} {
+      puts "No centre stretch for [$buffer getName]: $message"
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    puts [format "%s: %d far clock pins behind %s, the nearest %.0f um from the driver" [$net getName] \
+      [llength $group] [$buffer getName] [microns [lindex $group 0 3]]]
+    lappend split_nets [$output getNet]
+  }
+}
+detailed_placement
+foreach buffer [concat $split_buffers $gate_buffers [list $port_buffer]] {
+  $buffer setDoNotTouch 1
+}
+puts "[llength $split_buffers] buffers split long clock leaves"
+estimate_parasitics -placement
+
 # AXI CLOCK
 # The axi_clk tree is local to the north gap and far smaller than the clk
 # tree, which waits for the partitions' own trees. Delay cells at its root

@@ -56,7 +56,7 @@ if {$partition_pins != 4} {
 
 if {[llength $far_loads] > 0} {
   set cell [$register getBBox]
-  set buffer_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set buffer_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set stretch ""
   set distance 0
   foreach blockage [$block getBlockages] {

@@ -1,3 +1,186 @@
+proc pin_path {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# SLEW AFTER ROUTING
+# Routed wires leave some long nets over the specification's 0.5 ns at ss
+# that the estimates at global route passed: antenna loads, repair buffers
+# and their drivers. Twice, the routed design is extracted and repaired,
+# and each net whose pins changed or moved is routed again. A single round
+# with a margin of 35% buffered 680 nets, and their new routes overflowed
+# and missed setup by 1 ns.
+define_process_corner -ext_model_index 0 X
+set eco_block [ord::get_db_block]
+set eco_dbu [$eco_block getDbUnitsPerMicron]
+set eco_core [$eco_block getCoreArea]
+set eco_middle [expr {([$eco_core yMin] + [$eco_core yMax]) / 2}]
+foreach eco_round {1 2} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set eco_spef $::env(OBJECTS_DIR)/routed_eco_$eco_round.spef
+  write_spef $eco_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_spef
+  }
+  puts "Before routed repair round $eco_round"
+  report_check_types -max_slew -max_capacitance -violators
+
+  set eco_cells [dict create]
+  foreach inst [$eco_block getInsts] {
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Nets from the partitions' outputs keep their buffers: the partitions
+  # drive them within the limit, and each round strung more buffers on them
+  set eco_held {}
+  foreach inst [$eco_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend eco_held $net
+      }
+    }
+  }
+
+  global_route -start_incremental
+
+  # MEMORY PINS ON THE DIE EDGE
+  # A corner memory's pins on its outer side are reached only around the
+  # memory, through the channel on its inner side, up to 1.1 mm from their
+  # drivers. Sign-off's extraction gave them up to 0.64 ns of slew at ss
+  # where this one gave 0.44, and the repair cannot place a buffer over the
+  # memory. Each such pin gets a buffer in that channel, halfway along.
+  if {$eco_round == 1} {
+    set edge_buffers 0
+    foreach inst [$eco_block getInsts] {
+      if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* $pin]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set outer [expr {abs($pin_x - [$eco_core xMin]) < 5 * $eco_dbu || abs($pin_x - [$eco_core xMax]) < 5 * $eco_dbu}]
+        set wire [$net getWire]
+        if {!$outer || $wire eq "NULL" || [$wire getLength] < 600 * $eco_dbu} {
+          continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {[$box yMin] > $eco_middle} {
+          set channel_y [expr {[$box yMin] - 15 * $eco_dbu}]
+        } else {
+          set channel_y [expr {[$box yMax] + 15 * $eco_dbu}]
+        }
+        set middle_x [expr {($driver_x + $pin_x) / 2}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins "[$inst getName]/$pin"] \
+          -buffer_name memory_edge -net_name memory_edge \
+          -location [list [expr {double($middle_x) / $eco_dbu}] [expr {double($channel_y) / $eco_dbu}]]
+        incr edge_buffers
+      }
+    }
+    puts "$edge_buffers buffers on memory pins at the die edge"
+
+  }
+
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  foreach net $eco_held {
+    $net setDoNotTouch 0
+  }
+
+  # Wires into the memories' pins run up to 1.1 mm around a memory's corner,
+  # and sign-off's extraction gave them up to 0.55 ns of slew where this one
+  # gave under 0.4. Those nets alone are repaired again with a wider margin,
+  # while every other net is held.
+  set memory_nets {}
+  foreach inst [$eco_block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [$wire getLength] > 600 * [$eco_block getDbUnitsPerMicron]} {
+        lappend memory_nets $net
+      }
+    }
+  }
+  set memory_nets [lsort -unique $memory_nets]
+  set eco_free {}
+  foreach net [$eco_block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && $net ni $memory_nets} {
+      $net setDoNotTouch 1
+      lappend eco_free $net
+    }
+  }
+  puts "[llength $memory_nets] nets into memory pins over 600 um"
+  repair_design -slew_margin 45 -cap_margin 10 -verbose
+  foreach net $eco_free {
+    $net setDoNotTouch 0
+  }
+
+  # Setup on the extracted wires, by sizing and buffering on failing paths
+  # alone, so that the clock tree and the other paths stay as routed
+  repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap -few_cells -verbose
+
+  # Only new and resized cells move in legalization
+  set eco_locked {}
+  foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_cells $name] && [lindex [dict get $eco_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend eco_locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $eco_locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new, resized or moved cells lose their wires
+  set eco_nets [dict create]
+  foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set eco_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $eco_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "[dict size $eco_nets] nets routed again after routed repair round $eco_round"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_${eco_round}_drc.rpt -verbose 1
+}
+
 # ANTENNAS AT THE PARTITION PINS
 # The router's own check passes a few nets into partition pins whose met3
 # inside the partition already comes near the kit's ratio, and OpenROAD's
