@@ -93,7 +93,14 @@ handoff: route
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vsf_top/vsf_top.spef
 	cp constraints/vsf_top_*.sdc $(HANDOFF)/vsf_top/
 
-.PHONY: all synth floorplan place route handoff bench check signoff-early signoff signoff-config FORCE
+# LAYOUT PICTURE
+# The README's picture of the routed top, drawn from its GDS
+picture: doc/vsf_top_routed.png
+
+doc/vsf_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
+
+.PHONY: all synth floorplan place route handoff picture bench check signoff-early signoff signoff-config FORCE
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels; the layout through detailed routing at both levels;
