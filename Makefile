@@ -67,6 +67,10 @@ signoff: all
 	$(MAKE) own-checks equiv top-clock-insertion flat-timing
 	python3 flow/route_gate.py
 
+# The top's supply feed points, at both ends of each met5 strap of the routed top
+power-sources: $(TOP_RESULTS)/6_final.def
+	python3 flow/power_sources.py $< signoff/vsf_top.toml
+
 signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))
 
 signoff-config-%:
@@ -100,7 +104,7 @@ picture: doc/vsf_top_routed.png
 doc/vsf_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
 
-.PHONY: all synth floorplan place route handoff picture bench check signoff-early signoff signoff-config FORCE
+.PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-config FORCE
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels; the layout through detailed routing at both levels;
