@@ -26,6 +26,11 @@ set core_target [expr {$cell_area / $utilization}]
 set width_step [expr {2 * $site_width}]
 set core_width [expr {ceil(sqrt($core_target / $aspect_ratio) / $width_step) * $width_step}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+
+# The core frozen with the RTL, as this sizing gave it, stands in its place
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $width_step) * $width_step}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -122,7 +122,9 @@ set site_width [[$row getSite] getWidth]
 set x [expr {$centre_left + (($centre_right - $centre_left - [[$register getMaster] getWidth]) / 2 / $site_width) * $site_width}]
 
 # The partitions' size sets the centre, so the register steps a site at a
-# time outward from it until it clears the row's taps by a site.
+# time outward from it until it abuts the row's taps or clears them by
+# three sites. The centre rows get no fillers, and a gap of one or two
+# sites breaks the n-well spacing rule.
 set register_width [[$register getMaster] getWidth]
 set row_box [$row getBBox]
 set row_taps {}
@@ -133,20 +135,26 @@ foreach inst [$block getInsts] {
   }
 }
 proc clears_taps {left width taps site} {
+  set right [expr {$left + $width}]
   foreach tap $taps {
     lassign $tap tap_left tap_right
-    if {$left < $tap_right + $site && $left + $width + $site > $tap_left} {
+    if {$left < $tap_right + 3 * $site && $right + 3 * $site > $tap_left && $left != $tap_right && $right != $tap_left} {
       return 0
     }
   }
   return 1
 }
 set centre_x $x
+set cleared 0
 for {set step 0} {$step < 200} {incr step} {
   set x [expr {$centre_x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
   if {[clears_taps $x $register_width $row_taps $site_width]} {
+    set cleared 1
     break
   }
+}
+if {!$cleared} {
+  error "no place for the reset register in the centre row"
 }
 $register setOrient [$row getOrient]
 $register setLocation $x [[$row getBBox] yMin]

@@ -5,16 +5,17 @@ proc pin_path {iterm} {
 # SLEW AFTER ROUTING
 # Routed wires leave some long nets over the specification's 0.5 ns at ss
 # that the estimates at global route passed: antenna loads, repair buffers
-# and their drivers. Twice, the routed design is extracted and repaired,
-# and each net whose pins changed or moved is routed again. A single round
-# with a margin of 35% buffered 680 nets, and their new routes overflowed
-# and missed setup by 1 ns.
+# and their drivers. Three times, the routed design is extracted and
+# repaired, and each net whose pins changed or moved is routed again. The
+# last round repairs slew alone, behind the cells that hold repair sized or
+# added. A single round with a margin of 35% buffered 680 nets, and their
+# new routes overflowed and missed setup by 1 ns.
 define_process_corner -ext_model_index 0 X
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDbUnitsPerMicron]
 set eco_core [$eco_block getCoreArea]
 set eco_middle [expr {([$eco_core yMin] + [$eco_core yMax]) / 2}]
-foreach eco_round {1 2} {
+foreach eco_round {1 2 3} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set eco_spef $::env(OBJECTS_DIR)/routed_eco_$eco_round.spef
   write_spef $eco_spef
@@ -103,43 +104,59 @@ foreach eco_round {1 2} {
     $net setDoNotTouch 0
   }
 
-  # Wires into the memories' pins run up to 1.1 mm around a memory's corner,
-  # and sign-off's extraction gave them up to 0.55 ns of slew where this one
-  # gave under 0.4. Those nets alone are repaired again with a wider margin,
-  # while every other net is held.
-  set memory_nets {}
-  foreach inst [$eco_block getInsts] {
-    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+  if {$eco_round < 3} {
+    # Wires into the memories' pins run up to 1.1 mm around a memory's corner,
+    # and sign-off's extraction gave them up to 0.55 ns of slew where this one
+    # gave under 0.4. Those nets alone are repaired again with a wider margin,
+    # while every other net is held.
+    set memory_nets {}
+    foreach inst [$eco_block getInsts] {
+      if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
         continue
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL" && [$wire getLength] > 600 * [$eco_block getDbUnitsPerMicron]} {
-        lappend memory_nets $net
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > 600 * [$eco_block getDbUnitsPerMicron]} {
+          lappend memory_nets $net
+        }
       }
     }
-  }
-  set memory_nets [lsort -unique $memory_nets]
-  set eco_free {}
-  foreach net [$eco_block getNets] {
-    if {![$net isDoNotTouch] && ![$net isSpecial] && $net ni $memory_nets} {
+    set memory_nets [lsort -unique $memory_nets]
+    set eco_free {}
+    foreach net [$eco_block getNets] {
+      if {![$net isDoNotTouch] && ![$net isSpecial] && $net ni $memory_nets} {
+        $net setDoNotTouch 1
+        lappend eco_free $net
+      }
+    }
+    puts "[llength $memory_nets] nets into memory pins over 600 um"
+    repair_design -slew_margin 45 -cap_margin 10 -verbose
+    foreach net $eco_free {
+      $net setDoNotTouch 0
+    }
+
+    # Setup on the extracted wires, by sizing and buffering on failing paths
+    # alone, so that the clock tree and the other paths stay as routed
+    repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap -few_cells -verbose
+
+    # Hold at the fast corner on the extracted wires, without smaller sizes,
+    # then slew again for the delay cells. A link input whose port register
+    # the tree clocks 0.25 ns after the ports' mean arrival missed hold by
+    # 7 ps in sign-off. Hold repair ahead of the slew repair was undone by
+    # it, and after it left five pins at 0.6 ns behind delay cells.
+    repair_timing -hold -hold_margin 0.05 -skip_size_down -verbose
+    foreach net $eco_held {
       $net setDoNotTouch 1
-      lappend eco_free $net
+    }
+    repair_design -slew_margin 20 -cap_margin 10 -verbose
+    foreach net $eco_held {
+      $net setDoNotTouch 0
     }
   }
-  puts "[llength $memory_nets] nets into memory pins over 600 um"
-  repair_design -slew_margin 45 -cap_margin 10 -verbose
-  foreach net $eco_free {
-    $net setDoNotTouch 0
-  }
-
-  # Setup on the extracted wires, by sizing and buffering on failing paths
-  # alone, so that the clock tree and the other paths stay as routed
-  repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap -few_cells -verbose
 
   # Only new and resized cells move in legalization
   set eco_locked {}

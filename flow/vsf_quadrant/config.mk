@@ -22,6 +22,9 @@ export FAST_LIB_FILES = $(CELL_LIBRARY)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 1.15
 export CORE_MARGIN = 2.5
+
+# Core frozen at RTL freeze, sized as above from the netlist of commit 3f5549d
+export FROZEN_CORE_SIZE = 590.64 680.00
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quadrant_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/quadrant_pdn.tcl
