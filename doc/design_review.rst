@@ -24,17 +24,17 @@ Serious findings
      - Memory columns turned by 90 degrees did not fit the die height (two 683 um macros with channels need 1,486 um, and only 1,267 um were free).
      - Macros are only flipped, and the die is derived from the stack of unturned macros and the partition cluster.
      - First placed top; floorplan check ``flow/check_top.tcl`` (orientations, outline, aspect ratio).
-     - passes on the placed and the routed top (runs 004 and 006)
+     - passes on the placed and the routed top (runs 004, 006 and 008)
    * - S3
      - A turned macro's met4 supply bars run parallel to the met5 straps, and top met4 cannot cross a macro or partition, so its supplies stay open.
      - No macro is turned. Met5 straps cross every macro's met4 bars and every partition's met4 straps; top met4 lies only over the top's own cells.
      - First top grid with ``signoff run --early``; grid and macros checks of the first full run.
-     - passes: the grid and macros checks of the top's whole sign-off run (run 006)
+     - passes: the grid and macros checks of the top's whole sign-off runs (runs 006 and 008)
    * - S4
      - Partitions sized at 60% before scan would end near 78% after the scan swap, taps, repair and the clock tree, past what routes on met1 to met4.
      - The 60% start is measured on the netlist with scan flops mapped.
      - Utilization in the floorplan check at placement, and after routing.
-     - passes: 63.4% placed, 72.3% routed with taps (runs 002 and 005)
+     - passes: 63.4% placed, 74.3% routed with taps (runs 002 and 008)
    * - S5
      - Five chains a partition hold 5,000 flops at most, and the partition has about 4,700 to 5,100.
      - Six chains a partition, confirmed at the first synthesis.
@@ -72,7 +72,7 @@ Minor findings
      - Seven of nine ``addr1`` pins of a 512x32 macro (seven of eight on a 256x32) lie 320 to 416 um from the ``dout1`` edge.
      - The address register sits at the port-0 corner and the capture register at ``dout1``; the wires are counted in the channel budgets.
      - Placed timing of the read path at both levels.
-     - passes: read paths met at ss after routing (runs 005 and 006)
+     - passes: read paths met at ss after routing (runs 005, 006 and 008)
    * - M2
      - A separate swap strobe with fewer pipeline stages could overtake the last clusters bound for a far macro.
      - An end-of-event token closes each write stream, and a controller swaps its fill half when the token passes.
@@ -92,12 +92,12 @@ Minor findings
      - The vertical centre channel has about 120 usable tracks and the plan needed 183.
      - It carries only ``clk``, ``rst_n`` and ``scan_en``; configuration and scan of quadrants 2 and 3 go around the ring.
      - Global routing congestion of the top.
-     - passes: no router DRC violation on the routed top (run 006)
+     - passes: no router DRC violation on the routed top (runs 006 and 008)
    * - M6
      - With free-running clocks the Liberty gives 5.74 mW and 3.99 mW per macro, above the requirement's assumption.
      - The static drop is computed with the requirement's figures added to each macro's own power, which leaves margin.
      - IR-drop check of the first full run.
-     - passes: the top's static drop is 0.29% (run 006)
+     - passes: the top's static drop is 0.47% (run 008)
    * - M7
      - Configuration sampled per quadrant could tear.
      - Covered by the fix of S7.
@@ -140,7 +140,7 @@ Later cases
      - Port budgets counted from our own clock pin leave 0.6 ns for an output path, and counted from our 4.8 ns arrival they hide a hold miss if the neighbours' flops are clocked at 6.8 ns.
      - The specification states the neighbours' clock arrival: equal to the mean arrival at our port registers, at every corner. Ports are constrained against that arrival for setup and hold, and the tree is built to it.
      - Port budgets and port skew in sign-off's timing checks.
-     - passes: port skew 0.14 ns against 0.3 at the top, 0.094 at the partition (runs 005 and 006)
+     - passes: port skew 0.298 ns against 0.3 at the top, 0.079 at the partition (run 008)
    * - R6
      - A commit written while only the core is in reset was accepted and then lost, since the core-domain logic that records it was held in reset.
      - A ``COMMIT`` write is not accepted while ``rst_n`` is low; the AXI handshake waits until the core has left reset.

@@ -6,7 +6,7 @@ These notes are for the chip team that places ``vsf_top`` beside the cluster-lin
 Clocks
 ------
 
-``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap.
+``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (run 008): its port registers on ``clk`` are clocked 5.08 to 5.28 ns after the ``clk`` pin at ss, those on ``axi_clk`` 5.62 to 5.67 ns, and the latest sink at 5.85 ns.
 
 The port budgets count from the mean clock arrival at the block's port registers. The link receivers, the vertex serializer and the AXI master must clock their flops at that same arrival, at every corner, within the 300 ps that the sign-off allows at port registers. Any offset comes out of the neighbour's share of the period, for setup and for hold.
 

@@ -106,7 +106,7 @@ The outline is fixed at RTL freeze from the measured partition size.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b4b2156. The measured partition is 599.84 by 688.16 um (its scan-mapped netlist at 60%), and with it the die is 2,766.44 by 2,442.56 um: 6.757 mm2 and an aspect ratio of 1.133. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 66.60 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. A later change to the design is made as an ECO on the routed database, with any RTL change as a patch applied to a copy.
+The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped netlist at 60%, so its outline follows synthesis, and the histogram output budget of commit 3f5549d moved it from 599.84 by 688.16 um to 596.16 by 685.44 um. With it the die is 2,759.08 by 2,437.12 um: 6.724 mm2 and an aspect ratio of 1.132. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 63.78 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. This outline is the frozen one. A later change to the design is made as an ECO on the routed database, with any RTL change as a patch applied to a copy.
 
 Channels
 ~~~~~~~~
@@ -118,7 +118,7 @@ Each partition exchanges 125 signals with its three memories (41 with the seed l
 Clock tree
 ----------
 
-The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours.
+The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours. The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most, which leaves 0.95 ns under the cap.
 
 The neighbours' port registers (the link receivers and the vertex serializer, on our root) are taken to be clocked at the mean arrival of our port registers, at every corner. The port budgets count from that arrival for setup and for hold. This is a requirement on the integration: the chip's tree must bring the neighbours' clock to the same insertion delay.
 
@@ -146,10 +146,14 @@ Every signal that crosses a partition's edge runs from a register on one side to
      - Outside the partition (ns)
      - Inside the partition (ns)
      - Reasoning
-   * - memory reads, event, histogram, configuration
+   * - memory reads, event, configuration, ``hist_ready``
      - 4.81 (inputs and outputs)
      - 4.51
      - An input comes from the capture register at ``dout1`` or a top register over up to 700 um (1.9 ns), plus 0.3 ns of port skew; an output goes to the address register at the macro's port-0 corner (about 1.7 ns). The partition's own register and its route to the pin take 1.2 to 1.6 ns. Both sides keep about 2.6 ns of margin.
+   * - ``hist_valid``, ``hist_last``, ``hist_data``
+     - 7.3
+     - 2.0
+     - These outputs leave the partition straight from a register, which with the port buffer takes about 1.4 ns. The top's first merge stage adds two quadrants' counts in the cycle it captures them, behind up to 1.4 mm of wire, and flat timing measured up to 6.9 ns on that side (run 008).
    * - ``rst_n``
      - 3.0
      - 6.3

@@ -96,3 +96,21 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 6.757 mm2, 77.6%
+   * - 008
+     - ``vsf_quadrant``
+     - GDS, whole sign-off
+     - +0.199 (extracted)
+     - 0
+     - +0.098 at ff
+     - 0
+     - 0
+     - 596.16 x 685.44 um, 74.3%
+   * - 008
+     - ``vsf_top``
+     - GDS, whole sign-off
+     - +0.908 (extracted)
+     - 0
+     - +0.070 at ff
+     - 0
+     - 0
+     - 6.724 mm2, 77.7%

@@ -12,3 +12,18 @@ vsf_quadrant,setup_slack_ns,0.199019
 vsf_quadrant,synth_cells,20167
 vsf_quadrant,timed_endpoints,20113
 vsf_quadrant,wire_length_um,947539
+vsf_top,bench_seed_interval_cycles,22
+vsf_top,cell_area_um2,315570
+vsf_top,core_area_um2,6.44808e+06
+vsf_top,die_area_um2,6.72421e+06
+vsf_top,die_aspect_height,0.883309
+vsf_top,die_aspect_width,1.13211
+vsf_top,excepted_endpoints,0
+vsf_top,exceptions,2
+vsf_top,hold_slack_ns,0.069845
+vsf_top,period_ns,9.615
+vsf_top,power_mw,229.603
+vsf_top,setup_slack_ns,0.908087
+vsf_top,synth_cells,13511
+vsf_top,timed_endpoints,29984
+vsf_top,wire_length_um,2.03336e+06
