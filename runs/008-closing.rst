@@ -107,6 +107,11 @@ Mutants
 
 The partition's mutant run on the new netlist left survivors 109, 111 and 114. 109 and 111 are answered in record 007. Survivor 114 inverts ``partial_valid`` in one engine's datapath clock-gate enable, which matters only in a cycle where ``partial_valid`` is the engine's only valid stage. The dealer never makes that cycle: every seed deals all 64 work units, and each engine takes its 21 or 22 of them on consecutive cycles, so while an engine's last unit is in the partial stage, the unit before it is in predict. A proof in SymbiYosys (``abc pdr``) on the real dealer driving three real engines, with fills, reset and data free, showed that ``partial_valid`` is never alone. The same proof fails in four steps with the engines' valid left free, and a cover reaches the partial stage with the delta stage empty. All 11 bench runs pass on a copy of the RTL with the mutant in both simulators. The proof's harness and the engine copy with its assertion stand outside the repository. The top's survivors (14, 16, 99, 102) are those of record 007.
 
+Reproduction
+------------
+
+CI's command on a clean clone of commit d405d18 passed in 14.6 minutes, and its netlists and routed DEFs of both levels were bit-identical to those that the whole sign-off runs judged. The route gate (flow/route_gate.py) failed on the layout with the hold miss, where the flow's own report gave -0.059 ns.
+
 Sign-off excerpts
 -----------------
 
