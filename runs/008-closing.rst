@@ -105,7 +105,7 @@ The setup margin inside a partition copy is 4 ps flat, against the partition's o
 Mutants
 -------
 
-The partition's mutant run on the new netlist left survivors 109, 111 and 114. 109 and 111 are answered in record 007. Survivor 114 inverts ``partial_valid`` in one engine's datapath clock-gate enable, which matters only in a cycle where ``partial_valid`` is the engine's only valid stage. The dealer never makes that cycle: every seed deals all 64 work units, and each engine takes its 21 or 22 of them on consecutive cycles, so while an engine's last unit is in the partial stage, the unit before it is in predict. A proof in SymbiYosys (``abc pdr``) on the real dealer driving three real engines, with fills, reset and data free, showed that ``partial_valid`` is never alone. The same proof fails in four steps with the engines' valid left free, and a cover reaches the partial stage with the delta stage empty. All 11 bench runs pass on a copy of the RTL with the mutant in both simulators. The proof's harness and the engine copy with its assertion stand outside the repository. The top's survivors (14, 16, 99, 102) are those of record 007.
+The partition's mutant run on the netlist of commit 3f5549d left survivors 109, 111 and 114. The whole run on the frozen outline drew 115 in place of 114, since the draw follows the netlist, and 115 is answered in record 007. 109 and 111 are answered in record 007. Survivor 114 inverts ``partial_valid`` in one engine's datapath clock-gate enable, which matters only in a cycle where ``partial_valid`` is the engine's only valid stage. The dealer never makes that cycle: every seed deals all 64 work units, and each engine takes its 21 or 22 of them on consecutive cycles, so while an engine's last unit is in the partial stage, the unit before it is in predict. A proof in SymbiYosys (``abc pdr``) on the real dealer driving three real engines, with fills, reset and data free, showed that ``partial_valid`` is never alone. The same proof fails in four steps with the engines' valid left free, and a cover reaches the partial stage with the delta stage empty. All 11 bench runs pass on a copy of the RTL with the mutant in both simulators. The proof's harness and the engine copy with its assertion stand outside the repository. The top's survivors (14, 16, 99, 102) are those of record 007.
 
 Reproduction
 ------------
@@ -200,7 +200,6 @@ The check lines of the two whole runs, as the command printed them (notes left o
 Not run or open
 ---------------
 
-- Port skew at the top's port registers is 0.298 ns, 2 ps under sign-off's limit.
 - The 0.9 ns rise of the top's clock tree between the last two layouts was not traced.
 - The proof for survivor 114 is not kept in the repository.
 - The whole runs were made with ``--record``, so their record checks compared nothing; CI cannot record.
