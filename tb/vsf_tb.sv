@@ -2,7 +2,7 @@
 module vsf_tb;
 
   // SIZES
-  localparam int LINK_DEPTH = 8192;
+  localparam int LINK_DEPTH = 16384;
   localparam int RECORD_DEPTH = 4096;
   localparam int STATUS_DEPTH = 64;
   localparam int CONFIG_DEPTH = 64;
