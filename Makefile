@@ -25,6 +25,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/equiv.mk
 -include $(wildcard flow/*.mk)
+-include tests/formal/formal.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
 
@@ -113,7 +114,7 @@ doc/vsf_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
 # early sign-off on the placed designs.
 ci: ci-function ci-layout
 
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) formal
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function

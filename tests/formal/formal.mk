@@ -1,0 +1,32 @@
+# FORMAL PROOFS
+# Each job under tests/formal runs its tasks into build/formal. A task passes only with its
+# expected outcome: a proof or a cover passes, and a failing variant fails, which shows that
+# its check can fail. A task that times out or stops with an error fails the target.
+FORMAL_DIR := build/formal
+FORMAL_SBY ?= sby
+FORMAL_JOBS := engine_valids window_fill
+
+FORMAL_EXPECT_engine_valids := lone_partial=PASS free_valid=FAIL partial_reach=PASS
+FORMAL_EXPECT_window_fill := seed_write=PASS early_write=FAIL
+
+formal: $(foreach job,$(FORMAL_JOBS),formal-$(job))
+
+formal-%: tests/formal/%.sby
+	@mkdir -p $(FORMAL_DIR)
+	@rm -rf $(FORMAL_DIR)/$*_*
+	@$(FORMAL_SBY) -f -j 3 --prefix $(FORMAL_DIR)/$* $< > $(FORMAL_DIR)/$*.log 2>&1; \
+	failed=0; \
+	for expected in $(FORMAL_EXPECT_$*); do \
+	  task=$${expected%%=*}; \
+	  want=$${expected#*=}; \
+	  got=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/$*_$$task/status 2>/dev/null || echo MISSING); \
+	  if [ "$$got" = "$$want" ]; then \
+	    printf '%-20s %-14s %s as expected\n' $* $$task $$got; \
+	  else \
+	    printf '%-20s %-14s %s, expected %s\n' $* $$task $$got $$want; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed = 0 ]
+
+.PHONY: formal
