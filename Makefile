@@ -65,8 +65,14 @@ signoff-early-synth-%: build/synth/%/synth.v
 signoff: all
 	signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant
 	signoff run signoff/vsf_top.toml --out build/signoff/vsf_top
-	$(MAKE) own-checks equiv top-clock-insertion flat-timing
+	$(MAKE) own-checks equiv top-clock-insertion flat-timing formal
 	python3 flow/route_gate.py
+
+# The same two runs with the release bars, which compare the figures with runs/signoff.csv
+# and allow no open item
+signoff-release: all
+	signoff run signoff/vsf_quadrant.toml --release --out build/signoff_release/vsf_quadrant
+	signoff run signoff/vsf_top.toml --release --out build/signoff_release/vsf_top
 
 # The top's supply feed points, at both ends of each met5 strap of the routed top
 power-sources: $(TOP_RESULTS)/6_final.def
@@ -105,7 +111,7 @@ picture: doc/vsf_top_routed.png
 doc/vsf_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
 
-.PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-config FORCE
+.PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels; the layout through detailed routing at both levels;
