@@ -114,3 +114,12 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 6.724 mm2, 77.7%
+   * - 009
+     - both
+     - release sign-off of the record 008 layout
+     - +0.199 / +0.908 (extracted)
+     - 0
+     - +0.098 / +0.070 at ff
+     - 0
+     - 0
+     - unchanged
