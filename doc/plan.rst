@@ -118,7 +118,7 @@ Each partition exchanges 125 signals with its three memories (41 with the seed l
 Clock tree
 ----------
 
-The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours. The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most, which leaves 0.95 ns under the cap.
+The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours. The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most, which leaves 0.95 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
 
 The neighbours' port registers (the link receivers and the vertex serializer, on our root) are taken to be clocked at the mean arrival of our port registers, at every corner. The port budgets count from that arrival for setup and for hold. This is a requirement on the integration: the chip's tree must bring the neighbours' clock to the same insertion delay.
 
