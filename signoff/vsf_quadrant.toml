@@ -83,3 +83,25 @@ driver = "sky130_fd_sc_hd__buf_4"
 name = "clk"
 modes = ["func", "shift"]
 driver = "sky130_fd_sc_hd__clkbuf_8"
+
+# FAULTS
+# Each design review finding, put back into the RTL, fails the testbench run that covers it
+# S1, engines given whole layer-1 candidates
+[[fault]]
+patch = "tests/faults/s1_engine_whole_candidates.patch"
+fails = "bench:run/test=workload"
+
+# S8, histogram bin gates closed during reset
+[[fault]]
+patch = "tests/faults/s8_bin_gate_closed_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# M3, window start cells not clamped
+[[fault]]
+patch = "tests/faults/m3_window_wraps.patch"
+fails = "bench:run/test=overflow"
+
+# M3, beamline z past the histogram kept
+[[fault]]
+patch = "tests/faults/m3_beamline_bin_wraps.patch"
+fails = "bench:run/test=overflow"

@@ -102,6 +102,53 @@ modes = ["shift"]
 input_ns = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
+# FAULTS
+# Each design review finding, put back into the RTL, fails the testbench run that covers it
+# S6, links paired without comparing event numbers
+[[fault]]
+patch = "tests/faults/s6_headers_paired_in_order.patch"
+fails = "bench:run/test=core_reset"
+
+# S7, partitions fed from the shadow registers
+[[fault]]
+patch = "tests/faults/s7_working_set_follows_shadow.patch"
+fails = "bench:run/test=config"
+
+# M2, half swap by a strobe that overtakes the write streams
+[[fault]]
+patch = "tests/faults/m2_separate_swap_strobe.patch"
+fails = "bench:run/test=halves"
+
+# M4, link ready toggles during scan shift
+[[fault]]
+patch = "tests/faults/m4_link_ready_in_scan.patch"
+fails = "bench:run/test=scan"
+
+# R1, read halves switch on the token
+[[fault]]
+patch = "tests/faults/r1_read_half_on_token.patch"
+fails = "bench:run/test=halves"
+
+# R2, no end marker for a packet cut short
+[[fault]]
+patch = "tests/faults/r2_cut_packet_without_end.patch"
+fails = "bench:run/test=framing"
+
+# R3, working set loaded before every partition has started
+[[fault]]
+patch = "tests/faults/r3_configuration_loaded_early.patch"
+fails = "bench:run/test=config"
+
+# R4, working set loaded from the shadow registers
+[[fault]]
+patch = "tests/faults/r4_working_set_from_shadow.patch"
+fails = "bench:run/test=config"
+
+# R6, COMMIT accepted during a core reset
+[[fault]]
+patch = "tests/faults/r6_commit_in_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
 # POWER
 # The chip feeds the grid at both ends of every met5 strap, on the west and east edges.
 # make power-sources writes the points from the routed DEF.
