@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6). This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names; a testbench run marked as passing passes in Verilator, as sign-off runs it, and in the team's simulator.
 
+Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. M2 is the one case where the named run (``test=halves``) fails only on an assertion inside the map controller, while the random runs fail on the model comparison.
+
 Serious findings
 ----------------
 

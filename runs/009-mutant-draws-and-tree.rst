@@ -1,7 +1,7 @@
-Other mutant draws, the top clock tree's depth, and release sign-off
-====================================================================
+Other mutant draws, planted faults, the top clock tree's depth, and release sign-off
+====================================================================================
 
-Record 008 left both levels signed off on one draw of mutants, and the top's clock tree 0.9 ns later than on the layout before it, with the cause untraced. These runs drew the mutants twice more, added tests for the survivors that a legal input reaches, kept two proofs in the repository, traced the tree's depth, and ran both levels' sign-off with the release bars. The layout is that of commit d405d18 throughout. Its netlists, DEFs and GDS are unchanged.
+Record 008 left both levels signed off on one draw of mutants, and the top's clock tree 0.9 ns later than on the layout before it, with the cause untraced. These runs drew the mutants twice more, added tests for the survivors that a legal input reaches, kept two proofs in the repository, put each design review finding back into a copy of the RTL as a sign-off fault, traced the tree's depth, and ran both levels' sign-off with the release bars. The layout is that of commit d405d18 throughout. Its netlists, DEFs and GDS are unchanged.
 
 Mutant draws
 ------------
@@ -79,6 +79,56 @@ Proofs
 
 The target was also seen to fail with one expected outcome flipped, with the prover replaced by a command that writes nothing, and with a proof whose time limit was cut so that it ended undecided.
 
+Planted design faults
+---------------------
+
+Each design review finding that a testbench run covers (S1, S6, S7, S8, M2, M3, M4, R1, R2, R3, R4, R6) is now kept as a patch in tests/faults that puts back the design the finding describes, and is listed under ``[[fault]]`` with the run that must fail on it. M3 has two patches, one for the unclamped window and one for the beamline bin. Sign-off's faults check applies each patch to a copy of the project and runs the bench. Every run named in the review table failed on its fault, for the reason that the finding gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Fault put back
+     - Run that fails
+   * - S1
+     - each engine takes whole layer-1 candidates (6, 5 and 5)
+     - ``workload``: a seed takes 24 cycles, over 22
+   * - S6
+     - the ingest pairs the links' headers without comparing event numbers
+     - ``core_reset``
+   * - S7
+     - the partitions read the shadow registers, with no commit
+     - ``config``
+   * - S8
+     - the histogram bin gates close during reset
+     - ``core_reset``: stale counts after the reset
+   * - M2
+     - the far controllers take the swap token straight from the ingest
+     - ``halves``
+   * - M3
+     - window start cells not clamped; a beamline z past the histogram kept
+     - ``overflow``, for each patch
+   * - M4
+     - link ready not held low while ``scan_en`` is high
+     - ``scan``
+   * - R1
+     - read halves switch when the token passes
+     - ``halves``
+   * - R2
+     - a packet cut by a new ``bop`` gets no end marker
+     - ``framing``
+   * - R3
+     - the working set loads when the headers agree, before every partition has started
+     - ``config``: a packet mixes two configurations
+   * - R4
+     - the working set loads from the shadow registers
+     - ``config``
+   * - R6
+     - a ``COMMIT`` write is accepted while ``rst_n`` is low
+     - ``core_reset``
+
+The faults check took 3.0 minutes at the partition (4 faults) and 4.3 at the top (9 faults) on seven threads. Two points stand out. The M2 fault fails ``halves`` only on the map controller's own assertion that a write never meets the read half; with that assertion removed on a scratch copy, ``halves`` passed and only the random runs failed, on the model comparison. No event of the halves case ends with a late cluster for the far quadrants. The R3 patch keeps the event opening gated and loads only the configuration early, because dropping the gate altogether would also bring back R1.
+
 Top clock tree
 --------------
 
@@ -105,7 +155,7 @@ The trunk and tap take 0.8 ns on both layouts. All of the rise is in the built t
 Release sign-off
 ----------------
 
-Both levels were signed off again with the bench of commit 05f1762 (no later commit changes an input of sign-off), first with ``--record`` (runs/signoff.csv came out unchanged), then with ``--release`` (``make signoff-release``), which compares every recorded figure and allows no open item. Both end in SIGNOFF PASS, with the record check passing 15 items at the partition and 17 at the top. CI's command on a clean clone of commit 27d05b7 passed in 13.2 minutes, and its netlists and routed DEFs were bit-identical to those judged here.
+Both levels were signed off again with the bench of commit 05f1762, first with ``--record`` (runs/signoff.csv came out unchanged), then with ``--release`` (``make signoff-release``), which compares every recorded figure and allows no open item. With the faults of commit de7ea9b listed (no later commit changes an input of sign-off), the release runs end in SIGNOFF PASS at both levels, with 29 checks passed at the partition and 32 at the top. The record check passed 15 items at the partition and 17 at the top. CI's command on a clean clone of commit 27d05b7 passed in 13.2 minutes, and its netlists and routed DEFs were bit-identical to those judged here.
 
 The check lines of the two release runs (figures lines cut after the slacks):
 
@@ -116,38 +166,38 @@ The check lines of the two release runs (figures lines cut after the slacks):
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 6 s
+    PASS  size         2 of 2 items passed, 5 s
     N/A   macros       the layout holds no macro
-    PASS  grid         7 of 7 items passed, 17 s
-    PASS  placement    4 of 4 items passed, 24 s
-    PASS  structure    7 of 7 items passed, 24 s
-    PASS  antenna      1 of 1 items passed, 40 s
-    PASS  bench        14 of 14 items passed, 50 s
-    PASS  crossings    2 of 2 items passed, 67 s
-    PASS  equiv        5 of 5 items passed, 68 s
-    PASS  parasitics   3 of 3 items passed, 75 s
-    PASS  electrical   13 of 13 items passed, 77 s
-    PASS  corners      12 of 12 items passed, 80 s
-    PASS  slack        30 of 30 items passed, 80 s
-    PASS  coverage     3 of 3 items passed, 90 s
-    PASS  constrained  19 of 19 items passed, 128 s
-    PASS  exceptions   3 of 3 items passed, 128 s
-    PASS  clocks       10 of 10 items passed, 128 s
-    PASS  sdc          22 of 22 items passed, 129 s
-    PASS  routing      6 of 6 items passed, 146 s
-    PASS  gatesim      22 of 22 items passed, 219 s
-    PASS  power        3 of 3 items passed, 252 s
-    PASS  ir           2 of 2 items passed, 263 s
-    PASS  lvs          9 of 9 items passed, 298 s
-    PASS  rtl          6 of 6 items passed, 316 s
-    PASS  mutants      2 of 2 items passed, 370 s
-    PASS  drc          3 of 3 items passed, 409 s
+    PASS  structure    7 of 7 items passed, 19 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  crossings    2 of 2 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 39 s
+    PASS  bench        14 of 14 items passed, 47 s
+    PASS  equiv        5 of 5 items passed, 54 s
+    PASS  parasitics   3 of 3 items passed, 77 s
+    PASS  electrical   13 of 13 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  corners      12 of 12 items passed, 82 s
+    PASS  slack        30 of 30 items passed, 83 s
+    PASS  exceptions   3 of 3 items passed, 123 s
+    PASS  constrained  19 of 19 items passed, 123 s
+    PASS  clocks       10 of 10 items passed, 123 s
+    PASS  sdc          22 of 22 items passed, 124 s
+    PASS  routing      6 of 6 items passed, 138 s
+    PASS  gatesim      22 of 22 items passed, 190 s
+    PASS  power        3 of 3 items passed, 243 s
+    PASS  ir           2 of 2 items passed, 255 s
+    PASS  lvs          9 of 9 items passed, 279 s
+    PASS  rtl          6 of 6 items passed, 305 s
+    PASS  mutants      2 of 2 items passed, 350 s
+    PASS  drc          3 of 3 items passed, 416 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
-    N/A   faults       no [[fault]] is listed for this run
+    PASS  faults       4 of 4 items passed, 86 s
     PASS  record       15 of 15 items passed, 0 s
     figures: bench_seed_interval_cycles=22 synth_cells=20167 die_area_um2=4.0863e+05 core_area_um2=4.0164e+05 cell_area_um2=2.9174e+05 wire_length_um=9.4754e+05 power_mw=22.819 period_ns=9.615 setup_slack_ns=0.19902 hold_slack_ns=0.098264 ...
-    SIGNOFF PASS vsf_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vsf_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, goals
 
 ::
 
@@ -155,43 +205,44 @@ The check lines of the two release runs (figures lines cut after the slacks):
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  structure    7 of 7 items passed, 14 s
-    PASS  crossings    2 of 2 items passed, 40 s
-    PASS  placement    4 of 4 items passed, 47 s
-    PASS  bench        15 of 15 items passed, 57 s
-    PASS  grid         7 of 7 items passed, 65 s
-    PASS  antenna      1 of 1 items passed, 69 s
-    PASS  equiv        6 of 6 items passed, 70 s
-    PASS  parasitics   3 of 3 items passed, 89 s
-    PASS  electrical   19 of 19 items passed, 89 s
-    PASS  corners      12 of 12 items passed, 91 s
-    PASS  slack        36 of 36 items passed, 92 s
-    PASS  macros       15 of 15 items passed, 106 s
-    PASS  coverage     3 of 3 items passed, 119 s
-    PASS  gatesim      22 of 22 items passed, 172 s
-    PASS  exceptions   3 of 3 items passed, 174 s
-    PASS  constrained  19 of 19 items passed, 175 s
-    PASS  clocks       16 of 16 items passed, 175 s
-    PASS  sdc          23 of 23 items passed, 177 s
-    PASS  power        4 of 4 items passed, 221 s
-    PASS  rtl          6 of 6 items passed, 226 s
-    PASS  routing      6 of 6 items passed, 230 s
-    PASS  ir           2 of 2 items passed, 430 s
-    PASS  mutants      2 of 2 items passed, 469 s
-    PASS  lvs          12 of 12 items passed, 626 s
-    PASS  drc          3 of 3 items passed, 900 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  crossings    2 of 2 items passed, 51 s
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 73 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  bench        15 of 15 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  parasitics   3 of 3 items passed, 96 s
+    PASS  electrical   19 of 19 items passed, 98 s
+    PASS  corners      12 of 12 items passed, 100 s
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  macros       15 of 15 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    PASS  exceptions   3 of 3 items passed, 170 s
+    PASS  clocks       16 of 16 items passed, 171 s
+    PASS  constrained  19 of 19 items passed, 171 s
+    PASS  sdc          23 of 23 items passed, 173 s
+    PASS  gatesim      22 of 22 items passed, 174 s
+    PASS  power        4 of 4 items passed, 211 s
+    PASS  rtl          6 of 6 items passed, 217 s
+    PASS  routing      6 of 6 items passed, 228 s
+    PASS  ir           2 of 2 items passed, 454 s
+    PASS  mutants      2 of 2 items passed, 470 s
+    PASS  lvs          12 of 12 items passed, 681 s
+    PASS  drc          3 of 3 items passed, 975 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
+    PASS  faults       9 of 9 items passed, 192 s
     PASS  record       17 of 17 items passed, 0 s
     figures: bench_seed_interval_cycles=22 synth_cells=13511 die_area_um2=6.7242e+06 core_area_um2=6.4481e+06 cell_area_um2=3.1557e+05 wire_length_um=2.0334e+06 power_mw=229.6 period_ns=9.615 setup_slack_ns=0.90809 hold_slack_ns=0.069845 ...
-    SIGNOFF PASS vsf_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS vsf_top: 32 passed; not applicable: frozen, rebuilt
 
 Not run or open
 ---------------
 
 - The refill proof for partition seed 2 survivor 2 was undecided and is not kept. Survivors 8 and 102 rest on an argument about the top.
 - The top's tree stays 0.9 ns deeper than on the layout before, and the partition pins at 3.29 ns are over the plan's 2.5 ns.
-- Flat setup across both levels keeps 4 ps inside a partition copy (record 008).
+- Flat setup across both levels keeps 4 ps inside a partition copy (record 008). The path starts at a configuration register of the partition's control unit.
+- The halves run has no event that would catch the M2 fault without the map controller's assertion.
