@@ -1,6 +1,8 @@
 # EQUIVALENCE
 EQUIV_DIR := build/equiv
 EQUIV_SYNTH_DIR ?= build/synth
+# A patched copy of the RTL, as an ECO has it, sits under this folder
+EQUIV_RTL_ROOT ?=
 EQUIV_THREADS := 2
 EQUIV_WALL_S := 600
 EQUIV_SCAN_OUTPUTS := scan_out
@@ -52,7 +54,7 @@ define equiv_prepare
 	mkdir -p $(2)/inputs
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBRARIES_$(1))) $(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) \
 		$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v \
-		$(call design_files,$(1)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+		$(addprefix $(EQUIV_RTL_ROOT),$(call design_files,$(1))) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	cp -r $(EQUIV_SYNTH_DIR)/$(1)/stages $(2)/inputs/stages
 	tclsh tools/equiv_ports.tcl $(3) $(2)/inputs/netlist.v $(EQUIV_SCAN_OUTPUTS)
 	sed -e 's|@TOP@|$(1)|' -e 's|@LIBRARIES@|$(call equiv_list,$(EQUIV_LIBRARIES_$(1)))|' \

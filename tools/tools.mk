@@ -20,3 +20,10 @@ build/synth/%/synth.v: build/stamps/synth_%.sum
 	cp constraints/$*_func.sdc $(@D)/synth.sdc
 	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(call design_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep '^SUMMARY' $(@D)/synth.log
+
+# The ECO's patched RTL, from its copy in build/eco
+build/eco/synth/%/synth.v: build/eco/sources.done tools/synth.tcl constraints/%_func.sdc
+	@mkdir -p $(@D)
+	cp constraints/$*_func.sdc $(@D)/synth.sdc
+	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(addprefix build/eco/,$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep '^SUMMARY' $(@D)/synth.log
