@@ -334,6 +334,42 @@ proc register_output {name} {
   return ""
 }
 
+# Clock port of a register, traced back through repeaters and clock gates.
+# Anything else that drives a clock is named as the root.
+proc clock_root {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK_N]
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return "no clock"
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven [$net getName]"
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_repeater $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return "unresolved"
+}
+
 set problems {}
 set lengths {}
 set first_top $::env(SCAN_CHAIN_FIRST)
@@ -361,6 +397,7 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
   }
   set length 0
   set visited [dict create]
+  set roots [dict create]
   while 1 {
     if {[llength $stops] == 0} {
       lappend problems "chain $chain reaches no scan register or port after $length registers"
@@ -382,6 +419,7 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
       break
     }
     dict set visited $target 1
+    dict set roots [clock_root $target] 1
     incr length
     set output [register_output $target]
     if {$output eq ""} {
@@ -390,12 +428,15 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
     }
     set stops [next_stops $output]
   }
-  lappend lengths $length
+  lappend lengths "$length ([join [dict keys $roots] {, }])"
   if {$length > 1000} {
     lappend problems "chain $chain holds $length registers, over the specification's 1,000"
   }
+  if {[dict size $roots] > 1} {
+    lappend problems "chain $chain mixes clocks [join [dict keys $roots] {, }]"
+  }
 }
-report scan_chains $problems "top chains $first_top to $last_top hold [join $lengths {, }] registers; chains 0 to [expr {$first_top - 1}] pass to the partitions"
+report scan_chains $problems "top chains $first_top to $last_top hold [join $lengths {, }] registers, one clock each; chains 0 to [expr {$first_top - 1}] pass to the partitions"
 
 # POWER FEED
 # The chip feeds the met5 straps at their west and east ends. The points are

@@ -4,6 +4,8 @@ import pathlib
 import sys
 
 # LEVELS AND REPORTS
+# With no argument both levels are read from the flow's report folders.
+# LEVEL FOLDER reads one level from another folder, such as a damaged copy.
 FLOW = pathlib.Path('build/flow')
 LEVELS = ['vsf_quadrant', 'vsf_top']
 
@@ -20,8 +22,8 @@ def pending_keys():
     return keys
 
 
-def metrics(level, stage):
-    path = FLOW / level / 'logs' / 'sky130hd' / level / 'base' / f'{stage}.json'
+def metrics(level, folder, stage):
+    path = folder / f'{stage}.json'
     if not path.exists():
         print(f'FAIL {level}: no report {path}', flush=True)
         sys.exit(1)
@@ -29,21 +31,27 @@ def metrics(level, stage):
 
 
 def main():
+    if len(sys.argv) == 3:
+        folders = {sys.argv[1]: pathlib.Path(sys.argv[2])}
+    elif len(sys.argv) == 1:
+        folders = {level: FLOW / level / 'logs' / 'sky130hd' / level / 'base' for level in LEVELS}
+    else:
+        raise SystemExit('usage: route_gate.py [LEVEL FOLDER]')
     listed = pending_keys()
     failures = 0
-    for level in LEVELS:
-        route = metrics(level, '5_2_route')
-        final = metrics(level, '6_report')
+    for level, folder in folders.items():
+        route = metrics(level, folder, '5_2_route')
+        final = metrics(level, folder, '6_report')
         checks = [
-            ('routing', 'router DRC violations', route['detailedroute__route__drc_errors'], lambda value: value == 0),
-            ('slack', 'setup WNS (ns)', final['finish__timing__setup__ws'], lambda value: value >= 0),
-            ('slack', 'hold WNS (ns)', final['finish__timing__hold__ws'], lambda value: value >= 0),
+            (f'route_drc_{level}', 'router DRC violations', route['detailedroute__route__drc_errors'], lambda value: value == 0),
+            (f'route_slack_{level}', 'setup WNS (ns)', final['finish__timing__setup__ws'], lambda value: value >= 0),
+            (f'route_slack_{level}', 'hold WNS (ns)', final['finish__timing__hold__ws'], lambda value: value >= 0),
         ]
         for key, label, value, good in checks:
             if good(value):
                 print(f'PASS {level} {label}: {value}')
-            elif f'{level}:{key}' in listed:
-                print(f'LISTED {level} {label}: {value}, open in signoff/pending')
+            elif key in listed:
+                print(f'LISTED {level} {label}: {value}, open in signoff/pending as {key}')
             else:
                 print(f'FAIL {level} {label}: {value}')
                 failures += 1
