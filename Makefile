@@ -24,7 +24,9 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/equiv.mk
--include $(wildcard flow/*.mk)
+# flow/eco.mk and flow/handoff.mk name the levels' results, so they are read after the levels' make files
+-include $(filter-out flow/eco.mk flow/handoff.mk,$(wildcard flow/*.mk))
+include flow/eco.mk
 -include tests/formal/formal.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
@@ -61,22 +63,29 @@ signoff-early-synth: $(foreach level,$(LEVELS),signoff-early-synth-$(level))
 signoff-early-synth-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml --early $< --out build/signoff_early/$*_synth
 
-# The partition signs off first, since the top reads its views
+# The partition signs off first, since the top reads its views, then the frozen top and the top of
+# ECO 1, which is the one handed off. Every step runs, and the target fails at the end if one failed.
+SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant" \
+	"signoff run signoff/vsf_top.toml --out build/signoff/vsf_top" \
+	"signoff run signoff/vsf_top_eco1.toml --out build/signoff/vsf_top_eco1" \
+	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
+	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" \
+	"python3 flow/route_gate.py"
+
 signoff: all
-	signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant
-	signoff run signoff/vsf_top.toml --out build/signoff/vsf_top
-	$(MAKE) own-checks equiv top-clock-insertion flat-timing formal
-	python3 flow/route_gate.py
+	@failed=; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
 
 # The same two runs with the release bars, which compare the figures with runs/signoff.csv
 # and allow no open item
 signoff-release: all
 	signoff run signoff/vsf_quadrant.toml --release --out build/signoff_release/vsf_quadrant
 	signoff run signoff/vsf_top.toml --release --out build/signoff_release/vsf_top
+	signoff run signoff/vsf_top_eco1.toml --release --out build/signoff_release/vsf_top_eco1
 
 # The top's supply feed points, at both ends of each met5 strap of the routed top
 power-sources: $(TOP_RESULTS)/6_final.def
-	python3 flow/power_sources.py $< signoff/vsf_top.toml
+	python3 flow/power_sources.py $< signoff/vsf_top_common.toml
 
 signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))
 
@@ -86,41 +95,32 @@ signoff-config-%:
 
 all: synth place route handoff
 
-route: quadrant-final quadrant-views top-final
+route: quadrant-final quadrant-views top-final eco
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of the partition,
-# and GDS, netlist, parasitics and constraints of the top
-HANDOFF := build/handoff
-
-handoff: route
-	mkdir -p $(HANDOFF)/vsf_quadrant $(HANDOFF)/vsf_top
-	cp $(QUADRANT_RESULTS)/6_final.gds $(HANDOFF)/vsf_quadrant/vsf_quadrant.gds
-	cp $(QUADRANT_RESULTS)/6_final.v $(HANDOFF)/vsf_quadrant/vsf_quadrant.v
-	cp $(QUADRANT_RESULTS)/views/vsf_quadrant.lef $(QUADRANT_RESULTS)/views/vsf_quadrant_*.lib $(QUADRANT_RESULTS)/views/*.spef $(HANDOFF)/vsf_quadrant/
-	cp constraints/vsf_quadrant_*.sdc $(HANDOFF)/vsf_quadrant/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vsf_top/vsf_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vsf_top/vsf_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vsf_top/vsf_top.spef
-	cp constraints/vsf_top_*.sdc $(HANDOFF)/vsf_top/
+include flow/handoff.mk
 
 # LAYOUT PICTURE
 # The README's picture of the routed top, drawn from its GDS
 picture: doc/vsf_top_routed.png
 
-doc/vsf_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/layout_picture.py
+doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
 
 .PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
 # CONTINUOUS INTEGRATION
 # Function checks at both levels; the layout through detailed routing at both levels;
-# the floorplan checks on the placed designs and on damaged copies; router DRC and slack
-# against signoff/pending; equivalence of the last netlists; the scan and reset runs; and
-# early sign-off on the placed designs.
+# the floorplan checks on the placed designs; the floorplan, routed and route gate checks
+# on damaged copies; router DRC and slack against signoff/pending; equivalence of the last
+# netlists; the scan and reset runs; early sign-off on the placed designs; the routed
+# checks at both levels; and ECO 1 with its own function checks and layout checks.
 ci: ci-function ci-layout
 
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) formal
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1 formal
+
+# ECO 1's bench and RTL are patched copies
+ci-function-vsf_top_eco1: eco-sources
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function
@@ -133,17 +133,80 @@ ci-layout: synth place route
 	$(MAKE) own-checks
 	$(MAKE) own-checks-faults
 	$(MAKE) signoff-early
+	$(MAKE) top-check-routed
+	$(MAKE) quadrant-check-routed
+	$(MAKE) eco-checks
 
-# Each check must fail on a placed DEF with one planted fault
+# Each check must fail on a copy with one planted fault, and in that item alone
 FAULTS := build/faults
+ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_splash tests/faults/odb_fault.tcl
 
-check-faults: quadrant-place top-place
+check-faults: quadrant-place top-place top-final
 	mkdir -p $(FAULTS)
 	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_pin.def pin-across hist_valid
 	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_pin.def > $(FAULTS)/quadrant_pin.log 2>&1
 	grep 'FAIL pin_edges' $(FAULTS)/quadrant_pin.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_pin.log
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_utilization.def copy-cells '__a[0-9]'
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_utilization.def > $(FAULTS)/quadrant_utilization.log 2>&1
+	grep 'FAIL utilization' $(FAULTS)/quadrant_utilization.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_utilization.log
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_outline.def split-east 40
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_outline.def > $(FAULTS)/quadrant_outline.log 2>&1
+	grep 'FAIL outline' $(FAULTS)/quadrant_outline.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_outline.log
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_layer.def add-strap VPWR met5
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_layer.def > $(FAULTS)/quadrant_layer.log 2>&1
+	grep 'FAIL routing_layers' $(FAULTS)/quadrant_layer.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_layer.log
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_clock.def move-clock rst_n
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_clock.def > $(FAULTS)/quadrant_clock.log 2>&1
+	grep 'FAIL scan_chains: chain [0-9]* mixes clocks' $(FAULTS)/quadrant_clock.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_clock.log
 	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_macro.def turn-macro sky130_sram_2kbyte_1rw1r_32x512_8
 	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_macro.def > $(FAULTS)/top_macro.log 2>&1
-	grep 'FAIL macro' $(FAULTS)/top_macro.log
+	grep 'FAIL macro_orientation' $(FAULTS)/top_macro.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_macro.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_clock.def move-clock axi_clk
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_clock.def > $(FAULTS)/top_clock.log 2>&1
+	grep 'FAIL scan_chains: chain [0-9]* mixes clocks' $(FAULTS)/top_clock.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_clock.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_channel.def split-east 1
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_channel.def > $(FAULTS)/top_channel.log 2>&1
+	grep 'FAIL plain_channels' $(FAULTS)/top_channel.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_channel.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_halo.def cell-in-halo u_seed_controller0.seed_list.u_sram.u_macro
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_halo.def > $(FAULTS)/top_halo.log 2>&1
+	grep 'FAIL keepouts' $(FAULTS)/top_halo.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_halo.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_orientation.def set-orient u_quadrant1 N
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_orientation.def > $(FAULTS)/top_orientation.log 2>&1
+	grep 'FAIL partition_orientation' $(FAULTS)/top_orientation.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_orientation.log
+	FAULT=unroute FAULT_TARGET=vertex_valid FAULT_OUTPUT=$(FAULTS)/routed_open.odb $(ROUTED_FAULT)
+	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_open.odb > $(FAULTS)/routed_open.log 2>&1
+	grep 'FAIL signal_routing' $(FAULTS)/routed_open.log
+	grep -x '1 checks failed' $(FAULTS)/routed_open.log
+	FAULT=shift FAULT_TARGET=vertex_valid FAULT_VALUE=0.23 FAULT_OUTPUT=$(FAULTS)/routed_site.odb $(ROUTED_FAULT)
+	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_site.odb > $(FAULTS)/routed_site.log 2>&1
+	grep 'FAIL placement' $(FAULTS)/routed_site.log
+	grep -x '1 checks failed' $(FAULTS)/routed_site.log
+	FAULT=shift FAULT_TARGET=u_seed_controller0.seed_list.u_sram.u_macro FAULT_VALUE=0.001 FAULT_OUTPUT=$(FAULTS)/routed_macro.odb $(ROUTED_FAULT)
+	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_macro.odb > $(FAULTS)/routed_macro.log 2>&1
+	grep 'FAIL macros' $(FAULTS)/routed_macro.log
+	grep -x '1 checks failed' $(FAULTS)/routed_macro.log
+	FAULT=disconnect FAULT_TARGET=vertex_valid FAULT_VALUE=VPWR FAULT_OUTPUT=$(FAULTS)/routed_supply.odb $(ROUTED_FAULT)
+	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_supply.odb > $(FAULTS)/routed_supply.log 2>&1
+	grep 'FAIL supply_pins' $(FAULTS)/routed_supply.log
+	grep -x '1 checks failed' $(FAULTS)/routed_supply.log
+	FAULT=float-rail FAULT_TARGET=vertex_valid FAULT_VALUE=VDD FAULT_OUTPUT=$(FAULTS)/routed_rail.odb $(ROUTED_FAULT)
+	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_rail.odb > $(FAULTS)/routed_rail.log 2>&1
+	grep 'FAIL power_grid: VDD' $(FAULTS)/routed_rail.log
+	grep -x '1 checks failed' $(FAULTS)/routed_rail.log
+	rm -f $(FAULTS)/routed_*.odb
+	python3 tests/faults/report_fault.py $(TOP_WORK)/logs/sky130hd/vsf_top/base $(FAULTS)/route_reports 1
+	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_reports > $(FAULTS)/route_drc.log 2>&1
+	grep 'FAIL vsf_top router DRC violations: 1' $(FAULTS)/route_drc.log
+	grep -x 'route gate: 1 failed' $(FAULTS)/route_drc.log
 
 .PHONY: ci ci-function ci-layout check-faults

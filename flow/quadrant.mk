@@ -16,7 +16,7 @@ QUADRANT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(QUADRANT_CONFIG) WORK_HOME=$(QUADRA
 	-o $(QUADRANT_RESULTS)/1_2_yosys.v -o $(QUADRANT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: quadrant-floorplan quadrant-place quadrant-cts quadrant-grt quadrant-route quadrant-final \
-	quadrant-views quadrant-abstract quadrant-check quadrant-clean
+	quadrant-views quadrant-abstract quadrant-check quadrant-check-routed quadrant-clean
 
 # STAGE INPUTS
 # Each stage waits on a stamp of its scripts and settings, which changes only
@@ -28,7 +28,7 @@ STAMP_FILES_quadrant_cts = $(QUADRANT_CONFIG) $(QUADRANT_SDC) flow/quadrant_padd
 STAMP_FILES_quadrant_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl flow/quadrant_diodes.tcl
 STAMP_FILES_quadrant_route = $(QUADRANT_CONFIG)
 STAMP_FILES_quadrant_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
-STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/quadrant_views.tcl
+STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/views.tcl
 QUADRANT_STAMPS := build/stamps/quadrant
 
 # The netlist is read for its checksum, so it is made first
@@ -102,7 +102,7 @@ QUADRANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 QUADRANT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 QUADRANT_VIEW_INPUTS := $(QUADRANT_RESULTS)/6_final.def $(QUADRANT_STAMPS)_views.sum
 QUADRANT_VIEW = VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb VIEW_SDC=$(QUADRANT_SDC) VIEW_DIR=$(QUADRANT_VIEWS) \
-	$(PNR_EXE) -exit -no_splash flow/quadrant_views.tcl
+	$(PNR_EXE) -exit -no_splash flow/views.tcl
 
 $(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib &: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
@@ -130,6 +130,19 @@ QUADRANT_CHECK_LAYOUT ?= $(QUADRANT_RESULTS)/placed.def
 quadrant-check: $(QUADRANT_CHECK_LAYOUT)
 	CHECK_LAYOUT=$< CHECK_CONFIG=$(QUADRANT_CONFIG) CHECK_CHAINS=$(QUADRANT_RESULTS)/scan_chains.tsv \
 		$(PNR_EXE) -exit -no_splash flow/check_quadrant.tcl
+
+# ROUTED CHECK
+# Placement, macros, routing, supply pins and the grid of the routed
+# partition. Its utilization is reported without a bound: the specification
+# sets only the 60% start, which the floorplan check holds, and routability
+# is judged by the router's DRC count. QUADRANT_CHECK_ROUTED names another
+# database than the final one.
+QUADRANT_CHECK_ROUTED ?= $(QUADRANT_RESULTS)/6_final.odb
+QUADRANT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+quadrant-check-routed: $(QUADRANT_CHECK_ROUTED)
+	CHECK_LAYOUT=$< CHECK_LEFS="$(QUADRANT_LEFS)" \
+		$(PNR_EXE) -exit -no_splash flow/check_routed.tcl
 
 quadrant-clean:
 	rm -rf $(QUADRANT_WORK)

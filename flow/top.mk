@@ -28,7 +28,7 @@ TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_WO
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc NUM_CORES=$(TOP_CORES)
 TOP_CORES ?= 8
 
-.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check top-clock-insertion
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-routed top-clock-insertion
 
 # SRAM VIEWS
 # Run-time copies: the Liberty loses the 0.04 ns slew limit on the address and
@@ -94,6 +94,17 @@ TOP_CHECK_LAYOUT ?= $(TOP_PLACED_DEF)
 top-check: $(TOP_CHECK_LAYOUT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/check_top.tcl CHECK_LAYOUT=$<
 
+# ROUTED CHECK
+# Placement, macros, routing, supply pins and the grid of the routed top.
+# The plan gives the top no utilization bound, so its figures are reported
+# alone. TOP_CHECK_ROUTED names another database than the final one.
+TOP_CHECK_ROUTED ?= $(TOP_RESULTS)/6_final.odb
+TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(filter %.lef,$(TOP_SRAM_VIEWS)) $(PARTITION_LEF)
+
+top-check-routed: $(TOP_CHECK_ROUTED)
+	CHECK_LAYOUT=$< CHECK_LEFS="$(TOP_LEFS)" $(PNR_EXE) -exit -no_splash $(TOP_FLOW_DIR)/check_routed.tcl
+
 # CLOCK TREE
 # The tree with the centre tap, the SRAM clock pins on the register tree,
 # the constraints read again against it, and setup and hold repair.
@@ -137,11 +148,15 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PARTITION_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
 
-top-clock-insertion: $(TOP_RESULTS)/6_final.def
+# TOP_INSERTION_RESULTS names another routed top, such as an ECO's.
+TOP_INSERTION_RESULTS ?= $(TOP_RESULTS)
+TOP_INSERTION_LOG ?= $(TOP_WORK)/clock_insertion.log
+
+top-clock-insertion: $(TOP_INSERTION_RESULTS)/6_final.def
 	set -o pipefail; SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	SRAM_LIBS="$(filter %.lib,$(TOP_SRAM_VIEWS))" \
-	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	TOP_NETLIST=$(TOP_INSERTION_RESULTS)/6_final.v TOP_SPEF=$(TOP_INSERTION_RESULTS)/6_final.spef \
 	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	INSERTION_LIMIT=6.8 PARTITION_PIN_BUDGET=2.5 \
-	$(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_WORK)/clock_insertion.log
-	grep -q '^PASS' $(TOP_WORK)/clock_insertion.log
+	$(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_INSERTION_LOG)
+	grep -q '^PASS' $(TOP_INSERTION_LOG)

@@ -45,12 +45,28 @@ max_slew_ns = 0.5
 # PORT BUDGETS
 # Both sides of every data port end at a register, and the top takes half the core period, also while shifting
 [[timing.port]]
-name = ["seed_*", "map1_*", "map2_*", "event_*", "hist_*", "cfg_*"]
+name = ["seed_*", "map1_*", "map2_*", "event_*", "hist_ready", "cfg_*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# The histogram outputs leave from a register, and the top's first merge stage adds two counts
+# in the cycle it captures them
+[[timing.port]]
+name = ["hist_valid", "hist_last"]
+modes = ["func", "shift"]
+output_ns = [0.0, 7.3]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hist_data*"
+modes = ["func", "shift"]
+output_ns = [0.0, 7.3]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 40
 
 [[timing.port]]
 name = "rst_n"

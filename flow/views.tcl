@@ -1,12 +1,16 @@
 # DESIGN
-read_liberty $::env(VIEW_LIBERTY)
+# The cells of this corner, and at the top also the memories and the
+# partition's view of this corner
+foreach library $::env(VIEW_LIBERTY) {
+  read_liberty $library
+}
 read_db $::env(VIEW_DATABASE)
 set design [[ord::get_db_block] getName]
 
 # CONSTRAINTS
 # The views leave out the drivers that the constraints put on the inputs,
 # because the timing model would count the driving cell into every arc. The
-# top's own cells drive these pins.
+# cells of the level above drive these pins.
 set source [open $::env(VIEW_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
@@ -33,8 +37,8 @@ write_spef $spef
 read_spef $spef
 
 # VIEWS
-# The arcs carry the partition's own clock tree, so the top balances its
-# tree to the partition's flops through them.
+# The arcs carry the block's own clock tree, so the level above balances its
+# tree to the block's flops through them.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 

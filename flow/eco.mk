@@ -1,0 +1,86 @@
+# ECO 1: COMMIT HAND-OVER AT THE START OF A CORE RESET
+# The frozen top's routed database gets the gates of the patched RTL in
+# eco/, as a variant of the top's flow, and the variant's final stages
+# write its database, netlist, parasitics and GDS. The patched RTL and bench
+# are copies in build/eco, synthesized for the equivalence check.
+ECO_VARIANT := eco1
+ECO_WORK := build/eco
+ECO_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/vsf_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: eco eco-sources eco-synth eco-grt eco-route eco-final eco-checks
+
+# PATCHED SOURCES
+# The frozen RTL and bench are copied and patched, and a patch that does not
+# apply cleanly stops the build.
+$(ECO_WORK)/sources.done: $(ECO_SOURCES) $(ECO_PATCHES)
+	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
+	mkdir -p $(ECO_WORK)
+	cp -r --parents $(ECO_SOURCES) $(ECO_WORK)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_WORK) -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_WORK)/sources.done
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that the ECO's gates are proved against, made by the rule for
+# build/eco/synth in the tools' make file
+ECO_NETLIST := build/eco/synth/vsf_top/synth.v
+
+eco-synth: $(ECO_NETLIST)
+
+# GATES ON THE GLOBAL ROUTES
+# The gates go onto the frozen top's database after global routing, and the
+# variant's detailed routing stage routes the whole top again. On the routed
+# database the router could not reconnect the changed nets in the crowded
+# north channel (runs/010).
+$(ECO_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt.odb flow/eco_commit.tcl
+	rm -rf $(ECO_RESULTS) $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT) \
+		$(TOP_WORK)/reports/sky130hd/vsf_top/$(ECO_VARIANT) $(TOP_WORK)/objects/sky130hd/vsf_top/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_commit.tcl RUN_LOG_NAME_STEM=5_0_eco \
+		ECO_START=$(TOP_RESULTS)/5_1_grt.odb ECO_OUTPUT=$@
+	test -f $@
+
+eco-grt: $(ECO_RESULTS)/5_1_grt.odb
+
+# The scan chains are those of the frozen top, with the two commit registers
+# under their new names
+$(ECO_RESULTS)/scan_chains.tsv: $(TOP_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/5_1_grt.odb
+	sed -e 's/u_registers\.commit_strobe\$$_SDFF_PP0_/u_registers.commit_request$$_SDFF_PP0_/' \
+		-e 's/u_registers\.commit_seen\$$_SDFF_PP0_/u_registers.commit_taken$$_SDFF_PP0_/' $< > $@
+	grep -q 'commit_request' $@
+
+# ROUTING AND FINAL
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb $(TOP_STAMPS)_route.sum
+	$(ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb $(TOP_STAMPS)_final.sum
+	$(ECO_FLOW) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(TOP_STAMPS)_gds.sum
+	$(ECO_FLOW) do-gds
+	$(PYTHON_EXE) $(TOP_FLOW_DIR)/quadrant_gds_pins.py $(ECO_RESULTS)/6_1_merged.gds $@
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+eco: eco-final eco-synth $(ECO_RESULTS)/scan_chains.tsv
+
+# CHECKS OF THE ECO'S TOP
+# The project's own checks on the routed top of ECO 1, each in a folder of
+# its own: equivalence with the patched RTL, scan shift and four-state reset,
+# clock insertion, flat timing, the routed-design check and the route gate.
+eco-checks: eco
+	$(MAKE) equiv-vsf_top EQUIV_DIR=$(ECO_WORK)/equiv EQUIV_SYNTH_DIR=$(ECO_WORK)/synth EQUIV_RTL_ROOT=$(ECO_WORK)/ \
+		EQUIV_NETLIST_vsf_top=$(ECO_RESULTS)/6_final.v
+	$(MAKE) own-checks CHECKS_OUT=$(ECO_WORK)/checks CHECKS_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+		CHECKS_TOP_CHAINS=$(ECO_RESULTS)/scan_chains.tsv
+	$(MAKE) top-clock-insertion TOP_INSERTION_RESULTS=$(ECO_RESULTS) TOP_INSERTION_LOG=$(ECO_WORK)/clock_insertion.log
+	$(MAKE) flat-timing FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_WORK=$(CURDIR)/$(ECO_WORK)/flat
+	$(MAKE) top-check-routed TOP_CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb
+	python3 flow/route_gate.py vsf_top $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT)
