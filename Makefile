@@ -117,10 +117,11 @@ doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
 # checks at both levels; and ECO 1 with its own function checks and layout checks.
 ci: ci-function ci-layout
 
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1 formal
-
-# ECO 1's bench and RTL are patched copies
-ci-function-vsf_top_eco1: eco-sources
+# The three function runs are independent and run side by side. ECO 1's bench and RTL are
+# patched copies, made first.
+ci-function: eco-sources
+	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
+	$(MAKE) formal
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function

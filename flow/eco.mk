@@ -1,8 +1,9 @@
 # ECO 1: COMMIT HAND-OVER AT THE START OF A CORE RESET
-# The frozen top's routed database gets the gates of the patched RTL in
-# eco/, as a variant of the top's flow, and the variant's final stages
-# write its database, netlist, parasitics and GDS. The patched RTL and bench
-# are copies in build/eco, synthesized for the equivalence check.
+# The frozen top's database after global routing gets the gates of the
+# patched RTL in eco/, as a variant of the top's flow, whose routing and
+# final stages write its database, netlist, parasitics and GDS. The patched
+# RTL and bench are copies in build/eco, synthesized for the equivalence
+# check. Each stage waits on a content stamp of its inputs.
 ECO_VARIANT := eco1
 ECO_WORK := build/eco
 ECO_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/$(ECO_VARIANT)
@@ -15,7 +16,9 @@ ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/vsf_
 # PATCHED SOURCES
 # The frozen RTL and bench are copied and patched, and a patch that does not
 # apply cleanly stops the build.
-$(ECO_WORK)/sources.done: $(ECO_SOURCES) $(ECO_PATCHES)
+STAMP_FILES_eco_sources = $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_WORK)/sources.done: build/stamps/eco_sources.sum
 	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb
 	mkdir -p $(ECO_WORK)
 	cp -r --parents $(ECO_SOURCES) $(ECO_WORK)/
@@ -36,7 +39,9 @@ eco-synth: $(ECO_NETLIST)
 # variant's detailed routing stage routes the whole top again. On the routed
 # database the router could not reconnect the changed nets in the crowded
 # north channel (runs/010).
-$(ECO_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt.odb flow/eco_commit.tcl
+STAMP_FILES_eco_grt = flow/eco_commit.tcl
+
+$(ECO_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt.odb build/stamps/eco_grt.sum
 	rm -rf $(ECO_RESULTS) $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT) \
 		$(TOP_WORK)/reports/sky130hd/vsf_top/$(ECO_VARIANT) $(TOP_WORK)/objects/sky130hd/vsf_top/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
