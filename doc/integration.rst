@@ -6,9 +6,25 @@ These notes are for the chip team that places ``vsf_top`` beside the cluster-lin
 Clocks
 ------
 
-``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (run 008): its port registers on ``clk`` are clocked 5.08 to 5.28 ns after the ``clk`` pin at ss, those on ``axi_clk`` 5.62 to 5.67 ns, and the latest sink at 5.85 ns.
+``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (runs 008 and 010), with its latest sink at 5.84 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers. The link receivers, the vertex serializer and the AXI master must clock their flops at that same arrival, at every corner, within the 300 ps that the sign-off allows at port registers. Any offset comes out of the neighbour's share of the period, for setup and for hold.
+The port budgets count from the mean clock arrival at the block's port registers, which sign-off measures at each corner. The link receivers, the vertex serializer and the AXI master must clock their flops at that arrival, at every corner. Any offset comes out of the neighbour's share of the period, for setup and for hold. Sign-off holds our own port registers within 0.5 ns of the mean (0.294 ns measured on ``clk`` at ss).
+
+.. list-table:: Mean clock arrival at the port registers (ECO 1, run 010)
+   :header-rows: 1
+
+   * - Clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - ``clk``
+     - 5.673
+     - 3.239
+     - 2.229
+   * - ``axi_clk``
+     - 5.702
+     - 3.166
+     - 2.118
 
 .. list-table:: Port budgets (the neighbour's share)
    :header-rows: 1
@@ -62,7 +78,7 @@ Edges and pins
    * - north
      - ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, in the gap between the two seed-list memories
 
-Routing uses met1 to met5, and the power grid's met5 straps run across the whole die. The chip feeds ``vccd1`` and ``vssd1`` at the west and east ends of the met5 straps.
+Routing uses met1 to met5, and the power grid's met5 straps run across the whole die. The chip feeds the supply ports ``VDD`` and ``VSS`` (the kit's ``vccd1`` and ``vssd1``) at the west and east ends of the met5 straps.
 
 Scan
 ----
@@ -72,4 +88,4 @@ Scan chains 0 to 23 belong to the four partitions (chains 6 *q* to 6 *q* + 5 to 
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the parasitics (SPEF) and the constraints by mode, all built by ``make`` from a clean checkout into ``build/``. The README says how far the flow reaches at its commit. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.
+The hand-off set of each level is the GDS, the LEF abstract, Liberty and parasitics (SPEF) at the slow, typical and fast corners, the netlist and the constraints by mode, all built by ``make handoff`` from a clean checkout into ``build/handoff``. Each timing view is written in a session of its own, from constraints without ``set_driving_cell``. The top is that of ECO 1. The partition's pin order is in doc/pin_order.rst. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.

@@ -160,9 +160,11 @@ Working sets and halves:
 Configuration and commit
 ------------------------
 
-Software writes the shadow registers and then writes 1 to ``COMMIT``. At that write the whole shadow set is copied, in the core domain, to a pending set, and ``STATUS.commit_pending`` is set. When the ingest next opens an event, the pending set is copied to the working set and ``commit_pending`` is cleared. Writes to the shadow registers after a commit therefore never reach an event unless they are committed in turn, and a later commit replaces a pending one. An AXI reset clears the shadow registers but neither the pending set nor the working set.
+Software writes the shadow registers and then writes 1 to ``COMMIT``. The core takes the commit at the first ``clk`` edge after the write's handshake at which the core logic is out of reset. At that edge the whole shadow set is copied, in the core domain, to a pending set. ``STATUS.commit_pending`` reads 1 from the handshake on. When the ingest next opens an event, the pending set is copied to the working set and ``commit_pending`` is cleared. Writes to the shadow registers after a commit therefore never reach an event unless they are committed in turn, and a later commit replaces a pending one. An AXI reset clears the shadow registers but neither the pending set nor the working set.
 
-While the core is in reset, a write to ``COMMIT`` is not accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low for it until the core logic has left reset. Writes to other registers and all reads are accepted while the core is in reset.
+A commit accepted at least four ``clk`` cycles before the last of an event's three headers is accepted on its link applies from that event on. For a commit accepted later the order is free: the ingest opens an event, and loads its configuration, only when the previous event has been started by every partition, which can be long after the headers wait in the receivers.
+
+While the core is in reset, a write to ``COMMIT`` is not accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low for it until the core logic has left reset. Writes to other registers and all reads are accepted while the core is in reset. Because the ready outputs are registers, a ``COMMIT`` can still be accepted at an ``axi_clk`` edge up to two ``clk`` edges after the core reset was first sampled. Such a commit waits, is shown in ``STATUS.commit_pending``, and is taken once the core logic leaves reset. Every later write is held until it has been taken, so the shadow set that it copies is the one that software committed. A commit that the core had already taken when its reset began is cleared with the pending set. If an AXI reset comes while a commit waits for the core, the commit is dropped. The waiting commit is the behaviour of ECO 1; the frozen RTL lost a commit accepted in those cycles.
 
 AXI4-Lite slave
 ---------------
@@ -173,7 +175,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
 - A read is accepted when ``arvalid`` is high and no read data is waiting; ``rvalid`` follows in the next cycle with the data and stays high until ``rready``.
 - Responses are always OKAY. Unmapped addresses read 0, and writes to them or to read-only registers are ignored. ``wstrb`` selects the bytes written. ``awprot`` and ``arprot`` are ignored.
 - A read and a write accepted in the same cycle are independent. If they address the same register, the read returns the value from before the write.
-- Every ready and valid output is low while ``axi_rst_n`` is low and while ``scan_en`` is high.
+- Every ready and valid output is low from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until ``axi_rst_n`` is high again, and while ``scan_en`` is high. A transfer whose handshake falls on that first edge is dropped without a response, so the master must be reset with the slave.
 - The address bits [1:0] are ignored.
 
 .. list-table:: Registers
@@ -196,7 +198,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - RO
      - [0] ``core_reset``, [1] ``commit_pending``
      - 
-     - ``core_reset`` reads 1 while ``rst_n`` is low
+     - ``core_reset`` reads 1 while the core logic is in reset; ``commit_pending`` reads 1 from a COMMIT handshake until the commit is applied or a core reset clears it
    * - 0x08
      - ``COMMIT``
      - WO
@@ -383,15 +385,21 @@ Outcomes where requests meet
    * - a commit during an event
      - applies from the next event that the ingest opens
    * - a commit write while ``rst_n`` is low
-     - not accepted until the core has left reset
+     - not accepted until the core has left reset, except in the first two ``clk`` cycles of the reset, where it is accepted, waits and is taken after the reset
+   * - a commit and the last header of an event
+     - the commit applies to that event if accepted at least four ``clk`` cycles before the header; otherwise the order is free
    * - a shadow write after a commit, before the next event opens
      - does not reach that event
    * - AXI reset with a commit pending
      - the pending set is applied as committed
-   * - core reset with a commit pending, or a commit accepted just before the core logic enters reset
+   * - core reset with a commit already taken by the core
      - the core reset clears the pending set with the working set; software commits again after the reset
+   * - AXI reset while a commit waits for the core to leave reset
+     - the commit is dropped
    * - core reset in mid-event
      - the event is lost; receivers drop words up to each link's next ``bop``; the first packet accepted after reset opens a new event
+   * - a link word handshaken at the first edge at which the core logic is in reset
+     - the word belongs to the lost event
    * - AXI reset in mid-event
      - event processing goes on unchanged
    * - headers with different event numbers

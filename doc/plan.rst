@@ -95,7 +95,7 @@ The twelve memories form a ring around the cluster with 60 um channels. The nort
 Sizes
 ~~~~~
 
-A partition is sized for 60% utilization of its netlist with scan flops mapped, since scan flops, taps, the clock tree and repair add about ten points later and a final 68% is what routes on met1 to met4. The plan's estimate of 19,000 to 20,000 cells gives a partition of about 580 by 665 um. The die then follows from the macro sizes (512x32: 683.1 by 416.54 um; 256x32: 479.78 by 397.5 um):
+A partition is sized for 60% utilization of its netlist with scan flops mapped, since scan flops, taps, the clock tree and repair add about ten points later. We took 68% as the final utilization that routes on met1 to met4. The routed partition came out at 74.3% with taps and routed without a DRC violation (run 008), so the router's result, not a utilization bound, judges routability after placement. The plan's estimate of 19,000 to 20,000 cells gives a partition of about 580 by 665 um. The die then follows from the macro sizes (512x32: 683.1 by 416.54 um; 256x32: 479.78 by 397.5 um):
 
 - width: two memory columns of 683.1 um, two 60 um ring channels, the cluster (2 x 580 + 40 um) and two 20 um edges, about 2,730 um;
 - height: two memory rows of 416.54 um, two 30 um edge channels, two 60 um ring channels and the cluster (2 x 665 + 40 um), about 2,390 um;
@@ -106,7 +106,12 @@ The outline is fixed at RTL freeze from the measured partition size.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped netlist at 60%, so its outline follows synthesis, and the histogram output budget of commit 3f5549d moved it from 599.84 by 688.16 um to 596.16 by 685.44 um. With it the die is 2,759.08 by 2,437.12 um: 6.724 mm2 and an aspect ratio of 1.132. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 63.78 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. This outline is the frozen one. A later change to the design is made as an ECO on the routed database, with any RTL change as a patch applied to a copy.
+The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped netlist at 60%, so its outline follows synthesis, and the histogram output budget of commit 3f5549d moved it from 599.84 by 688.16 um to 596.16 by 685.44 um. With it the die is 2,759.08 by 2,437.12 um: 6.724 mm2 and an aspect ratio of 1.132. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 63.78 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. This outline is the frozen one. A later change to the design is made as an ECO on the frozen design's database, with any RTL or testbench change as a patch in eco/ that make applies to a copy in build/eco.
+
+ECO 1
+~~~~~
+
+The AXI slave's ready outputs are registers set one AXI cycle ahead of the handshake, so the frozen RTL still accepted a ``COMMIT`` in the first two ``clk`` edges of a core reset, and the core logic, already in reset, lost it. In ECO 1 the commit strobe becomes a request that waits in the AXI domain until the core takes it, every later write is held meanwhile, and ``STATUS.commit_pending`` shows the waiting request (eco/1_commit_hand_over.patch, with the testbench cases in eco/2_commit_hand_over_bench.patch). Four gates carry it: an AND and an OR ahead of the request register, an AND at the D pin of the write-ready register, and an OR on the STATUS read. The script flow/eco_commit.tcl finds their places by query on the frozen top's database after global routing, since on the routed database the router could not reconnect the changed nets in the crowded north channel. The variant ``eco1`` of the top's flow then routes the whole top again with its own detailed routing stage. Partitions, memories, pins, outline and clock tree are unchanged, and sign-off holds them with its frozen check (signoff/vsf_top_eco1.toml). The routed top of ECO 1 is the one handed off (run 010).
 
 Channels
 ~~~~~~~~
@@ -118,7 +123,7 @@ Each partition exchanges 125 signals with its three memories (41 with the seed l
 Clock tree
 ----------
 
-The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns, which is the allowance for skew at the ports toward the neighbours. The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most, which leaves 0.95 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
+The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns of margin. Skew toward the neighbours is not taken from it, since they are clocked at our port registers' arrival (below). The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most (5.84 ns after ECO 1, run 010), which leaves 0.95 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
 
 The neighbours' port registers (the link receivers and the vertex serializer, on our root) are taken to be clocked at the mean arrival of our port registers, at every corner. The port budgets count from that arrival for setup and for hold. This is a requirement on the integration: the chip's tree must bring the neighbours' clock to the same insertion delay.
 

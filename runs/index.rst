@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something; each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty; overflow is the trial global route's. Hold, DRC count and area stand where the run measured them.
+One row per run that decided something, failed ones too; each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty; overflow is the trial global route's. Hold, DRC count and area stand where the run measured them.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - Overflow
      - DRC
      - Area
+     - Outcome
    * - 001
      - both
      - synthesis
@@ -24,6 +25,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 
      - 
      - 20,444 / 18,193 cells
+     - ENGINES = 3 chosen
    * - 002, first run
      - ``vsf_quadrant``
      - placement
@@ -33,6 +35,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 
      - 
      - 599.84 x 688.16 um, 63.3%
+     - kept
    * - 002, second run
      - ``vsf_quadrant``
      - placement
@@ -42,6 +45,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 
      - 
      - 63.4%
+     - kept
    * - 003
      - ``vsf_top``
      - placement, trial global route
@@ -51,6 +55,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 13,035
      - 
      - 6.757 mm2
+     - overflow, not kept
    * - 004, r1
      - ``vsf_top``
      - placement, trial global route
@@ -60,6 +65,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 3,968
      - 
      - 6.757 mm2
+     - overflow, not kept
    * - 004, r31
      - ``vsf_top``
      - placement, trial global route
@@ -69,6 +75,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 12
      - 
      - 6.757 mm2
+     - kept for the final placement
    * - 004, final
      - ``vsf_top``
      - placement
@@ -78,6 +85,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 
      - 
      - 6.757 mm2, 17.6% of free core
+     - kept
    * - 005
      - ``vsf_quadrant``
      - GDS, whole sign-off
@@ -87,6 +95,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 72.3% with taps
+     - SIGNOFF PASS
    * - 006
      - ``vsf_top``
      - GDS, whole sign-off
@@ -96,6 +105,17 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 6.757 mm2, 77.6%
+     - SIGNOFF FAIL (clock slew at tt, 209 slew misses at ss); record 008 closed them
+   * - 007
+     - both
+     - mutants on the frozen RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - survivors answered by tests or argument
    * - 008
      - ``vsf_quadrant``
      - GDS, whole sign-off
@@ -105,6 +125,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 596.16 x 685.44 um, 74.3%
+     - SIGNOFF PASS; earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
    * - 008
      - ``vsf_top``
      - GDS, whole sign-off
@@ -114,6 +135,7 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - 6.724 mm2, 77.7%
+     - SIGNOFF PASS; earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
    * - 009
      - both
      - release sign-off of the record 008 layout
@@ -123,3 +145,34 @@ One row per run that decided something; each record gives the cause, the fix and
      - 0
      - 0
      - unchanged
+     - SIGNOFF PASS with the release bars
+   * - 010, new RTL
+     - ``vsf_top``
+     - GDS, layout sign-off
+     - +1.156 (extracted)
+     - 0
+     - -0.050 at ff
+     - 0
+     - 0
+     - 6.724 mm2
+     - SIGNOFF FAIL (antenna, slew, hold, port skew); not kept
+   * - 010, ECO on routed database
+     - ``vsf_top``
+     - detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 5 to 29,091
+     - 
+     - opens or shorts; not kept
+   * - 010, ECO 1
+     - ``vsf_top_eco1``
+     - GDS, release sign-off
+     - +0.891 (extracted)
+     - 0
+     - +0.083 at ff
+     - 0
+     - 0
+     - 6.724 mm2, 77.7%
+     - SIGNOFF PASS; the top handed off

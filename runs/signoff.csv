@@ -27,3 +27,18 @@ vsf_top,setup_slack_ns,0.908087
 vsf_top,synth_cells,13511
 vsf_top,timed_endpoints,29984
 vsf_top,wire_length_um,2.03336e+06
+vsf_top_eco1,bench_seed_interval_cycles,22
+vsf_top_eco1,cell_area_um2,315541
+vsf_top_eco1,core_area_um2,6.44808e+06
+vsf_top_eco1,die_area_um2,6.72421e+06
+vsf_top_eco1,die_aspect_height,0.883309
+vsf_top_eco1,die_aspect_width,1.13211
+vsf_top_eco1,excepted_endpoints,0
+vsf_top_eco1,exceptions,2
+vsf_top_eco1,hold_slack_ns,0.082889
+vsf_top_eco1,period_ns,9.615
+vsf_top_eco1,power_mw,229.601
+vsf_top_eco1,setup_slack_ns,0.891464
+vsf_top_eco1,synth_cells,13435
+vsf_top_eco1,timed_endpoints,29985
+vsf_top_eco1,wire_length_um,2.03159e+06
