@@ -95,6 +95,18 @@ modes = ["shift"]
 input_ns = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
+# FROZEN OUTLINE
+# The die fixed at the freeze (doc/plan.rst, RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 2759.08
+max = 2759.08
+
+[[goal]]
+figure = "die_height_um"
+min = 2437.12
+max = 2437.12
+
 # POWER
 # The chip feeds the grid at both ends of every met5 strap, on the west and east edges.
 # make power-sources writes the points from the routed DEF.
