@@ -176,3 +176,13 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 6.724 mm2, 77.7%
      - SIGNOFF PASS; the top handed off
+   * - 011
+     - both
+     - own netlist checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four-state reset led to the reset of ``vertex_bop`` and ``vertex_eop``; all pass since
