@@ -26,6 +26,30 @@ The port budgets count from the mean clock arrival at the block's port registers
      - 3.166
      - 2.118
 
+Flat timing of ECO 1 (``make eco-checks``, run 010) gives how far a neighbour's clock may stray from that arrival before a port fails. A neighbour clocked later takes the time from our outputs' hold slack at ff and our inputs' setup slack at ss, and one clocked earlier from our outputs' setup slack and our inputs' hold slack.
+
+.. list-table:: Neighbour clock offset that the ports tolerate, at the fast corner, where hold binds every group
+   :header-rows: 1
+
+   * - Ports
+     - Later (ns)
+     - Earlier (ns)
+     - Bound by
+   * - links
+     - 0.185
+     - 0.308
+     - ``link*_ready`` hold at ff; link inputs' hold at ff
+   * - vertex
+     - 0.141
+     - 0.285
+     - vertex outputs' hold at ff; ``vertex_ready`` hold at ff
+   * - AXI4-Lite
+     - 0.299
+     - 0.083
+     - AXI outputs' hold at ff; AXI inputs' hold at ff
+
+A neighbour whose flops are clocked at the 6.8 ns cap, 1.1 ns after our port registers at ss, would therefore miss hold at our outputs unless the chip's tree is balanced to ours. The chip's tree must bring the neighbours' clock to our arrival within these offsets at every corner.
+
 .. list-table:: Port budgets (the neighbour's share)
    :header-rows: 1
 

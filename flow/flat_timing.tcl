@@ -261,6 +261,29 @@ foreach pin $unbudgeted {
   lappend failures "no budget for $pin"
 }
 
+# NEIGHBOUR MARGINS
+# The top's ports are timed against neighbours clocked at the mean arrival
+# of the block's port registers. A neighbour clocked d later takes d from
+# the outputs' hold and the inputs' setup, and one clocked d earlier takes
+# it from the outputs' setup and the inputs' hold. These slacks bound d for
+# the integration notes.
+foreach {group patterns} {links {link0_* link1_* link2_*} vertex {vertex_*} axi {s_axi_*}} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1]
+    }
+    if {[llength $ports] == 0 || [llength $ends] == 0} {
+      lappend failures "no timed path through the $group ${direction}s"
+      continue
+    }
+    puts [format "Neighbour margin at %s: %s %ss, %s slack %.3f ns" $corner $group $direction $check \
+      [get_property [lindex $ends 0] slack]]
+  }
+}
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"

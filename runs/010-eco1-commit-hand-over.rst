@@ -108,5 +108,5 @@ Not run or open
 
 - The routed-database ECO was not made to route; the ECO reroutes the whole top from global routing.
 - ``make signoff`` from a clean checkout was not run as one command; its steps were run one by one at this commit.
-- The neighbours' clock arrival is still an integration requirement (doc/integration.rst). No run times the ports against a neighbour clocked at the 6.8 ns cap.
+- The neighbours' clock arrival is still an integration requirement. Flat timing now reports the top's port slacks against it (``Neighbour margin`` lines): at ff the outputs keep 0.141 ns (vertex), 0.185 ns (links) and 0.299 ns (AXI) of hold, and the AXI inputs 0.083 ns, so a neighbour may be clocked at most that much later or earlier than our port registers (doc/integration.rst). A neighbour clocked at the 6.8 ns cap without that balance would miss hold at our outputs; no run times that case, and the design was not changed for it.
 - The clock tree and the 4 ps flat setup margin are as in record 009.
