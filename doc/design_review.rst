@@ -165,7 +165,7 @@ Later cases
      - Port budgets counted from our own clock pin leave 0.6 ns for an output path, and counted from our 4.8 ns arrival they hide a hold miss if the neighbours' flops are clocked at 6.8 ns.
      - The specification states the neighbours' clock arrival: equal to the mean arrival at our port registers, at every corner. Ports are constrained against that arrival for setup and hold, and the tree is built to it.
      - Port budgets and port skew in sign-off's timing checks.
-     - passes: port skew 0.298 ns at the top against 0.5 (sign-off's bound for a design with macros), 0.079 ns at the partition against 0.3 (runs 008 and 009)
+     - passes: port skew 0.294 ns at the top against 0.5 (sign-off's bound for a design with macros), 0.079 ns at the partition against 0.3 (runs 008 and 010); a neighbour may be clocked 0.08 to 0.3 ns off our arrival at ff, which the chip's tree must hold (doc/integration.rst)
    * - R6
      - serious
      - A commit written while only the core is in reset was accepted and then lost, since the core-domain logic that records it was held in reset. The frozen RTL held the handshake, but its ready register is set two ``clk`` edges ahead, so a commit could still be accepted in the first two edges of a reset and was lost.
