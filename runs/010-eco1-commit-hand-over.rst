@@ -107,6 +107,6 @@ Not run or open
 ---------------
 
 - The routed-database ECO was not made to route; the ECO reroutes the whole top from global routing.
-- ``make signoff`` ran as one command on the committed inputs (59 minutes, on a build folder that held the frozen results, so that only ECO 1 was built again, bit for bit as before). Every step passed: the three sign-offs (29, 32 and 33 passed), the floorplan and routed checks, scan shift and four-state reset, equivalence, clock insertion, flat timing and the formal proofs on the frozen top, and ``make eco-checks``. It was not run from an empty build folder; the CI run on a clean clone (15.5 minutes, commit 36c559b) builds everything but runs only the function groups of the sign-off.
+- ``make signoff`` ran as one command on the committed inputs (59 minutes, on a build folder that held the frozen results, so that only ECO 1, bit for bit as before, and the hand-off views were built again). Every step passed: the three sign-offs (29, 32 and 33 passed), the floorplan and routed checks, scan shift and four-state reset, equivalence, clock insertion, flat timing and the formal proofs on the frozen top, and ``make eco-checks``. It was not run from an empty build folder; the CI run on a clean clone (15.5 minutes, commit 36c559b) builds everything but runs only the function groups of the sign-off.
 - The neighbours' clock arrival is still an integration requirement. Flat timing now reports the top's port slacks against it (``Neighbour margin`` lines): at ff the outputs keep 0.141 ns (vertex), 0.185 ns (links) and 0.299 ns (AXI) of hold, and the AXI inputs 0.083 ns, so a neighbour may be clocked at most that much later or earlier than our port registers (doc/integration.rst). A neighbour clocked at the 6.8 ns cap without that balance would miss hold at our outputs; no run times that case, and the design was not changed for it.
 - The clock tree and the 4 ps flat setup margin are as in record 009.
