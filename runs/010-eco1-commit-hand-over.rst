@@ -37,7 +37,7 @@ On the routed database the router could not reconnect the changed nets. The regi
    * - Routed-database ECO
      - Router result
    * - gates at the centre of their nets' pins (one landed inside a partition and moved 191 um), 12 nets routed again
-     - 10 opens, "more nets than tracks" at pins
+     - 10 open pins, for want of tracks there
    * - gates at the cells they serve, the write-ready gate at its D pin, 11 nets
      - 5 opens at the flops' Q pins and a reset buffer
    * - also every net of two to five pins within 40 um, of cells within 5 um (271 nets)
