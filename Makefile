@@ -109,6 +109,33 @@ doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
 
 .PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
+# REFERENCE CASES
+# The model's cases stand committed beside their generator. The check makes them
+# again and compares them with a committed set, so a change to the model or the
+# generator without new cases fails. Its planted fault is one changed word.
+CASES_DIR := tests/cases
+CASES_REFERENCE ?= $(CASES_DIR)
+
+cases:
+	python3 $(CASES_DIR)/make_cases.py
+
+cases-check:
+	rm -rf build/cases/made
+	mkdir -p build/cases/made
+	python3 $(CASES_DIR)/make_cases.py build/cases/made
+	diff -r -q -x '*.py' -x __pycache__ $(CASES_REFERENCE) build/cases/made
+	@echo "cases match their generator"
+
+cases-check-fault:
+	rm -rf build/cases/fault
+	mkdir -p build/cases
+	cp -r $(CASES_DIR) build/cases/fault
+	sed -i '2s/^./f/' build/cases/fault/random1_vertex.hex
+	! $(MAKE) cases-check CASES_REFERENCE=build/cases/fault > build/cases/fault.log 2>&1
+	grep 'random1_vertex.hex differ' build/cases/fault.log
+
+.PHONY: cases cases-check cases-check-fault
+
 # CONTINUOUS INTEGRATION
 # Function checks at both levels; the layout through detailed routing at both levels;
 # the floorplan checks on the placed designs; the floorplan, routed and route gate checks
@@ -122,6 +149,8 @@ ci: ci-function ci-layout
 ci-function: eco-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	$(MAKE) formal
+	$(MAKE) cases-check
+	$(MAKE) cases-check-fault
 
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function
