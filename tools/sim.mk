@@ -39,7 +39,7 @@ endef
 .PHONY: sim sim-runs sim-verilator sim-verilator-runs sim-cases
 
 sim-cases:
-	python3 model/make_cases.py
+	python3 tests/cases/make_cases.py
 
 $(SIM_DIR)/files.f: designs/vsf_top.json tools/sim.mk
 	@mkdir -p $(@D)
