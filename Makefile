@@ -160,6 +160,7 @@ ci-layout: synth place route
 	$(MAKE) check-faults
 	python3 flow/route_gate.py
 	$(MAKE) equiv
+	$(MAKE) equiv-fault
 	$(MAKE) own-checks
 	$(MAKE) own-checks-faults
 	$(MAKE) signoff-early
