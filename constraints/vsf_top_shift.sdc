@@ -32,10 +32,30 @@ set_load 0.010 [get_ports {link*_ready vertex_valid vertex_data* vertex_bop vert
 set_load 0.020 [get_ports {s_axi_* scan_out*} -filter "direction == output"]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at our port registers. The neighbours' registers are taken to be clocked at that same arrival.
+# Budgets count from the mean clock arrival at our registers. The AXI master's registers are taken to be clocked at that same arrival.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
+
+# NEIGHBOUR CLOCK
+# The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the wider of the two for hold, so that the repair covers hold at both corners.
+set neighbour_cap [dict create slow 6.8 typical 3.88 fast 2.67]
+
+proc neighbour_gap {corner} {
+  set mean [mean_clock_arrival clk $corner]
+  if {$mean == 0.0} {
+    return 0.0
+  }
+  expr {max(0.0, [dict get $::neighbour_cap $corner] - $mean)}
+}
+
+if {[info exists ::SIGNOFF_ROLE]} {
+  set input_gap [neighbour_gap $::SIGNOFF_ROLE]
+  set output_gap $input_gap
+} else {
+  set input_gap [neighbour_gap slow]
+  set output_gap [expr {max($input_gap, [neighbour_gap fast])}]
+}
 
 # Scan chains
 # The chain of the AXI registers is timed against clk too, since both ports carry one shift clock from the same root.
@@ -47,17 +67,17 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # Functional ports keep their functional budgets, so that none is left untimed while shifting
 set link_inputs [get_ports {link*_valid link*_data* link*_bop link*_eop}]
 set link_outputs [get_ports link*_ready]
-set_input_delay {*}$core -max 3.9 $link_inputs
+set_input_delay {*}$core -max [expr {3.9 + $input_gap}] $link_inputs
 set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max 3.9 $link_outputs
-set_output_delay {*}$core -min 0.0 $link_outputs
+set_output_delay {*}$core -min [expr {-$output_gap}] $link_outputs
 
 set vertex_inputs [get_ports vertex_ready]
 set vertex_outputs [get_ports {vertex_valid vertex_data* vertex_bop vertex_eop}]
-set_input_delay {*}$core -max 3.4 $vertex_inputs
+set_input_delay {*}$core -max [expr {3.4 + $input_gap}] $vertex_inputs
 set_input_delay {*}$core -min 0.0 $vertex_inputs
 set_output_delay {*}$core -max 3.4 $vertex_outputs
-set_output_delay {*}$core -min 0.0 $vertex_outputs
+set_output_delay {*}$core -min [expr {-$output_gap}] $vertex_outputs
 
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]

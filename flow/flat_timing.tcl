@@ -29,7 +29,10 @@ read_spef $::env(FLAT_SPEF)
 # The constraints set port loads after the port budgets have timed the tree,
 # and a load set after the parasitics is timed wrongly until they are read
 # again, so the extraction is read a second time.
+# The constraints take the corner's role under sign-off's name for it, to
+# find the neighbours' clock cap at this corner.
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_SPEF)
@@ -262,11 +265,12 @@ foreach pin $unbudgeted {
 }
 
 # NEIGHBOUR MARGINS
-# The top's ports are timed against neighbours clocked at the mean arrival
-# of the block's port registers. A neighbour clocked d later takes d from
-# the outputs' hold and the inputs' setup, and one clocked d earlier takes
-# it from the outputs' setup and the inputs' hold. These slacks bound d for
-# the integration notes.
+# The AXI ports are timed against a master clocked at the mean arrival of
+# our registers, and the link and vertex ports also against neighbours
+# clocked as late as the insertion cap. A neighbour clocked d later still
+# takes d from the outputs' hold and the inputs' setup, and one clocked d
+# earlier takes it from the outputs' setup and the inputs' hold. These
+# slacks bound d for the integration notes.
 foreach {group patterns} {links {link0_* link1_* link2_*} vertex {vertex_*} axi {s_axi_*}} {
   foreach direction {input output} {
     set ports [get_ports -quiet $patterns -filter "direction == $direction"]

@@ -24,7 +24,9 @@ set view_sdc $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
+# The top's constraints take the corner's role under sign-off's name for it
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE $::env(VIEW_CORNER)
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
