@@ -10,6 +10,14 @@ FLOW_CORES := 4
 # Layout flow, for the flow's own make files
 ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES)
 
+# LAYOUT OPTIONS OF LAYPNR
+# The top's settings and scripts take these through the environment. Its tree
+# builder spends skew on timing unless -max_skew bounds it (the bound is
+# explained in flow/vsf_top/config.mk), and -few_cells keeps the repair after
+# detailed routing to the failing paths.
+export PNR_CTS_SKEW_ARGS := -max_skew 0.3
+export PNR_REPAIR_LOCAL_ARGS := -few_cells
+
 # SYNTHESIS
 # The top keeps its partitions as black boxes and its memories as macros
 $(foreach level,$(LEVELS),$(eval STAMP_FILES_synth_$(level) = tools/synth.tcl constraints/$(level)_func.sdc $$(call design_files,$(level)) designs/$(level).json))
