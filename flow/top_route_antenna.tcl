@@ -141,7 +141,7 @@ foreach eco_round {1 2 3} {
 
     # Setup on the extracted wires, by sizing and buffering on failing paths
     # alone, so that the clock tree and the other paths stay as routed
-    repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap -few_cells -verbose
+    repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap {*}$::env(PNR_REPAIR_LOCAL_ARGS) -verbose
 
     # Hold at the fast corner on the extracted wires, without smaller sizes,
     # then slew again for the delay cells. A link input whose port register

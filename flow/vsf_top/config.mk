@@ -82,11 +82,12 @@ export PROJECT_ROOT
 # choice of buffers (3.4 to 3.9 ns against 5.1 ns at the latest register,
 # with the same balance to the partitions' flops). Without a skew limit the
 # registers at the ports spread 0.64 ns about their mean at ss, over the
-# 0.5 ns that the port budgets allow; 0.3 ns keeps them within 0.15 ns.
+# 0.5 ns that the port budgets allow. A skew bound of 0.3 ns, given in the
+# tools' make file, keeps them within 0.15 ns.
 # Leaf clusters of up to 150 um keep the leaf wires short, whose routed
 # length had reached 0.9 mm and 0.3 ns of slew at the registers.
 export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
-  -max_skew 0.3 -sink_clustering_max_diameter 150
+  $(PNR_CTS_SKEW_ARGS) -sink_clustering_max_diameter 150
 
 # REPAIR MARGINS
 # Hold is repaired at every corner with margin for extraction, the fast one
