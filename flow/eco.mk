@@ -87,5 +87,6 @@ eco-checks: eco
 		CHECKS_TOP_CHAINS=$(ECO_RESULTS)/scan_chains.tsv
 	$(MAKE) top-clock-insertion TOP_INSERTION_RESULTS=$(ECO_RESULTS) TOP_INSERTION_LOG=$(ECO_WORK)/clock_insertion.log
 	$(MAKE) flat-timing FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_WORK=$(CURDIR)/$(ECO_WORK)/flat
+	$(MAKE) flat-timing-fault FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_WORK=$(CURDIR)/$(ECO_WORK)/flat
 	$(MAKE) top-check-routed TOP_CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb
 	python3 flow/route_gate.py vsf_top $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT)

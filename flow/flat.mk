@@ -23,7 +23,7 @@ FLAT_LIBERTY_ff := $(FLAT_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 FLAT_COPIES := u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-fault
 .SECONDARY: $(FLAT_WORK)/top/vsf_top_ss.spef $(FLAT_WORK)/top/vsf_top_ff.spef $(FLAT_WORK)/flat/vsf_top_ss.spef $(FLAT_WORK)/flat/vsf_top_ff.spef
 
 # The top's wires at each corner
@@ -51,3 +51,18 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_RESULTS)/6_final.v $(FL
 	TOP_SDC=constraints/vsf_top_func.sdc \
 	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_$*.log
 	grep -q '^PASS' $(FLAT_WORK)/flat_$*.log
+
+# FAULT
+# A copy of the fast corner's extraction without the wires of the net to the
+# vertex_valid port must fail the annotation check, and nothing else.
+flat-timing-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
+	$(FLAT_WORK)/flat/vsf_top_ff.spef $(FLAT_SRAM_LIBS)
+	mkdir -p $(FLAT_WORK)/fault
+	python3 tests/faults/spef_fault.py $(FLAT_WORK)/flat/vsf_top_ff.spef $(FLAT_WORK)/fault/vsf_top_ff.spef vertex_valid
+	-FLAT_CORNER=ff CELL_LIBERTY=$(FLAT_LIBERTY_ff) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/fault/vsf_top_ff.spef \
+	TOP_SDC=constraints/vsf_top_func.sdc \
+	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/fault/flat_ff.log 2>&1
+	! grep -q '^PASS' $(FLAT_WORK)/fault/flat_ff.log
+	grep 'FAIL: driver .* has 1 loads and no extracted wires' $(FLAT_WORK)/fault/flat_ff.log
+	test "$$(grep -c '^FAIL' $(FLAT_WORK)/fault/flat_ff.log)" = 2

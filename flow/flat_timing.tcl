@@ -36,12 +36,46 @@ set ::SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_SPEF)
-report_parasitic_annotation
+
+# ANNOTATION
+# Every driver that has a load must carry extracted wires. Unused outputs
+# (the memories' first read ports, carry outputs) and tie cells are left.
+set failures {}
+set unloaded 0
+set ties 0
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    lappend failures "unannotated driver $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
+    incr ties
+  } else {
+    lappend failures "driver $name has [llength $loads] loads and no extracted wires"
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  lappend failures "no annotation summary"
+  set unannotated -1
+}
+puts [format "Unannotated drivers: %d, of which %d drive nothing and %d are tie cells" $unannotated $unloaded $ties]
+if {$unannotated != $unloaded + $ties} {
+  lappend failures "unannotated drivers with loads"
+}
 
 # FLAT SLACK
 # Setup and hold at each corner. The budgets below are held for setup at ss
 # and for hold at ff.
-set failures {}
 if {$corner eq "ss"} {
   set side max
 } else {
