@@ -41,14 +41,13 @@ set axi [at_mean_arrival axi_clk]
 
 # NEIGHBOUR CLOCK
 # The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the wider of the two for hold, so that the repair covers hold at both corners.
-set neighbour_cap [dict create slow 6.8 typical 3.88 fast 2.67]
-
 proc neighbour_gap {corner} {
+  set cap [dict get {slow 6.8 typical 3.88 fast 2.67} $corner]
   set mean [mean_clock_arrival clk $corner]
   if {$mean == 0.0} {
     return 0.0
   }
-  expr {max(0.0, [dict get $::neighbour_cap $corner] - $mean)}
+  expr {max(0.0, $cap - $mean)}
 }
 
 if {[info exists ::SIGNOFF_ROLE]} {
