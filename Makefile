@@ -70,7 +70,7 @@ SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_q
 	"signoff run signoff/vsf_top_eco1.toml --out build/signoff/vsf_top_eco1" \
 	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
 	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" \
-	"python3 flow/route_gate.py"
+	"$(MAKE) route-drc" "python3 flow/route_gate.py"
 
 signoff: all
 	@failed=; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
@@ -158,6 +158,7 @@ ci-function-%:
 ci-layout: synth place route
 	$(MAKE) check
 	$(MAKE) check-faults
+	$(MAKE) route-drc
 	python3 flow/route_gate.py
 	$(MAKE) equiv
 	$(MAKE) equiv-fault
@@ -172,7 +173,7 @@ ci-layout: synth place route
 FAULTS := build/faults
 ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_splash tests/faults/odb_fault.tcl
 
-check-faults: quadrant-place top-place top-final
+check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_top/base/5_2_route_drc.rpt
 	mkdir -p $(FAULTS)
 	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_pin.def pin-across hist_valid
 	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_pin.def > $(FAULTS)/quadrant_pin.log 2>&1
@@ -239,5 +240,31 @@ check-faults: quadrant-place top-place top-final
 	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_reports > $(FAULTS)/route_drc.log 2>&1
 	grep 'FAIL vsf_top router DRC violations: 1' $(FAULTS)/route_drc.log
 	grep -x 'route gate: 1 failed' $(FAULTS)/route_drc.log
+	python3 tests/faults/report_fault.py $(TOP_ROUTE_LOGS) $(FAULTS)/route_listing 0 vertex_valid
+	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_listing > $(FAULTS)/route_listing.log 2>&1
+	grep 'FAIL vsf_top uncounted router violation: Short between net:vertex_valid' $(FAULTS)/route_listing.log
+	grep -x 'route gate: 1 failed' $(FAULTS)/route_listing.log
 
 .PHONY: ci ci-function ci-layout check-faults
+
+# ROUTER RULE LISTING
+# The route gate reads the router's listing of the violations that its count
+# leaves out, made beside the flow's reports of each routed level.
+QUADRANT_ROUTE_LOGS := $(QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
+TOP_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/base
+ECO_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT)
+ROUTE_DRC_LIST = ROUTE_DRC_DATABASE=$< ROUTE_DRC_REPORT=$@ $(PNR_EXE) -exit -no_splash -threads 4 flow/route_drc.tcl > $@.log 2>&1 \
+	&& test -f $@
+
+$(QUADRANT_ROUTE_LOGS)/5_2_route_drc.rpt: $(QUADRANT_RESULTS)/5_2_route.odb flow/route_drc.tcl
+	$(ROUTE_DRC_LIST)
+
+$(TOP_ROUTE_LOGS)/5_2_route_drc.rpt: $(TOP_RESULTS)/5_2_route.odb flow/route_drc.tcl
+	$(ROUTE_DRC_LIST)
+
+$(ECO_ROUTE_LOGS)/5_2_route_drc.rpt: $(ECO_RESULTS)/5_2_route.odb flow/route_drc.tcl
+	$(ROUTE_DRC_LIST)
+
+route-drc: $(QUADRANT_ROUTE_LOGS)/5_2_route_drc.rpt $(TOP_ROUTE_LOGS)/5_2_route_drc.rpt
+
+.PHONY: route-drc

@@ -30,6 +30,44 @@ def metrics(level, folder, stage):
     return json.loads(path.read_text())
 
 
+# The router leaves out of its count the violations that its own wiring
+# cannot mend. Each one must be a supply strap under one of the routing
+# obstructions that close parts of the top's channels to signal wires: the
+# obstructions are no drawn shapes, and the straps stay under them by design.
+SUPPLIES = {'net:VDD', 'net:VSS', 'net:VPWR', 'net:VGND'}
+
+
+def uncounted(level, folder, expected):
+    path = folder / '5_2_route_drc.rpt'
+    if not path.exists():
+        print(f'FAIL {level}: {expected} uncounted router violations and no listing {path}', flush=True)
+        return 1
+    entries = []
+    for line in path.read_text().splitlines():
+        if line.startswith('violation type:'):
+            entries.append({'type': line.split(':', 1)[1].strip()})
+        elif line.strip().startswith('srcs:') and entries:
+            entries[-1]['sources'] = line.split(':', 1)[1].split()
+        elif line.strip().startswith('bbox') and entries:
+            entries[-1]['where'] = line.strip()
+        elif line.strip():
+            print(f'FAIL {level}: unread line in {path}: {line}')
+            return 1
+    failures = 0
+    if len(entries) != expected:
+        print(f'FAIL {level}: the listing has {len(entries)} violations, the router left out {expected}')
+        failures += 1
+    for entry in entries:
+        sources = entry.get('sources', [])
+        text = f"{entry['type']} between {' and '.join(sources)}, {entry.get('where', 'no place')}"
+        if entry['type'] == 'Short' and len(sources) == 2 and sources[0] in SUPPLIES and sources[1] == 'obstruction:':
+            print(f'PASS {level} uncounted router violation: {text}, a strap under a routing obstruction')
+        else:
+            print(f'FAIL {level} uncounted router violation: {text}')
+            failures += 1
+    return failures
+
+
 def main():
     if len(sys.argv) == 3:
         folders = {sys.argv[1]: pathlib.Path(sys.argv[2])}
@@ -47,6 +85,11 @@ def main():
             (f'route_slack_{level}', 'setup WNS (ns)', final['finish__timing__setup__ws'], lambda value: value >= 0),
             (f'route_slack_{level}', 'hold WNS (ns)', final['finish__timing__hold__ws'], lambda value: value >= 0),
         ]
+        if 'detailedroute__route__drc_errors_not_counted' not in route:
+            print(f'FAIL {level}: no count of the router violations left out')
+            failures += 1
+        elif route['detailedroute__route__drc_errors_not_counted']:
+            failures += uncounted(level, folder, route['detailedroute__route__drc_errors_not_counted'])
         for key, label, value, good in checks:
             if good(value):
                 print(f'PASS {level} {label}: {value}')

@@ -5,19 +5,31 @@ import shutil
 import sys
 
 
-# The route and final reports are copied, and the route report then
-# counts the given number of router DRC violations.
+# The route and final reports and the router's listing of the violations
+# it left out of its count are copied. The route report then counts the
+# given number of router DRC violations, and with a net name the first
+# listed violation becomes a short of that signal net.
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit('usage: report_fault.py SOURCE_FOLDER TARGET_FOLDER DRC_ERRORS')
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit('usage: report_fault.py SOURCE_FOLDER TARGET_FOLDER DRC_ERRORS [NET]')
     source, target, errors = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), int(sys.argv[3])
     target.mkdir(parents=True, exist_ok=True)
-    for stage in ('5_2_route', '6_report'):
-        shutil.copy(source / f'{stage}.json', target / f'{stage}.json')
+    for name in ('5_2_route.json', '6_report.json', '5_2_route_drc.rpt'):
+        if (source / name).exists():
+            shutil.copy(source / name, target / name)
     path = target / '5_2_route.json'
     report = json.loads(path.read_text())
     report['detailedroute__route__drc_errors'] = errors
     path.write_text(json.dumps(report, indent=2))
+    if len(sys.argv) == 5:
+        listing = target / '5_2_route_drc.rpt'
+        text = listing.read_text()
+        changed = text.replace('srcs: net:VDD ', f'srcs: net:{sys.argv[4]} ', 1)
+        if changed == text:
+            changed = text.replace('srcs: net:VSS ', f'srcs: net:{sys.argv[4]} ', 1)
+        if changed == text:
+            raise SystemExit(f'no supply short in {listing} to change')
+        listing.write_text(changed)
 
 
 if __name__ == '__main__':
