@@ -173,6 +173,11 @@ ci-layout: synth place route
 FAULTS := build/faults
 ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_splash tests/faults/odb_fault.tcl
 
+# The spliced partition brings its own order file, where the check finds it in another work folder.
+# The settings faults read copies of the placed designs, so that no layout is made again with them.
+FAULT_CHAIN_WORK := $(FAULTS)/quadrant_chain
+FAULT_CHAIN_ORDER := $(FAULT_CHAIN_WORK)/results/sky130hd/vsf_quadrant/base/scan_chains.tsv
+
 check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_top/base/5_2_route_drc.rpt
 	mkdir -p $(FAULTS)
 	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_pin.def pin-across hist_valid
@@ -195,6 +200,24 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_clock.def > $(FAULTS)/quadrant_clock.log 2>&1
 	grep 'FAIL scan_chains: chain [0-9]* mixes clocks' $(FAULTS)/quadrant_clock.log
 	grep -x '1 checks failed' $(FAULTS)/quadrant_clock.log
+	mkdir -p $(dir $(FAULT_CHAIN_ORDER))
+	python3 tests/faults/def_fault.py $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_chain.def splice-chains 0 1 \
+		$(QUADRANT_RESULTS)/scan_chains.tsv $(FAULT_CHAIN_ORDER)
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_chain.def QUADRANT_WORK=$(CURDIR)/$(FAULT_CHAIN_WORK) \
+		> $(FAULTS)/quadrant_chain.log 2>&1
+	grep 'FAIL scan_chains: chain 0 holds [0-9]* flops, over' $(FAULTS)/quadrant_chain.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_chain.log
+	cp $(QUADRANT_RESULTS)/placed.def $(FAULTS)/quadrant_settings.def
+	sed 's/^export SCAN_CHAIN_LIMIT = 1000$$/export SCAN_CHAIN_LIMIT = 1200/' $(QUADRANT_CONFIG) > $(FAULTS)/quadrant_limit.mk
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_settings.def QUADRANT_CONFIG=$(CURDIR)/$(FAULTS)/quadrant_limit.mk \
+		> $(FAULTS)/quadrant_limit.log 2>&1
+	grep 'FAIL scan_chains: setting SCAN_CHAIN_LIMIT 1200' $(FAULTS)/quadrant_limit.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_limit.log
+	sed 's/^export CORE_UTILIZATION = 60$$/export CORE_UTILIZATION = 66/' $(QUADRANT_CONFIG) > $(FAULTS)/quadrant_start.mk
+	! $(MAKE) quadrant-check QUADRANT_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/quadrant_settings.def QUADRANT_CONFIG=$(CURDIR)/$(FAULTS)/quadrant_start.mk \
+		> $(FAULTS)/quadrant_start.log 2>&1
+	grep 'FAIL utilization: .*setting CORE_UTILIZATION 66' $(FAULTS)/quadrant_start.log
+	grep -x '1 checks failed' $(FAULTS)/quadrant_start.log
 	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_macro.def turn-macro sky130_sram_2kbyte_1rw1r_32x512_8
 	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_macro.def > $(FAULTS)/top_macro.log 2>&1
 	grep 'FAIL macro_orientation' $(FAULTS)/top_macro.log
@@ -215,6 +238,18 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_orientation.def > $(FAULTS)/top_orientation.log 2>&1
 	grep 'FAIL partition_orientation' $(FAULTS)/top_orientation.log
 	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_orientation.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_chain.def splice-chains 25 26
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_chain.def > $(FAULTS)/top_chain.log 2>&1
+	grep 'FAIL scan_chains: chain 25 holds [0-9]* registers, over' $(FAULTS)/top_chain.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_chain.log
+	cp $(TOP_PLACED_DEF) $(FAULTS)/top_settings.def
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_settings.def SCAN_CHAIN_LIMIT=1200 > $(FAULTS)/top_limit.log 2>&1
+	grep 'FAIL scan_chains: setting SCAN_CHAIN_LIMIT 1200' $(FAULTS)/top_limit.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_limit.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_links.def swap-pins link0_ link1_
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_links.def > $(FAULTS)/top_links.log 2>&1
+	grep 'FAIL pin_edges: link0 pins are not all north of link1 pins' $(FAULTS)/top_links.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_links.log
 	FAULT=unroute FAULT_TARGET=vertex_valid FAULT_OUTPUT=$(FAULTS)/routed_open.odb $(ROUTED_FAULT)
 	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_open.odb > $(FAULTS)/routed_open.log 2>&1
 	grep 'FAIL signal_routing' $(FAULTS)/routed_open.log

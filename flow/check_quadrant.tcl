@@ -42,15 +42,23 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # OUTLINE
+# The plan's partition is about 580 by 665 um. The setting and the layout
+# must both keep to that shape.
 set aspect_ratio [expr {$die_height / $die_width}]
-set planned_ratio [dict get $settings CORE_ASPECT_RATIO]
-verdict [expr {abs($aspect_ratio / $planned_ratio - 1) <= 0.05 && max($aspect_ratio, 1 / $aspect_ratio) <= 1.2}] outline \
-  [format "%.2f x %.2f um, height over width %.3f (plan %.2f, at most 1.2)" $die_width $die_height $aspect_ratio $planned_ratio]
+set planned_ratio [expr {665.0 / 580.0}]
+set ratio_setting [dict get $settings CORE_ASPECT_RATIO]
+set outline_detail [format "%.2f x %.2f um, height over width %.3f (plan %.2f, at most 1.2)" \
+  $die_width $die_height $aspect_ratio $planned_ratio]
+if {abs($ratio_setting / $planned_ratio - 1) > 0.05} {
+  append outline_detail ", setting CORE_ASPECT_RATIO $ratio_setting"
+}
+verdict [expr {abs($aspect_ratio / $planned_ratio - 1) <= 0.05 && max($aspect_ratio, 1 / $aspect_ratio) <= 1.2
+  && abs($ratio_setting / $planned_ratio - 1) <= 0.05}] outline $outline_detail
 
 # UTILIZATION
 # Cells over the core, taps and fill aside. The floorplan puts the
-# scan-mapped netlist at the planned share, and port buffers and repair may
-# add up to 8 points by the end of placement.
+# scan-mapped netlist at the specification's 60% start, and port buffers and
+# repair may add up to 8 points by the end of placement.
 set cell_area 0.0
 set taps {}
 foreach inst [$block getInsts] {
@@ -66,10 +74,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set planned [dict get $settings CORE_UTILIZATION]
-verdict [expr {$utilization >= $planned - 3 && $utilization <= $planned + 8}] utilization \
-  [format "%.1f%% of a %.0f um2 core (plan %s%% at the floorplan, %d to %d%% placed)" \
-    $utilization $core_area $planned [expr {$planned - 3}] [expr {$planned + 8}]]
+set planned 60
+set utilization_setting [dict get $settings CORE_UTILIZATION]
+set utilization_detail [format "%.1f%% of a %.0f um2 core (plan %s%% at the floorplan, %d to %d%% placed)" \
+  $utilization $core_area $planned [expr {$planned - 3}] [expr {$planned + 8}]]
+if {$utilization_setting != $planned} {
+  append utilization_detail ", setting CORE_UTILIZATION $utilization_setting"
+}
+verdict [expr {$utilization >= $planned - 3 && $utilization <= $planned + 8 && $utilization_setting == $planned}] utilization \
+  $utilization_detail
 
 # PINS
 # Edge of each port group, as the partition ports table of the architecture
@@ -189,7 +202,7 @@ verdict [expr {$supply_layers eq "met4" && [llength $supply_nets] == 2}] supply_
 # ROUTING LAYERS
 set lowest [dict get $settings MIN_ROUTING_LAYER]
 set highest [dict get $settings MAX_ROUTING_LAYER]
-set top_level [[$tech findLayer $highest] getRoutingLevel]
+set top_level [[$tech findLayer met4] getRoutingLevel]
 
 # Wire layers of a routed net, read through the wire decoder: the layer of
 # each path, and the top layer of each via.
@@ -244,7 +257,7 @@ foreach bterm [$block getBTerms] {
 }
 set above [lsort -unique $above]
 verdict [expr {$lowest eq "met1" && $highest eq "met4" && [llength $above] == 0}] routing_layers \
-  [expr {[llength $above] ? "shapes above $highest: [join [lrange $above 0 9] {, }]" : "settings $lowest to $highest, nothing above $highest"}]
+  [expr {[llength $above] ? "shapes above met4: [join [lrange $above 0 9] {, }]" : "settings $lowest to $highest, nothing above met4"}]
 
 # SCAN CHAINS
 # Repeaters that the tree, the repair and hold fixing put into a chain
@@ -328,13 +341,22 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain_flops] == 0}] scan_flops \
   [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] {, }]" : "[llength $scan_flops] flops, all scan twins"}]
 
-set chain_count [dict get $settings SCAN_CHAIN_COUNT]
-set chain_first [dict get $settings SCAN_CHAIN_FIRST]
-set chain_limit [dict get $settings SCAN_CHAIN_LIMIT]
+# Six chains on scan_in[5:0], each of at most 1,000 flops
+set chain_count 6
+set chain_first 0
+set chain_limit 1000
 
 set next [dict create]
 set heads [dict create]
 set problems {}
+foreach {name wanted} [list SCAN_CHAIN_COUNT $chain_count SCAN_CHAIN_FIRST $chain_first] {
+  if {[dict get $settings $name] != $wanted} {
+    lappend problems "setting $name [dict get $settings $name], planned $wanted"
+  }
+}
+if {[dict get $settings SCAN_CHAIN_LIMIT] > $chain_limit} {
+  lappend problems "setting SCAN_CHAIN_LIMIT [dict get $settings SCAN_CHAIN_LIMIT] over the specification's 1,000"
+}
 foreach flop $scan_flops {
   set scan_input [[$flop findITerm SCD] getNet]
   if {$scan_input eq "NULL"} {
@@ -392,7 +414,7 @@ for {set index $chain_first} {$index < $chain_first + $chain_count} {incr index}
     lappend problems "chain $index mixes clocks [join [dict keys $roots] {, }]"
   }
   if {[llength $members] > $chain_limit} {
-    lappend problems "chain $index holds [llength $members] flops"
+    lappend problems "chain $index holds [llength $members] flops, over the specification's 1,000"
   }
   lappend lengths [llength $members]
   incr covered [llength $members]

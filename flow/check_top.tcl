@@ -125,13 +125,16 @@ if {[dict size $partitions] == 4} {
 report plain_channels $problems "[join $gaps {, }] um, within the specification's 40"
 
 # KEEP-OUTS
+# The floorplan keeps 4 um free around every SRAM and partition
+set macro_halo 4
+set partition_halo 4
 set problems {}
 set keepouts {}
 foreach inst [concat $srams [dict values $partitions]] {
   if {[[$inst getMaster] getName] eq "vsf_quadrant"} {
-    set wanted $::env(PARTITION_HALO)
+    set wanted $partition_halo
   } else {
-    set wanted $::env(MACRO_HALO)
+    set wanted $macro_halo
   }
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
@@ -169,7 +172,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 10} {
   lappend problems "[expr {$intruders - 10}] more cells in keep-outs"
 }
-report keepouts $problems "halos of $::env(MACRO_HALO) um (SRAM) and $::env(PARTITION_HALO) um (partition), no cell inside"
+report keepouts $problems "halos of $macro_halo um (SRAM) and $partition_halo um (partition), no cell inside"
 
 # PINS
 proc pin_boxes {pattern} {
@@ -370,10 +373,20 @@ proc clock_root {name} {
   return "unresolved"
 }
 
+# Chains 0 to 23 pass to the partitions, and 24 to 31 are the top's own
+set first_top 24
+set last_top 31
+set chain_limit 1000
 set problems {}
 set lengths {}
-set first_top $::env(SCAN_CHAIN_FIRST)
-set last_top [expr {$first_top + $::env(SCAN_CHAIN_COUNT) - 1}]
+foreach {name wanted} [list SCAN_CHAIN_FIRST $first_top SCAN_CHAIN_COUNT [expr {$last_top - $first_top + 1}]] {
+  if {$::env($name) != $wanted} {
+    lappend problems "setting $name $::env($name), planned $wanted"
+  }
+}
+if {$::env(SCAN_CHAIN_LIMIT) > $chain_limit} {
+  lappend problems "setting SCAN_CHAIN_LIMIT $::env(SCAN_CHAIN_LIMIT) over the specification's 1,000"
+}
 for {set chain 0} {$chain <= $last_top} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -429,7 +442,7 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
     set stops [next_stops $output]
   }
   lappend lengths "$length ([join [dict keys $roots] {, }])"
-  if {$length > 1000} {
+  if {$length > $chain_limit} {
     lappend problems "chain $chain holds $length registers, over the specification's 1,000"
   }
   if {[dict size $roots] > 1} {

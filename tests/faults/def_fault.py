@@ -165,6 +165,140 @@ def move_clock(lines, target):
     raise SystemExit('no register clock pin')
 
 
+# Start and end line of every net, by name
+def net_spans(lines):
+    start, end = section(lines, 'NETS')
+    spans = {}
+    index = start + 1
+    while index < end:
+        match = re.match(r'\s*- (\S+)', lines[index])
+        if not match:
+            index += 1
+            continue
+        tail = index
+        while not lines[tail].rstrip().endswith(';'):
+            tail += 1
+        spans[match.group(1)] = (index, tail)
+        index = tail + 1
+    return spans
+
+
+def net_with(lines, spans, connection):
+    for name, (head, tail) in spans.items():
+        if any(connection in lines[index] for index in range(head, tail + 1)):
+            return name
+    raise SystemExit(f'no net holds {connection}')
+
+
+def take_connection(lines, spans, net, connection):
+    head, tail = spans[net]
+    for index in range(head, tail + 1):
+        if connection in lines[index]:
+            lines[index] = lines[index].replace(f' {connection}', '', 1)
+            return
+    raise SystemExit(f'{net} does not hold {connection}')
+
+
+def give_connection(lines, spans, net, connection):
+    head = spans[net][0]
+    prefix = re.match(r'(\s*- \S+)', lines[head]).group(1)
+    lines[head] = prefix + f' {connection}' + lines[head][len(prefix):]
+
+
+def pin_net(lines, pin, net):
+    start, end = section(lines, 'PINS')
+    for index in range(start + 1, end):
+        if lines[index].lstrip().startswith(f'- {pin} + NET '):
+            lines[index] = re.sub(r'\+ NET \S+', f'+ NET {net}', lines[index], count=1)
+            return
+    raise SystemExit(f'no pin {pin}')
+
+
+# The first scan data pin that a scan input reaches through repeaters
+def chain_head(lines, spans, scan_input):
+    start, end = section(lines, 'COMPONENTS')
+    masters = {}
+    for index in range(start + 1, end):
+        match = re.match(r'\s*- (\S+) (\S+)', lines[index])
+        if match:
+            masters[match.group(1)] = match.group(2)
+    repeater = re.compile(r'__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)')
+    net = net_with(lines, spans, f'( PIN {scan_input} )')
+    for _ in range(100):
+        head, tail = spans[net]
+        text = ' '.join(lines[head:tail + 1])
+        pins = re.findall(r'\( (\S+) (\S+) \)', text)
+        heads = [inst for inst, pin in pins if pin == 'SCD']
+        if heads:
+            return net, heads[0]
+        stages = [inst for inst, pin in pins if pin == 'A' and repeater.search(masters.get(inst, ''))]
+        if not stages:
+            raise SystemExit(f'{scan_input} reaches no scan register')
+        net = next(name for name, (first, last) in spans.items()
+                   if re.search(rf'\( {re.escape(stages[0])} [XY] \)', ' '.join(lines[first:last + 1])))
+    raise SystemExit(f'{scan_input} runs through too many repeaters')
+
+
+# The registers of the second chain join the end of the first, whose scan
+# output then follows them, and the second scan input runs straight to its
+# output. Given an order file, its copy is written to match the new chains.
+def splice_chains(lines, first, second, order=None, order_out=None):
+    spans = net_spans(lines)
+    first_out = f'scan_out[{first}]'
+    second_out = f'scan_out[{second}]'
+    first_end = net_with(lines, spans, f'( PIN {first_out} )')
+    second_end = net_with(lines, spans, f'( PIN {second_out} )')
+    second_start, head = chain_head(lines, spans, f'scan_in[{second}]')
+
+    take_connection(lines, spans, first_end, f'( PIN {first_out} )')
+    give_connection(lines, spans, first_end, f'( {head} SCD )')
+    take_connection(lines, spans, second_start, f'( {head} SCD )')
+    give_connection(lines, spans, second_start, f'( PIN {second_out} )')
+    take_connection(lines, spans, second_end, f'( PIN {second_out} )')
+    give_connection(lines, spans, second_end, f'( PIN {first_out} )')
+    pin_net(lines, first_out, second_end)
+    pin_net(lines, second_out, second_start)
+    print(f'chain {second} from {head} joins the end of chain {first}')
+
+    if order:
+        with open(order) as handle:
+            rows = handle.read().rstrip('\n').split('\n')
+        kept = [row for row in rows[1:] if row.split('\t')[0] != second]
+        moved = [row.split('\t') for row in rows[1:] if row.split('\t')[0] == second]
+        last = max(index for index, row in enumerate(kept) if row.split('\t')[0] == first)
+        length = sum(1 for row in kept if row.split('\t')[0] == first)
+        joined = ['\t'.join([first, str(length + int(row[1]))] + row[2:]) for row in moved]
+        with open(order_out, 'w') as handle:
+            handle.write('\n'.join([rows[0]] + kept[:last + 1] + joined + kept[last + 1:]) + '\n')
+        print(f'chain {first} now lists {length + len(joined)} registers')
+
+
+# The pins of two groups trade places, in order along their edge
+def swap_pins(lines, first, second):
+    start, end = section(lines, 'PINS')
+    places = {first: [], second: []}
+    for index in range(start + 1, end):
+        match = re.match(r'\s*- (\S+) \+ NET ', lines[index])
+        if not match:
+            continue
+        group = next((prefix for prefix in places if match.group(1).startswith(prefix)), None)
+        if group is None:
+            continue
+        follow = next(line for line in range(index, end) if PLACEMENT.search(lines[line]))
+        found = PLACEMENT.search(lines[follow])
+        places[group].append((int(found.group(3)), int(found.group(2)), follow))
+    if not places[first] or len(places[first]) != len(places[second]):
+        raise SystemExit(f'{first} and {second} have {len(places[first])} and {len(places[second])} pins')
+    moves = []
+    for one, other in zip(sorted(places[first]), sorted(places[second])):
+        moves.append((one[2], PLACEMENT.search(lines[other[2]]).group(0)))
+        moves.append((other[2], PLACEMENT.search(lines[one[2]]).group(0)))
+    for index, placement in moves:
+        match = PLACEMENT.search(lines[index])
+        lines[index] = lines[index][:match.start()] + placement + lines[index][match.end():]
+    print(f'{len(places[first])} pins of {first} and {second} swapped')
+
+
 FAULTS = {
     'pin-across': move_pin_across,
     'turn-macro': turn_macro,
@@ -175,6 +309,8 @@ FAULTS = {
     'split-east': split_east,
     'add-strap': add_strap,
     'move-clock': move_clock,
+    'splice-chains': splice_chains,
+    'swap-pins': swap_pins,
 }
 
 
