@@ -38,7 +38,7 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # NEIGHBOUR CLOCK
-# The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the wider of the two for hold, so that the repair covers hold at both corners.
+# The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the fast corner's for hold: the cap scales with our tree, so the cells that mend hold at the fast corner grow with the gap at the slow one, and the wider gap at both corners had hold repair take the setup of link*_ready.
 proc neighbour_gap {corner} {
   set cap [dict get {slow 6.8 typical 3.88 fast 2.67} $corner]
   set mean [mean_clock_arrival clk $corner]
@@ -53,7 +53,7 @@ if {[info exists ::SIGNOFF_ROLE]} {
   set output_gap $input_gap
 } else {
   set input_gap [neighbour_gap slow]
-  set output_gap [expr {max($input_gap, [neighbour_gap fast])}]
+  set output_gap [neighbour_gap fast]
 }
 
 # Scan chains
