@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, abstract, Liberty and parasitics by corner and
-# constraints by mode in build/handoff/LEVEL, and the partition's pin order.
+# Each level's GDS, netlist, abstract, and Liberty, parasitics and
+# constraints of each mode by corner in build/handoff/LEVEL, and the
+# partition's pin order.
 # This file names the levels' results, so the Makefile reads it after their
 # own make files.
 HANDOFF := build/handoff
@@ -73,15 +74,35 @@ $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/%.spef: $(3)/%.lib | $(HANDOFF)/$(1)
 	cp $(3)/$$*.spef $$@
 
-$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/%: constraints/% | $(HANDOFF)/$(1)
-	cp $$< $$@
-
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(1).lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
+	$(foreach mode,func shift,$(1)_$(mode)_$(corner).sdc)))
 endef
 
 $(eval $(call handoff_level,vsf_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_VIEWS)))
 $(eval $(call handoff_level,vsf_top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEWS)))
+
+# CONSTRAINTS BY MODE AND CORNER
+# The project's constraints measure the clock tree for the port budgets and
+# the neighbours' gap. The hand-off has them written out at each corner
+# against the routed tree and that corner's wires, so they read alone.
+HANDOFF_CELL_slow := sky130_fd_sc_hd__ss_100C_1v60
+HANDOFF_CELL_typical := sky130_fd_sc_hd__tt_025C_1v80
+HANDOFF_CELL_fast := sky130_fd_sc_hd__ff_n40C_1v95
+handoff_liberty_vsf_quadrant = $(TOP_CELL_LIBS)/$(HANDOFF_CELL_$(1)).lib
+handoff_liberty_vsf_top = $(call top_view_liberty,$(HANDOFF_CELL_$(1)),$(1))
+
+# handoff_sdc: level, results folder, views folder, mode, corner
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(4)_$(5).sdc: constraints/$(1)_$(4).sdc $(3)/$(1)_$(5).lib flow/handoff_sdc.tcl | $(HANDOFF)/$(1)
+	HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(5))" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(3)/$(1)_$(5).spef \
+	HANDOFF_CORNER=$(5) HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC=$$@ \
+	$(PNR_EXE) -exit -no_splash -threads 2 flow/handoff_sdc.tcl > $$@.log 2>&1
+	test -s $$@
+	! grep -q 'sdc.tcl\|at_mean_arrival' $$@
+endef
+
+$(foreach level,vsf_quadrant vsf_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(if $(filter vsf_top,$(level)),$(HANDOFF_TOP_RESULTS),$(QUADRANT_RESULTS)),$(if $(filter vsf_top,$(level)),$(TOP_VIEWS),$(QUADRANT_VIEWS)),$(mode),$(corner))))))
 
 # TARGET
 handoff: $(HANDOFF_FILES) $(HANDOFF)/vsf_quadrant/vsf_quadrant_pins.csv doc/pin_order.rst

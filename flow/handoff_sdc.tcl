@@ -1,0 +1,16 @@
+# DESIGN
+# One corner's libraries, the routed level and its wires of that corner
+foreach library $::env(HANDOFF_LIBERTY) {
+  read_liberty $library
+}
+read_db $::env(HANDOFF_DATABASE)
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The budgets resolve against the routed tree at this corner, so the written
+# file needs neither the tree's measurement nor the corner's name.
+set ::clock_tree_built 1
+set ::SIGNOFF_ROLE $::env(HANDOFF_CORNER)
+read_sdc $::env(HANDOFF_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(HANDOFF_SDC)
