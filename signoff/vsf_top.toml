@@ -7,26 +7,46 @@ def = "build/flow/vsf_top/results/sky130hd/vsf_top/base/6_final.def"
 gds = "build/flow/vsf_top/results/sky130hd/vsf_top/base/6_final.gds"
 
 # FAULTS
-# Each design review finding, put back into the RTL, fails the testbench run that covers it
+# Each design review finding, put back into the RTL, fails every testbench run that covers it
 # S6, links paired without comparing event numbers
 [[fault]]
 patch = "tests/faults/s6_headers_paired_in_order.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "s6_headers_paired_in_order_framing"
+patch = "tests/faults/s6_headers_paired_in_order.patch"
+fails = "bench:run/test=framing"
 
 # S7, partitions fed from the shadow registers
 [[fault]]
 patch = "tests/faults/s7_working_set_follows_shadow.patch"
 fails = "bench:run/test=config"
 
+[[fault]]
+name = "s7_working_set_follows_shadow_axi_reset"
+patch = "tests/faults/s7_working_set_follows_shadow.patch"
+fails = "bench:run/test=axi_reset"
+
 # M2, half swap by a strobe that overtakes the write streams
 [[fault]]
 patch = "tests/faults/m2_separate_swap_strobe.patch"
 fails = "bench:run/test=halves"
 
+[[fault]]
+name = "m2_separate_swap_strobe_random"
+patch = "tests/faults/m2_separate_swap_strobe.patch"
+fails = "bench:run/test=random,seed=1"
+
 # M4, link ready toggles during scan shift
 [[fault]]
 patch = "tests/faults/m4_link_ready_in_scan.patch"
 fails = "bench:run/test=scan"
+
+# M4, vertex packet word count kept through a core reset
+[[fault]]
+patch = "tests/faults/m4_vertex_word_kept_in_reset.patch"
+fails = "bench:run/test=core_reset"
 
 # R1, read halves switch on the token
 [[fault]]
@@ -43,10 +63,20 @@ fails = "bench:run/test=framing"
 patch = "tests/faults/r3_configuration_loaded_early.patch"
 fails = "bench:run/test=config"
 
+[[fault]]
+name = "r3_configuration_loaded_early_halves"
+patch = "tests/faults/r3_configuration_loaded_early.patch"
+fails = "bench:run/test=halves"
+
 # R4, working set loaded from the shadow registers
 [[fault]]
 patch = "tests/faults/r4_working_set_from_shadow.patch"
 fails = "bench:run/test=config"
+
+[[fault]]
+name = "r4_working_set_from_shadow_axi_reset"
+patch = "tests/faults/r4_working_set_from_shadow.patch"
+fails = "bench:run/test=axi_reset"
 
 # R6, COMMIT accepted during a core reset
 [[fault]]
