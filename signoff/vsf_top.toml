@@ -28,6 +28,11 @@ name = "s7_working_set_follows_shadow_axi_reset"
 patch = "tests/faults/s7_working_set_follows_shadow.patch"
 fails = "bench:run/test=axi_reset"
 
+# S8, map controllers' fill counts kept through a core reset
+[[fault]]
+patch = "tests/faults/s8_fill_gate_closed_in_reset.patch"
+fails = "bench:run/test=core_reset"
+
 # M2, half swap by a strobe that overtakes the write streams
 [[fault]]
 patch = "tests/faults/m2_separate_swap_strobe.patch"

@@ -876,7 +876,8 @@ def core_reset():
     case.checkpoint(case.expect(start, first, every(1)))
 
     # four full quadrants in flight when the reset comes
-    case.event(0x0502, full_event(rng, geometry, beam, {0: 128, 1: 128, 2: 128, 3: 128}))
+    full = full_event(rng, geometry, beam, {0: 128, 1: 128, 2: 128, 3: 128})
+    case.event(0x0502, full)
     layers = random_event(rng, geometry, beam, tracks=(8, 10), noise=(8, 10))
     tail0 = [noise_cluster(rng, rng.randint(0, 3)) for _ in range(24)]
     case.packet(0, 0x0503, layers[0][:5], end=False)
@@ -895,7 +896,10 @@ def core_reset():
     layers = random_event(rng, geometry, beam, tracks=(4, 6), noise=(3, 5))
     case.packet(0, 0x0504, layers[0])
     case.packet(1, 0x0504, layers[1])
-    case.event(0x0505, random_event(rng, geometry, after.beam_z, tracks=(8, 14), noise=(4, 8)))
+    # The first event after the reset repeats 0x0502, whose clusters its half of the maps still
+    # holds. Every bin fills, so a fill count kept through the reset drops clusters and reads
+    # stale slots as present.
+    case.event(0x0505, full)
     case.event(0x0506, random_event(rng, geometry, after.beam_z, tracks=(4, 8), noise=(4, 8)))
     case.event(0x0507, random_event(rng, geometry, after.beam_z, tracks=(4, 8), noise=(4, 8)))
     second = case.sync()
