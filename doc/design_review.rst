@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names; a testbench run marked as passing passes in Verilator, as sign-off runs it, and in the team's simulator.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names. A testbench run marked as passing passes in Verilator, as sign-off runs it, and in the team's simulator.
 
-Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. M2 is the one case where the named run (``test=halves``) fails only on an assertion inside the map controller, while the random runs fail on the model comparison.
+Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. The M2 fault is caught only by an assertion, the half check in the map controller (rtl/map_controller.sv), which requires that a write never goes to the half being read. Every run that fails on the fault stops on that assertion, the named ``test=halves`` and both random runs included, so no run shows the fault in its comparison with the model.
 
 Serious findings
 ----------------
@@ -22,49 +22,49 @@ Serious findings
      - serious
      - Engines given whole layer-1 candidates split 16 candidates 6, 5 and 5 at three engines, so one engine needs 24 cycles a seed and 128 seeds take 3,072 cycles against 2,816.
      - The 64 work units of a seed (one layer-1 candidate with four layer-2 candidates) are dealt in turn, and the line fit takes a new unit every cycle, so three engines need 22 cycles.
-     - Testbench run ``test=workload`` prints ``FIGURE seed_interval_cycles`` and fails above 22; the sign-off goal holds it to 22.
-     - passes: 22 cycles
+     - Testbench run ``test=workload`` prints ``FIGURE seed_interval_cycles`` and fails above 22, and the sign-off goal holds it to 22.
+     - passes at 22 cycles
    * - S2
      - serious
-     - Memory columns turned by 90 degrees did not fit the die height (two 683 um macros with channels need 1,486 um, and only 1,267 um were free).
+     - Memory columns turned by 90 degrees did not fit the die height (two 683 um macros with channels need 1,486 um, and only 1,267 um were free). Even unturned, the centre stack (2 x 506.5 um of memory rows with their channels, and 1,280 um of cluster) was 2,293 um, more than the 2,280 um die.
      - Macros are only flipped, and the die is derived from the stack of unturned macros and the partition cluster.
-     - First placed top; floorplan check ``flow/check_top.tcl`` (orientations, outline, aspect ratio).
+     - First placed top, and the floorplan check ``flow/check_top.tcl`` of orientations, outline and aspect ratio.
      - passes on the placed and the routed top (runs 004, 006 and 008)
    * - S3
      - serious
      - A turned macro's met4 supply bars run parallel to the met5 straps, and top met4 cannot cross a macro or partition, so its supplies stay open.
-     - No macro is turned. Met5 straps cross every macro's met4 bars and every partition's met4 straps; top met4 lies only over the top's own cells.
-     - First top grid with ``signoff run --early``; grid and macros checks of the first full run.
-     - passes: the grid and macros checks of the top's whole sign-off runs (runs 006 and 008)
+     - No macro is turned. Met5 straps cross every macro's met4 bars and every partition's met4 straps, and top met4 lies only over the top's own cells.
+     - First top grid with ``signoff run --early``, then the grid and macros checks of the first full run.
+     - passes in the grid and macros checks of the top's whole sign-off runs (runs 006 and 008)
    * - S4
      - serious
-     - Partitions sized at 60% before scan would end near 78% after the scan swap, taps, repair and the clock tree, past what routes on met1 to met4.
+     - Partitions of 540 by 620 um sized at 60% before scan hold 200,880 um2 of cells. Swapping about 4,700 flops for scan flops adds 6.26 um2 each (68.8%), and taps, repair and the clock tree add 7 to 10 points, so they would end near 78%, past the 68% that routed clean on met1 to met4.
      - The 60% start is measured on the netlist with scan flops mapped.
-     - Utilization in the floorplan check at placement, and after routing.
-     - passes: 63.4% placed, 74.3% routed with taps (runs 002 and 008)
+     - Utilization in the floorplan check on the placed partition. After routing the utilization is only reported, and the router's DRC count is the check.
+     - passes with 63.8% placed (run 012) and 74.3% routed with taps, without a router DRC violation (run 008)
    * - S5
      - serious
      - Five chains a partition hold 5,000 flops at most, and the partition has about 4,700 to 5,100.
      - Six chains a partition, confirmed at the first synthesis.
-     - Chain lengths in the floorplan check; scan shift simulation through every chain (``make own-checks``).
-     - passes: six chains of 805 or 806 flops a partition, 32 chains at the top
+     - Chain lengths in the floorplan check, and the scan shift simulation through every chain (``make own-checks``).
+     - passes with six chains of 805 or 806 flops a partition and 32 chains at the top
    * - S6
      - serious
      - A core reset with links 0 and 1 inside event 41 and link 2 past header 42 leaves headers 42, 42 and 43, so the ingest hangs or mixes layers of two events.
-     - After a reset or framing error a receiver drops words up to the next ``bop``; links with older event numbers drop their packets, counted as mismatches, until all three agree modulo 65536.
+     - After a reset or framing error a receiver drops words up to the next ``bop``. Links with older event numbers drop their packets, counted as mismatches, until all three agree modulo 65536.
      - Testbench runs ``test=core_reset`` and ``test=framing``.
      - passes
    * - S7
      - serious
-     - The 70 configuration bits need several AXI writes; an event that starts between them, or between the starts of two quadrants, mixes two configurations, and an AXI reset reverts later events to defaults.
-     - Shadow registers, a commit, a core-domain pending set and a working set that changes only when the ingest opens an event; an AXI reset touches neither core-domain set.
+     - The 70 configuration bits need several AXI writes. An event that starts between them, or between the starts of two quadrants, mixes two configurations, and an AXI reset reverts later events to defaults.
+     - Shadow registers, a commit, a core-domain pending set and a working set that changes only when the ingest opens an event. An AXI reset touches neither core-domain set.
      - Testbench runs ``test=config`` and ``test=axi_reset``.
      - passes
    * - S8
      - serious
-     - A histogram bin behind a clock gate that is closed during reset keeps its count through ``rst_n`` and shows a false peak in the first packet after reset.
+     - A histogram bin behind a clock gate that is closed during reset keeps its count through ``rst_n`` and shows a false peak in the first packet after reset. A map controller's fill counters behind such a gate keep stale counts likewise.
      - Every clock gate opens while its domain's reset is asserted.
-     - Testbench run ``test=core_reset``, first event after the reset checked against the model.
+     - Testbench run ``test=core_reset``. Its first event after the reset repeats the full event that was in flight when the reset came, so every bin fills again, and it is checked against the model.
      - passes
 
 Minor findings
@@ -83,39 +83,39 @@ Minor findings
    * - M1
      - minor
      - Seven of nine ``addr1`` pins of a 512x32 macro (seven of eight on a 256x32) lie 320 to 416 um from the ``dout1`` edge.
-     - The address register sits at the port-0 corner and the capture register at ``dout1``; the wires are counted in the channel budgets.
+     - The address register sits at the port-0 corner and the capture register at ``dout1``, and the wires are counted in the channel budgets.
      - Placed timing of the read path at both levels.
-     - passes: read paths met at ss after routing (runs 005, 006 and 008)
+     - passes, with the read paths met at ss after routing (runs 005, 006 and 008)
    * - M2
      - minor
      - A separate swap strobe with fewer pipeline stages could overtake the last clusters bound for a far macro.
      - An end-of-event token closes each write stream, and a controller swaps its fill half when the token passes.
-     - Testbench runs ``test=halves`` and ``test=random``.
+     - Testbench runs ``test=halves`` and ``test=random``. On the faulty design both stop on the map controller's half check.
      - passes
    * - M3
      - minor
      - A window at z cell 15 or beside a quadrant edge would read bins from the far end, and a beamline z just past the range would land in bin 0.
-     - Windows are clamped inside the 16 by 4 grid; an out-of-range beamline z is dropped and counted.
+     - Windows are clamped inside the 16 by 4 grid, and an out-of-range beamline z is dropped and counted.
      - Testbench run ``test=overflow``.
      - passes
    * - M4
      - minor
      - Handshake outputs toggle during scan shift, and a core reset cuts a vertex packet with no rule for the next one.
-     - Handshake outputs are held low while ``scan_en`` is high; a core reset cuts the packet and the next ``bop`` always opens a new one.
+     - Handshake outputs are held low while ``scan_en`` is high. A core reset cuts the packet, and the next ``bop`` always opens a new one.
      - Testbench runs ``test=scan`` and ``test=core_reset``.
      - passes
    * - M5
      - minor
      - The vertical centre channel has about 120 usable tracks and the plan needed 183.
-     - It carries only ``clk``, ``rst_n`` and ``scan_en``; configuration and scan of quadrants 2 and 3 go around the ring.
+     - It carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring.
      - Global routing congestion of the top.
-     - passes: no router DRC violation on the routed top (runs 006 and 008)
+     - passes with no router DRC violation on the routed top (runs 006 and 008)
    * - M6
      - minor
      - With free-running clocks the Liberty gives 5.74 mW and 3.99 mW per macro, above the requirement's assumption.
      - The static drop is computed with the requirement's figures added to each macro's own power, which leaves margin.
      - IR-drop check of the first full run.
-     - passes: the top's static drop is 0.47% (run 010)
+     - passes with a static drop of 0.47% at the top (run 010)
    * - M7
      - minor
      - Configuration sampled per quadrant could tear.
@@ -138,14 +138,14 @@ Later cases
      - Status
    * - R1
      - serious
-     - An event of 128 full-window seeds is read for 2,816 cycles; a short event fills the other half meanwhile and its token swaps the halves again, so the rest of the long event is read from the short one's half.
+     - An event of 128 full-window seeds is read for 2,816 cycles. A short event fills the other half meanwhile, and its token swaps the halves again, so the rest of the long event is read from the short one's half.
      - Fill and read halves are kept apart. A quadrant's three read halves switch together when its partition starts the next event, and the ingest opens a new event only after every partition has started the last one closed.
      - Testbench run ``test=halves``.
      - passes
    * - R2
      - serious
-     - A source reset mid-packet sends header N+1 with no ``eop`` for N; an ingest that waits for one end per packet either hangs or stores N+1's clusters in event N.
-     - The receiver passes an end marker with an error flag ahead of the new header; the truncated event is kept and closes normally.
+     - A source reset mid-packet sends header N+1 with no ``eop`` for N. An ingest that waits for one end per packet either hangs or stores N+1's clusters in event N.
+     - The receiver passes an end marker with an error flag ahead of the new header. The truncated event is kept and closes normally.
      - Testbench run ``test=framing``.
      - passes
    * - R3
@@ -156,8 +156,8 @@ Later cases
      - passes
    * - R4
      - serious
-     - A commit followed by a partial second set of writes would load one field of the new set with the rest of the old one at the next event; an AXI reset would load defaults.
-     - The commit copies the whole shadow set into a core-domain pending set at once; the working set is loaded from that copy.
+     - A commit followed by a partial second set of writes would load one field of the new set with the rest of the old one at the next event, and an AXI reset would load defaults.
+     - The commit copies the whole shadow set into a core-domain pending set at once, and the working set is loaded from that copy.
      - Testbench runs ``test=config`` and ``test=axi_reset``.
      - passes
    * - R5

@@ -164,7 +164,9 @@ Software writes the shadow registers and then writes 1 to ``COMMIT``. The core t
 
 A commit accepted at least four ``clk`` cycles before the last of an event's three headers is accepted on its link applies from that event on. For a commit accepted later the order is free: the ingest opens an event, and loads its configuration, only when the previous event has been started by every partition, which can be long after the headers wait in the receivers.
 
-While the core is in reset, a write to ``COMMIT`` is not accepted: ``s_axi_awready`` and ``s_axi_wready`` stay low for it until the core logic has left reset. Writes to other registers and all reads are accepted while the core is in reset. Because the ready outputs are registers, a ``COMMIT`` can still be accepted at an ``axi_clk`` edge up to two ``clk`` edges after the core reset was first sampled. Such a commit waits, is shown in ``STATUS.commit_pending``, and is taken once the core logic leaves reset. Every later write is held until it has been taken, so the shadow set that it copies is the one that software committed. A commit that the core had already taken when its reset began is cleared with the pending set. If an AXI reset comes while a commit waits for the core, the commit is dropped. The waiting commit is the behaviour of ECO 1; the frozen RTL lost a commit accepted in those cycles.
+During a core reset a write to ``COMMIT`` is accepted only at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, because the ready outputs are registers set one AXI cycle ahead. From then until the core logic has left reset, ``s_axi_awready`` and ``s_axi_wready`` stay low for a ``COMMIT``. Reads are accepted during a core reset, and so are writes to other registers unless a commit waits. A commit accepted in the first cycles of a reset waits, is shown in ``STATUS.commit_pending``, and is taken at the first ``clk`` edge at which the core logic is out of reset. Every later write is held until the commit has been taken, so the shadow set that it copies is the one that software committed. A commit that the core had already taken when its reset began is cleared with the pending set, and an AXI reset drops a commit that still waits.
+
+When ``rst_n`` is sampled high at a single edge between two core resets, the core logic is out of reset at the next edge alone, and a waiting commit is taken there. The outcome then depends on the phase of ``axi_clk``. If that edge is also an ``axi_clk`` edge, the second reset clears the taken commit before the AXI side has seen it taken, so the commit keeps waiting and is taken again, with the same shadow set, when the core leaves the second reset. Otherwise the AXI side sees it taken at the next edge, the same edge at which the second reset clears the pending set, and the commit is lost like any commit already taken when a reset begins. The waiting commit is the behaviour of ECO 1. The frozen RTL lost a commit accepted in the first cycles of a reset.
 
 AXI4-Lite slave
 ---------------

@@ -118,12 +118,17 @@ Channels
 
 The sky130hd routing pitches are 0.46 um on met2 (vertical), 0.68 um on met3 (horizontal), 0.92 um on met4 (vertical) and 3.4 um on met5 (horizontal). A 40 um vertical channel therefore has 86 met2 and 43 met4 tracks; after the met4 straps about 120 are usable. The vertical centre channel carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring. A 60 um ring channel has 88 met3 tracks along it and 130 met2 tracks across.
 
-Each partition exchanges 125 signals with its three memories (41 with the seed list and 42 with each map), 68 configuration bits, 10 event signals, 68 histogram signals, 12 scan data signals and 3 clock, reset and scan-enable signals, 286 in all. Its north edge (about 580 um) holds the seed list, layer-1 map, event, configuration and scan pins, 173 in all, at one pin in three met2 tracks at most.
+Each partition exchanges 125 signals with its three memories (41 with the seed list and 42 with each map), 68 configuration bits, 10 event signals, 67 histogram signals, 12 scan data signals and 3 clock, reset and scan-enable signals, 285 in all. Its north edge (about 580 um) holds the seed list, layer-1 map, event, configuration and scan pins, 173 in all, at one pin in three met2 tracks at most.
 
 Clock tree
 ----------
 
-The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns of margin. Skew toward the neighbours is not taken from it, since they are clocked at our port registers' arrival (below). The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most (5.84 ns after ECO 1, run 010), which leaves 0.95 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
+The clock enters at the north centre and runs down the vertical centre channel to a tap in the middle of the cluster, where the four partition clock pins lie within a few tens of microns. The budget at the slow corner is 2.5 ns from ``clk`` to a partition pin and 2.3 ns inside a partition, 4.8 ns in all. We count it in stages of the slow Liberty: about 0.28 ns for a clock buffer driving its fan-out (``clkbuf_8`` into 30 fF), 0.4 ns for a clock gate, and 0.8 ns for each millimetre of clock wire repeated by ``clkbuf_16`` every 300 um.
+
+- Inside a partition, about 4,800 flops at ten a leaf buffer need some 480 leaf buffers, and a fan-out of five above them needs four more levels. Five buffer levels and the clock gate take 1.8 ns, and the trunk from the pin at the south-east corner to the middle of the partition, about 640 um, takes 0.5 ns.
+- From ``clk`` to a partition pin, the input and root buffers and the tap at the cluster centre are about four stages (1.1 ns), and the 1.2 mm down the vertical centre channel take 1.0 ns. The remaining 0.4 ns balance the four pins against the root's other branches.
+
+The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns in reserve for what a stage count does not show: the spread of arrivals about the mean, the 5% derate (0.24 ns on 4.8 ns) and a deeper tree after repair on the final placement. Skew toward the neighbours is not taken from it, since they are clocked at our port registers' arrival (below). The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most (5.84 ns after ECO 1, run 010), which leaves 0.95 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
 
 The neighbours' port registers (the link receivers and the vertex serializer, on our root) are taken to be clocked at the mean arrival of our port registers, at every corner. The port budgets count from that arrival for setup and for hold. This is a requirement on the integration: the chip's tree must bring the neighbours' clock to the same insertion delay.
 
@@ -133,6 +138,13 @@ Power
 The top's grid has met5 straps (horizontal) across the whole die and met4 straps (vertical) over the top's own cell areas only, since the macros and the partitions own met4. The met5 straps cross each macro's vertical met4 supply bars and each partition's met4 straps. The chip feeds the grid at the west and east ends of the met5 straps. A partition has its own met1 rails and met4 straps, with its supply pins on met4.
 
 The requirement's 3% static drop is shared out as 2% for the top, from the feed points to every partition pin, macro and cell, and 1% inside a partition, because the two drops add. Each macro's computed power is increased by the requirement's 5 mW (512x32) or 3 mW (256x32), which leaves margin.
+
+The split follows from where the current flows. We estimate both drops at 1.80 V, the corner of the drop check, with the workload's power in run 010, 229.6 mW in all (114 mW for the twelve macros with the added figures, 22.8 mW for each partition and 24 mW for the top's own cells), or 128 mA.
+
+- Top: each net has 87 met5 straps of 1.6 by 2,759 um, which at 0.0285 ohm/sq is 49 ohm each, and each strap carries about 1.5 mA. Fed at both ends, a strap drops I R / 8 = 9 mV (0.5%) with its current spread along it, and I R / 4 = 18 mV (1.0%) with all of it drawn in the middle, where the cluster sits.
+- Partition: a met1 rail between two met4 straps 55.2 um apart has 14 ohm (0.48 um wide at 0.125 ohm/sq) and carries about 5 uA, and a met5 strap crosses each met4 strap every 27.2 um. The drop inside a partition is therefore well under 1 mV, or 0.06% of the rail.
+
+The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. Sign-off measured 0.470% at the top (run 010) and 0.021% in a partition (run 008).
 
 Scan
 ----
@@ -158,7 +170,7 @@ Every signal that crosses a partition's edge runs from a register on one side to
    * - ``hist_valid``, ``hist_last``, ``hist_data``
      - 7.3
      - 2.0
-     - These outputs leave the partition straight from a register, which with the port buffer takes about 1.4 ns. The top's first merge stage adds two quadrants' counts in the cycle it captures them, behind up to 1.4 mm of wire, and flat timing measured up to 6.9 ns on that side (run 008).
+     - These outputs leave the partition straight from a register, which with the port buffer takes about 1.4 ns. The top's first merge stage adds two quadrants' counts in the cycle it captures them. Its registers sit beside the cluster at the height of the plain channel between its two quadrants, at most 0.33 mm from a histogram pin to the register that captures its sum in the routed top, and flat timing measured up to 6.9 ns on that side (run 008).
    * - ``rst_n``
      - 3.0
      - 6.3

@@ -31,8 +31,8 @@ Trial global route. 13,035 overflow, 2.5% of the die over capacity, peak 199%. T
 
 Fixes that followed:
 
-- the core reset is registered once per region, the partitions' copy at the cluster centre (commit 68c6a32);
-- write streams narrowed to 26 bits, the configuration of quadrants 2 and 3 split down the two sides in four 17-bit parts, and status summed per region before it travels (commit f8bee82);
+- the core reset is registered once per region, the partitions' copy at the cluster centre. The top RTL as committed in 68c6a32, its first commit, already holds these registers, so the netlist placed here came from the top RTL before that commit. Commit f8bee82 then gave the quadrant sequencers the registers of the north and south rows instead of the centre one, and each merge stage the register of its own side.
+- write streams narrowed to 26 bits, the configuration of quadrants 2 and 3 split down the two sides in four 17-bit parts, and status summed per region before it travels (commit f8bee82).
 - the partition's ``map2`` pins moved to the north end of its west edge (commit cc5cda9).
 
 ``signoff run --early`` on this placement failed only because the partition had no typical timing view yet; lock and placement (taps) passed.
