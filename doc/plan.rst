@@ -31,7 +31,7 @@ Levels, clocks and modes
      - mode
      - scan shift, both clocks at 50 ns, ``scan_en`` = 1
 
-The two clocks are synchronous and are timed together; there is no synchronizer in the design. ``axi_clk`` clocks only the AXI4-Lite slave and the shadow registers. The commit crosses into the core domain as a strobe one ``axi_clk`` cycle long, which the core domain detects by its rising edge, so an AXI reset can never produce a commit.
+The two clocks are synchronous and are timed together; there is no synchronizer in the design. ``axi_clk`` clocks only the AXI4-Lite slave and the shadow registers. The commit crosses into the core domain as a request that the AXI side holds until the core domain has taken it (ECO 1; the frozen RTL sent a strobe one ``axi_clk`` cycle long), and an AXI reset clears a waiting request, so an AXI reset can never produce a commit.
 
 Data flow
 ---------
