@@ -107,12 +107,11 @@ foreach eco_round {1 2 3} {
   if {$eco_round < 3} {
     # Wires into the memories' pins run up to 1.1 mm around a memory's corner,
     # and sign-off's extraction gave them up to 0.55 ns of slew where this one
-    # gave under 0.4. Long wires into the partitions' pins read high in the
-    # same way (0.504 ns on a map address of u_quadrant2). Those nets alone
-    # are repaired again with a wider margin, while every other net is held.
+    # gave under 0.4. Those nets alone are repaired again with a wider margin,
+    # while every other net is held.
     set memory_nets {}
     foreach inst [$eco_block getInsts] {
-      if {![string match sky130_sram_* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -134,7 +133,7 @@ foreach eco_round {1 2 3} {
         lappend eco_free $net
       }
     }
-    puts "[llength $memory_nets] nets into memory and partition pins over 600 um"
+    puts "[llength $memory_nets] nets into memory pins over 600 um"
     repair_design -slew_margin 45 -cap_margin 10 -verbose
     foreach net $eco_free {
       $net setDoNotTouch 0
