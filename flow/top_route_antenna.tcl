@@ -46,6 +46,27 @@ foreach eco_round {1 2 3} {
     }
   }
 
+  # A partition output whose routed wire breaks the slew limit is repaired
+  # all the same (0.52 ns on a map address of u_quadrant2, driven into a
+  # repair buffer 100 um away)
+  with_output_to_variable eco_violators {report_check_types -max_slew -violators}
+  foreach line [split $eco_violators \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name term_name]} {
+      continue
+    }
+    set inst [$eco_block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set held [lsearch -exact $eco_held $net]
+    if {$held >= 0} {
+      $net setDoNotTouch 0
+      set eco_held [lreplace $eco_held $held $held]
+      puts "Partition output net [$net getName] released for slew repair"
+    }
+  }
+
   global_route -start_incremental
 
   # MEMORY PINS ON THE DIE EDGE
