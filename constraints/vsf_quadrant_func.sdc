@@ -39,7 +39,7 @@ set_input_delay {*}$core -min 0.0 $data_inputs
 set_output_delay {*}$core -max $top_share $data_outputs
 set_output_delay {*}$core -min 0.0 $data_outputs
 
-# Histogram outputs leave the partition straight from a register, and the top adds the first merge sum behind up to 2 mm of wire, so the top takes 7.3 ns.
+# Histogram outputs leave the partition straight from a register, and the top's first merge stage adds two counts in the cycle it captures them, so the top takes 7.3 ns.
 set hist_outputs [get_ports {hist_valid hist_last hist_data*}]
 set_output_delay {*}$core -max 7.3 $hist_outputs
 set_output_delay {*}$core -min 0.0 $hist_outputs
