@@ -46,25 +46,30 @@ foreach eco_round {1 2 3} {
     }
   }
 
-  # A partition output whose routed wire breaks the slew limit is repaired
-  # all the same (0.52 ns on a map address of u_quadrant2, driven into a
-  # repair buffer 100 um away)
+  # A partition output whose routed wire breaks the slew limit gets a buffer
+  # beside the partition's pin, so that the partition drives no more than its
+  # budget's load. The partition drives map1_addr and map2_addr from one cell,
+  # and 100 um of wire to a repair buffer put 0.52 ns on map2_addr[3] of
+  # u_quadrant2. The slew repair cannot size the partition's side.
   with_output_to_variable eco_violators {report_check_types -max_slew -violators}
   foreach line [split $eco_violators \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name term_name]} {
       continue
     }
     set inst [$eco_block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
       continue
     }
-    set net [$iterm getNet]
-    set held [lsearch -exact $eco_held $net]
-    if {$held >= 0} {
-      $net setDoNotTouch 0
-      set eco_held [lreplace $eco_held $held $held]
-      puts "Partition output net [$net getName] released for slew repair"
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
     }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set net [$iterm getNet]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name partition_pin_buffer \
+      -location [list [expr {double($pin_x) / $eco_dbu}] [expr {double($pin_y) / $eco_dbu}]]
+    puts "Buffer beside $inst_name/$term_name"
   }
 
   global_route -start_incremental
