@@ -279,6 +279,10 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_listing > $(FAULTS)/route_listing.log 2>&1
 	grep 'FAIL vsf_top uncounted router violation: Short between net:vertex_valid' $(FAULTS)/route_listing.log
 	grep -x 'route gate: 1 failed' $(FAULTS)/route_listing.log
+	python3 tests/faults/report_fault.py $(TOP_ROUTE_LOGS) $(FAULTS)/route_slew 0 slew
+	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_slew > $(FAULTS)/route_slew.log 2>&1
+	grep 'FAIL vsf_top pins over the slew limit: 1' $(FAULTS)/route_slew.log
+	grep -x 'route gate: 1 failed' $(FAULTS)/route_slew.log
 
 .PHONY: ci ci-function ci-layout check-faults
 

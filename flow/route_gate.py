@@ -84,6 +84,8 @@ def main():
             (f'route_drc_{level}', 'router DRC violations', route['detailedroute__route__drc_errors'], lambda value: value == 0),
             (f'route_slack_{level}', 'setup WNS (ns)', final['finish__timing__setup__ws'], lambda value: value >= 0),
             (f'route_slack_{level}', 'hold WNS (ns)', final['finish__timing__hold__ws'], lambda value: value >= 0),
+            (f'route_slew_{level}', 'pins over the slew limit', final['finish__timing__drv__max_slew'], lambda value: value == 0),
+            (f'route_slew_{level}', 'pins over the capacitance limit', final['finish__timing__drv__max_cap'], lambda value: value == 0),
         ]
         if 'detailedroute__route__drc_errors_not_counted' not in route:
             print(f'FAIL {level}: no count of the router violations left out')
