@@ -65,9 +65,10 @@ signoff-early-synth-%: build/synth/%/synth.v
 
 # The partition signs off first, since the top reads its views, then the frozen top and the top of
 # ECO 1, which is the one handed off. Every step runs, and the target fails at the end if one failed.
-SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --out build/signoff/vsf_quadrant" \
-	"signoff run signoff/vsf_top.toml --out build/signoff/vsf_top" \
-	"signoff run signoff/vsf_top_eco1.toml --out build/signoff/vsf_top_eco1" \
+# The runs write their figures to runs/signoff.csv, which the release runs then compare.
+SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/signoff/vsf_quadrant" \
+	"signoff run signoff/vsf_top.toml --record --out build/signoff/vsf_top" \
+	"signoff run signoff/vsf_top_eco1.toml --record --out build/signoff/vsf_top_eco1" \
 	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
 	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" \
 	"$(MAKE) route-drc" "python3 flow/route_gate.py"
@@ -93,7 +94,7 @@ signoff-config-%:
 	signoff validate signoff/$*.toml
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_cfg/$*
 
-all: synth place route handoff
+all: synth place route handoff picture
 
 route: quadrant-final quadrant-views top-final eco
 
