@@ -109,7 +109,7 @@ Minor findings
      - The vertical centre channel has about 120 usable tracks and the plan needed 183.
      - It carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring.
      - Global routing congestion of the top.
-     - passes with no router DRC violation on the routed top (runs 006 and 008)
+     - passes with no router DRC violation on the routed top (runs 006, 008 and 013). The seven violations that the router leaves out of its count are supply straps under the channel's routing obstructions, which the route gate reads from the router's listing.
    * - M6
      - minor
      - With free-running clocks the Liberty gives 5.74 mW and 3.99 mW per macro, above the requirement's assumption.
@@ -163,9 +163,9 @@ Later cases
    * - R5
      - serious
      - Port budgets counted from our own clock pin leave 0.6 ns for an output path, and counted from our 4.8 ns arrival they hide a hold miss if the neighbours' flops are clocked at 6.8 ns.
-     - The specification states the neighbours' clock arrival: equal to the mean arrival at our port registers, at every corner. Ports are constrained against that arrival for setup and hold, and the tree is built to it.
-     - Port budgets and port skew in sign-off's timing checks.
-     - passes: port skew 0.294 ns at the top against 0.5 (sign-off's bound for a design with macros), 0.079 ns at the partition against 0.3 (runs 008 and 010); a neighbour may be clocked 0.08 to 0.3 ns off our arrival at ff, which the chip's tree must hold (doc/integration.rst)
+     - The specification gives the neighbours' clock window. The link receivers and the vertex serializer may be clocked from the mean arrival at our registers up to the 6.8 ns cap (scaled to 3.88 and 2.67 ns at tt and ff), and the AXI master at the mean arrival. The constraints time the link and vertex inputs' setup and outputs' hold against the cap, and the rest against the mean.
+     - Sign-off's slack checks with the widened budgets, flat timing with the neighbour margins, and flat timing of the ECO 1 database of run 010 under the new constraints.
+     - passes: the run 010 database failed flat timing under the new constraints (link input setup -0.261 ns at ss, output hold -1.003 ns at ss and -0.444 ns at ff), and the layout rebuilt with them passes sign-off and flat timing, with 0.040 ns of hold left at the vertex outputs at ff (run 013, doc/integration.rst)
    * - R6
      - serious
      - A commit written while only the core is in reset was accepted and then lost, since the core-domain logic that records it was held in reset. The frozen RTL held the handshake, but its ready register is set two ``clk`` edges ahead, so a commit could still be accepted in the first two edges of a reset and was lost.

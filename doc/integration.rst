@@ -6,49 +6,61 @@ These notes are for the chip team that places ``vsf_top`` beside the cluster-lin
 Clocks
 ------
 
-``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (runs 008 and 010), with its latest sink at 5.84 ns.
+``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (runs 008, 010 and 013), with its latest sink at 5.89 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers, which sign-off measures at each corner. The link receivers, the vertex serializer and the AXI master must clock their flops at that arrival, at every corner. Any offset comes out of the neighbour's share of the period, for setup and for hold. Sign-off holds our own port registers within 0.5 ns of the mean (0.294 ns measured on ``clk`` at ss).
+The port budgets count from the mean clock arrival at the block's registers, which sign-off measures at each corner. The AXI master must clock its flops at that arrival. The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their flops may be clocked at any time from that mean arrival up to the cap. The constraints therefore time the link and vertex inputs for setup, and their outputs for hold, against a neighbour clocked at the cap, and the inputs for hold and the outputs for setup against one clocked at the mean. The requirements give the cap at the slow corner only. At the typical and fast corners we take the cap to scale with a clock tree, by the ratio of our own tree's mean arrival at that corner to the slow one (run 010: 0.571 and 0.393).
 
-.. list-table:: Mean clock arrival at the port registers (ECO 1, run 010)
+.. list-table:: Neighbours' clock cap and our mean arrival (ECO 1, run 013)
    :header-rows: 1
 
-   * - Clock
+   * - 
      - ss (ns)
      - tt (ns)
      - ff (ns)
-   * - ``clk``
-     - 5.673
-     - 3.239
-     - 2.229
-   * - ``axi_clk``
-     - 5.702
-     - 3.166
-     - 2.118
+   * - cap of the link receivers and the vertex serializer
+     - 6.80
+     - 3.88
+     - 2.67
+   * - mean arrival of ``clk`` at our registers
+     - 5.698
+     - 3.249
+     - 2.234
+   * - gap timed at the link and vertex ports
+     - 1.102
+     - 0.631
+     - 0.436
+   * - mean arrival of ``axi_clk``
+     - 5.661
+     - 3.143
+     - 2.104
 
-Flat timing of ECO 1 (``make eco-checks``, run 010) gives how far a neighbour's clock may stray from that arrival before a port fails. A neighbour clocked later takes the time from our outputs' hold slack at ff and our inputs' setup slack at ss, and one clocked earlier from our outputs' setup slack and our inputs' hold slack.
+Flat timing of ECO 1 (``make eco-checks``, run 013) gives how far a neighbour's clock may stray outside that window before a port fails. A neighbour clocked later takes the time from our outputs' hold slack at ff and our inputs' setup slack at ss, and one clocked earlier from our outputs' setup slack and our inputs' hold slack. Hold at ff binds in every case. Flat timing takes the mean over the registers of both levels, which lies a little earlier than sign-off's mean over the top's own registers, so its window starts earlier and its gap to the cap is wider.
 
-.. list-table:: Neighbour clock offset that the ports tolerate, at the fast corner, where hold binds every group
+.. list-table:: Neighbour clock offset that the ports tolerate beyond the window, at the fast corner
    :header-rows: 1
 
    * - Ports
-     - Later (ns)
-     - Earlier (ns)
+     - Window
+     - Later than its end (ns)
+     - Earlier than its start (ns)
      - Bound by
    * - links
-     - 0.185
-     - 0.308
-     - ``link*_ready`` hold at ff; link inputs' hold at ff
+     - mean arrival to cap
+     - 0.198
+     - 0.294
+     - ``link*_ready`` hold, link inputs' hold
    * - vertex
-     - 0.141
-     - 0.285
-     - vertex outputs' hold at ff; ``vertex_ready`` hold at ff
+     - mean arrival to cap
+     - 0.040
+     - 0.276
+     - vertex outputs' hold, ``vertex_ready`` hold
    * - AXI4-Lite
-     - 0.299
-     - 0.083
-     - AXI outputs' hold at ff; AXI inputs' hold at ff
+     - mean arrival
+     - 0.303
+     - 0.080
+     - AXI outputs' hold, AXI inputs' hold
 
-A neighbour whose flops are clocked at the 6.8 ns cap, 1.1 ns after our port registers at ss, would therefore miss hold at our outputs unless the chip's tree is balanced to ours. The chip's tree must bring the neighbours' clock to our arrival within these offsets at every corner.
+A neighbour clocked more than these offsets outside its window misses hold at our ports. The chip's tree must keep the link receivers and the serializer within the cap, and the AXI master at our mean arrival, at every corner.
 
 .. list-table:: Port budgets (the neighbour's share)
    :header-rows: 1
@@ -112,4 +124,4 @@ Scan chains 0 to 23 belong to the four partitions (chains 6 *q* to 6 *q* + 5 to 
 Hand-off views
 --------------
 
-The hand-off set of each level is the GDS, the LEF abstract, Liberty and parasitics (SPEF) at the slow, typical and fast corners, the netlist and the constraints by mode, all built by ``make handoff`` from a clean checkout into ``build/handoff``. Each timing view is written in a session of its own, from constraints without ``set_driving_cell``. The top is that of ECO 1. The partition's pin order is in doc/pin_order.rst. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.
+The hand-off set of each level is the GDS, the LEF abstract, the netlist, and Liberty, parasitics (SPEF) and the constraints of each mode at the slow, typical and fast corners, all built by ``make handoff`` from a clean checkout into ``build/handoff``. Each timing view is written in a session of its own, from constraints without ``set_driving_cell``. The constraints are written out at each corner against the routed clock tree and that corner's wires, so the port budgets and the neighbours' gap appear as plain delays with a reference pin, and the files read without the tool that measured the tree. The netlists leave out the antenna diodes and other cells without function, which the GDS and the DEF keep. The top is that of ECO 1. The partition's pin order is in doc/pin_order.rst. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.

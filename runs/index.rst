@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something, failed ones too; each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty; overflow is the trial global route's. Hold, DRC count and area stand where the run measured them.
+One row per run that decided something, failed ones too; each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty; overflow is the trial global route's, counted as gcell edges short of tracks. Edges over the adjusted capacity that still have free tracks are not counted (25 at the routed top of record 013, GRT-9010). Hold, DRC count and area stand where the run measured them.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,53 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 
      - four-state reset led to the reset of ``vertex_bop`` and ``vertex_eop``; all pass since
+   * - 012
+     - both
+     - placement figures of the frozen layouts
+     - -0.17 / +0.84
+     - -0.95 / 0
+     - +0.04, ideal clock
+     - 
+     - 
+     - 63.8% (partition)
+     - record only, no flow run
+   * - 013, run 1
+     - ``vsf_top``
+     - detailed routing
+     - 
+     - 
+     - -0.123 (flow, ``link0_ready``)
+     - 
+     - 0
+     - 
+     - hold repair against the slow corner's gap at both corners; not kept
+   * - 013, run 2
+     - ``vsf_top``, ``vsf_top_eco1``
+     - GDS, timing sign-off
+     - +0.742 / +0.579 (flow)
+     - 0
+     - +0.088 / +0.099 (flow)
+     - 
+     - 0
+     - 
+     - frozen top fails slew (0.5039 ns at ``u_quadrant2/map2_addr[3]``); not kept
+   * - 013, runs 3 and 4
+     - ``vsf_top``, ``vsf_top_eco1``
+     - GDS, timing sign-off
+     - -0.026 (ECO 1, ``rst_n``)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - wider slew margin on partition nets, then release of the net; not kept
+   * - 013, run 5
+     - ``vsf_top``, ``vsf_top_eco1``
+     - GDS, timing sign-off
+     - +0.817 / +0.207 (extracted)
+     - 0
+     - +0.073 / +0.085 at ff
+     - 0
+     - 0
+     - 6.724 mm2
+     - buffer beside the partition pin; timing and electrical pass, whole sign-off in record 014
