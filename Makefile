@@ -284,6 +284,10 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_slew > $(FAULTS)/route_slew.log 2>&1
 	grep 'FAIL vsf_top pins over the slew limit: 1' $(FAULTS)/route_slew.log
 	grep -x 'route gate: 1 failed' $(FAULTS)/route_slew.log
+	python3 tests/faults/report_fault.py $(TOP_ROUTE_LOGS) $(FAULTS)/route_setup 0 setup
+	! python3 flow/route_gate.py vsf_top $(FAULTS)/route_setup > $(FAULTS)/route_setup.log 2>&1
+	grep 'FAIL vsf_top setup WNS (ns): -0.1' $(FAULTS)/route_setup.log
+	grep -x 'route gate: 1 failed' $(FAULTS)/route_setup.log
 
 .PHONY: ci ci-function ci-layout check-faults
 

@@ -8,11 +8,12 @@ import sys
 # The route and final reports and the router's listing of the violations
 # it left out of its count are copied. The route report then counts the
 # given number of router DRC violations. With a net name the first listed
-# violation becomes a short of that signal net, and with 'slew' the final
-# report counts one pin over the slew limit.
+# violation becomes a short of that signal net. With 'slew' the final
+# report counts one pin over the slew limit, and with 'setup' its worst
+# setup slack is -0.1 ns.
 def main():
     if len(sys.argv) not in (4, 5):
-        raise SystemExit('usage: report_fault.py SOURCE_FOLDER TARGET_FOLDER DRC_ERRORS [NET | slew]')
+        raise SystemExit('usage: report_fault.py SOURCE_FOLDER TARGET_FOLDER DRC_ERRORS [NET | slew | setup]')
     source, target, errors = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), int(sys.argv[3])
     target.mkdir(parents=True, exist_ok=True)
     for name in ('5_2_route.json', '6_report.json', '5_2_route_drc.rpt'):
@@ -22,10 +23,13 @@ def main():
     report = json.loads(path.read_text())
     report['detailedroute__route__drc_errors'] = errors
     path.write_text(json.dumps(report, indent=2))
-    if len(sys.argv) == 5 and sys.argv[4] == 'slew':
+    if len(sys.argv) == 5 and sys.argv[4] in ('slew', 'setup'):
         path = target / '6_report.json'
         report = json.loads(path.read_text())
-        report['finish__timing__drv__max_slew'] = 1
+        if sys.argv[4] == 'slew':
+            report['finish__timing__drv__max_slew'] = 1
+        else:
+            report['finish__timing__setup__ws'] = -0.1
         path.write_text(json.dumps(report, indent=2))
     elif len(sys.argv) == 5:
         listing = target / '5_2_route_drc.rpt'
