@@ -100,7 +100,7 @@ Other changes
 -------------
 
 - The partition's sign-off held the histogram outputs to the 4.8 ns outside share of the other data ports, looser than the plan's 7.3 ns. They now have that budget of their own. The partition's release sign-off still passes with its recorded figures (29 passed).
-- The hand-off set now has the top's LEF and its Liberty and SPEF at the slow, typical and fast corners, each view written in a session of its own from constraints without ``set_driving_cell`` (flow/views.tcl, flow/handoff.mk). Every clock-to-output arc of the top's fast view is shorter than the typical one, and that shorter than the slow one (``vertex_valid`` 2.03, 3.02 and 5.50 ns). The partition's pin order is in doc/pin_order.rst, generated from the routed DEF.
+- The hand-off set now has the top's LEF and its Liberty and SPEF at the slow, typical and fast corners, each view written in a session of its own from constraints without ``set_driving_cell`` (flow/views.tcl, flow/handoff.mk). Every clock-to-output arc of the top's fast view is shorter than the typical one, and that shorter than the slow one (``vertex_valid`` rises 2.67, 3.95 and 7.13 ns after ``clk`` at the first entry of each view's table; an earlier version of this record gave 2.03, 3.02 and 5.50 ns, which no view holds). The partition's pin order is in doc/pin_order.rst, generated from the routed DEF.
 - flow/check_routed.tcl holds each routed database to legal placement, macros on the grid, every net routed, every supply pin on its net and each supply one grid, and reports utilization. The partition's 74.3% after routing lies above the 68% that the plan took from an earlier block; the router finished it without a violation, so the plan now judges routability by the router and the check reports utilization without a bound. Planted faults show each floorplan and routed item failing alone (``make check-faults``, 16 faults in 23 s).
 
 Not run or open
