@@ -1,7 +1,7 @@
 First synthesis and the engine count
 ====================================
 
-We synthesized both levels at full size from commit 68c6a32 with the synthesis script in tools/, at the slow corner (ss, 1.60 V, 100 C), registers kept, four threads. The partition was also synthesized with ``ENGINES`` at 1, 2 and 4 from a copy of the package in the build folder, to choose the engine count that comes nearest 20,000 cells a partition.
+We synthesized both levels at full size from commit 68c6a32 with the synthesis script in tools/ (the top's netlist that record 003 placed came from the top RTL as it stood before that commit, record 003), at the slow corner (ss, 1.60 V, 100 C), registers kept, four threads. The partition was also synthesized with ``ENGINES`` at 1, 2 and 4 from a copy of the package in the build folder, to choose the engine count that comes nearest 20,000 cells a partition.
 
 .. list-table::
    :header-rows: 1
