@@ -84,3 +84,60 @@ sim-verilator-runs: $(foreach run,$(SIM_RUNS),$(VERILATOR_DIR)/$(run).log)
 sim-verilator: $(VERILATOR_DIR)/obj_dir/V$(SIM_TOP)
 	@$(MAKE) --no-print-directory -f tools/sim.mk -j 1 sim-verilator-runs
 	$(call sim_summary,$(VERILATOR_DIR))
+
+# ASSERTION FAULTS
+# Each patch plants a fault in a fresh copy of the RTL, and one bench run of that
+# copy must fail with the simulator's message for every assertion line named.
+# The same run of an unpatched copy must pass first.
+ASSERTION_DIR := build/assertion_faults
+ASSERTION_RUN := framing
+ASSERTION_FAULTS := latency_read_select_late conflict_one_half_for_both_ports
+ASSERTION_LINES_latency_read_select_late := map_controller.sv:163 map_controller.sv:164
+ASSERTION_LINES_conflict_one_half_for_both_ports := sram_map.sv:32 sram_seed.sv:32
+ASSERTION_TARGETS := $(addprefix assertion-fault-,$(ASSERTION_FAULTS))
+
+.PHONY: assertion-faults assertion-unpatched $(ASSERTION_TARGETS)
+
+# $(call assertion_run,NAME,PATCH)
+# A patch that does not apply exactly stops the target.
+define assertion_run
+	rm -rf $(ASSERTION_DIR)/$(1)
+	mkdir -p $(ASSERTION_DIR)/$(1)
+	cp -r rtl $(ASSERTION_DIR)/$(1)/rtl
+	$(if $(2),patch -d $(ASSERTION_DIR)/$(1) -p1 -F0 --no-backup-if-mismatch < $(2))
+	@printf '%s\n' $(addprefix $(ASSERTION_DIR)/$(1)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) > $(ASSERTION_DIR)/$(1)/files.f
+	poppy sim -f $(ASSERTION_DIR)/$(1)/files.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	  $(call sim_plusargs,$(ASSERTION_RUN)) > $(ASSERTION_DIR)/$(1)/run.log 2>&1; \
+	echo $$? > $(ASSERTION_DIR)/$(1)/run.rc
+endef
+
+assertion-unpatched:
+	$(call assertion_run,unpatched,)
+	@log=$(ASSERTION_DIR)/unpatched/run.log; code=$$(cat $(ASSERTION_DIR)/unpatched/run.rc); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$code" != 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'ProcAssertFail' $$log; then \
+	  echo "FAIL unpatched run $(ASSERTION_RUN), exit $$code, log in $$log"; exit 1; \
+	fi; \
+	echo "unpatched: run $(ASSERTION_RUN) passed with no assertion failure"
+
+# A line is FILE:NUMBER, and the patched copy must still hold an assertion there.
+$(ASSERTION_TARGETS): assertion-fault-%: assertion-unpatched
+	$(call assertion_run,$*,tests/faults/$*.patch)
+	@log=$(ASSERTION_DIR)/$*/run.log; code=$$(cat $(ASSERTION_DIR)/$*/run.rc); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  echo "FAIL $*: run $(ASSERTION_RUN) passed"; exit 1; \
+	fi; \
+	for line in $(ASSERTION_LINES_$*); do \
+	  sed -n "$${line#*:}p" $(ASSERTION_DIR)/$*/rtl/$${line%:*} | grep -q 'assert (' \
+	    || { echo "FAIL $*: no assertion at $$line"; exit 1; }; \
+	  count=$$(grep -c -F "rtl/$$line: [ProcAssertFail]" $$log); \
+	  if [ "$$count" = 0 ]; then \
+	    echo "FAIL $*: run $(ASSERTION_RUN) failed, exit $$code, but not at $$line"; exit 1; \
+	  fi; \
+	  grep -m 1 -A 1 -F "rtl/$$line: [ProcAssertFail]" $$log; \
+	  echo "$*: caught at $$line, count $$count"; \
+	done
+
+assertion-faults: $(ASSERTION_TARGETS)
+	@echo "Assertion faults: $(words $(ASSERTION_TARGETS)) caught"
