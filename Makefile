@@ -150,6 +150,7 @@ ci: ci-function ci-layout
 ci-function: eco-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	$(MAKE) formal
+	$(MAKE) assertion-faults
 	$(MAKE) cases-check
 	$(MAKE) cases-check-fault
 
