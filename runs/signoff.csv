@@ -13,32 +13,32 @@ vsf_quadrant,synth_cells,20167
 vsf_quadrant,timed_endpoints,20113
 vsf_quadrant,wire_length_um,947539
 vsf_top,bench_seed_interval_cycles,22
-vsf_top,cell_area_um2,315570
+vsf_top,cell_area_um2,320605
 vsf_top,core_area_um2,6.44808e+06
 vsf_top,die_area_um2,6.72421e+06
 vsf_top,die_aspect_height,0.883309
 vsf_top,die_aspect_width,1.13211
 vsf_top,excepted_endpoints,0
 vsf_top,exceptions,2
-vsf_top,hold_slack_ns,0.069845
+vsf_top,hold_slack_ns,0.073239
 vsf_top,period_ns,9.615
-vsf_top,power_mw,229.603
-vsf_top,setup_slack_ns,0.908087
+vsf_top,power_mw,229.787
+vsf_top,setup_slack_ns,0.817288
 vsf_top,synth_cells,13511
 vsf_top,timed_endpoints,29984
-vsf_top,wire_length_um,2.03336e+06
+vsf_top,wire_length_um,2.06942e+06
 vsf_top_eco1,bench_seed_interval_cycles,22
-vsf_top_eco1,cell_area_um2,315541
+vsf_top_eco1,cell_area_um2,320665
 vsf_top_eco1,core_area_um2,6.44808e+06
 vsf_top_eco1,die_area_um2,6.72421e+06
 vsf_top_eco1,die_aspect_height,0.883309
 vsf_top_eco1,die_aspect_width,1.13211
 vsf_top_eco1,excepted_endpoints,0
 vsf_top_eco1,exceptions,2
-vsf_top_eco1,hold_slack_ns,0.082889
+vsf_top_eco1,hold_slack_ns,0.085471
 vsf_top_eco1,period_ns,9.615
-vsf_top_eco1,power_mw,229.601
-vsf_top_eco1,setup_slack_ns,0.891464
+vsf_top_eco1,power_mw,229.797
+vsf_top_eco1,setup_slack_ns,0.20719
 vsf_top_eco1,synth_cells,13435
 vsf_top_eco1,timed_endpoints,29985
-vsf_top_eco1,wire_length_um,2.03159e+06
+vsf_top_eco1,wire_length_um,2.07039e+06
