@@ -236,3 +236,13 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 6.724 mm2
      - buffer beside the partition pin; timing and electrical pass, whole sign-off in record 014
+   * - 014
+     - all three
+     - ``make signoff`` on an empty build folder, release sign-off
+     - +0.199 / +0.817 / +0.207 (extracted)
+     - 0
+     - +0.098 / +0.073 / +0.085 at ff
+     - 0
+     - 0
+     - 6.724 mm2
+     - SIGNOFF PASS at every level, in 46 minutes from empty; the top of ECO 1 handed off
