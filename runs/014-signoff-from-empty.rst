@@ -70,7 +70,12 @@ Figures
 
 ECO 1 against the frozen top: 71 cells added, 53 removed, 190 resized, 307 moved and 6,595 nets routed again, with ports, pins, pin order, outline and clock tree unchanged. Flat timing of ECO 1: setup +0.004 ns at ss and hold +0.040 ns at ff, with the link and vertex neighbours timed up to the cap, and the latest clock sink at 5.886 ns.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 1df7b96, with an empty home folder, passed in 770 s (12.8 minutes). Its routed DEFs of the partition, the frozen top and ECO 1 are bit for bit those that this record signed off. It runs only the function groups of sign-off, and the layout checks, the planted faults of every own check and the route gate.
+
 Not run
 -------
 
-- The clean-clone run of CI for this commit is the stop's own. Our CI command was not run by hand on this tree.
+- The release runs were not repeated on CI's clone. They read the same DEFs.
