@@ -31,19 +31,19 @@ The layout was built again from an empty build folder in a clone of its own. The
      - Result
    * - 1
      - the flow's two-corner session takes the slow corner's gap (1.39 ns at the tree) for hold at both corners
-     - hold repair stopped at -0.123 ns on ``link0_ready`` at ff, having used up its setup; route gate failed
+     - hold repair stopped at -0.123 ns on ``link0_ready`` at ff, having used up its setup, and the route gate failed
    * - 2
      - the flow takes the slow corner's gap for setup and the fast corner's (0.46 ns) for hold
-     - flow setup +0.742 ns, hold +0.088 ns (ECO 1: +0.579, +0.099); flat timing passes; sign-off of the frozen top fails slew at ``u_quadrant2/map2_addr[3]`` (0.5039 ns against 0.5)
+     - flow setup +0.742 ns and hold +0.088 ns (ECO 1 +0.579 and +0.099 ns), and flat timing passes. Sign-off of the frozen top fails slew at ``u_quadrant2/map2_addr[3]`` (0.5039 ns against 0.5)
    * - 3
      - long wires into partition pins get the memories' wider slew margin after routing
-     - slew unchanged, and ECO 1's reset path ``rst_n`` to ``reset_west_n`` fell to -0.026 ns in sign-off; reverted
+     - slew unchanged, and ECO 1's reset path ``rst_n`` to ``reset_west_n`` fell to -0.026 ns in sign-off, so the change was reverted
    * - 4
      - a partition output over the slew limit is released for the slew repair
      - the repair buffered the far end and the pin reached 0.63 ns
    * - 5
      - a partition output over the slew limit gets a buf_4 beside the partition's pin
-     - no pin over the slew limit at either top; sign-off's timing and electrical checks pass at both tops
+     - no pin over the slew limit at either top, and sign-off's timing and electrical checks pass at both tops
 
 The slow corner's gap for hold was too much at ff, where the gap is 0.44 ns. Since the cap scales with a tree, the delay cells that mend hold at ff grow at ss by about the same ratio as the gap, and sign-off, one corner at a time, then finds hold met at ss as well (0.358 ns in flat timing). The slew miss of run 2 sits on a net that the partition drives from the cell that also drives ``map1_addr[3]``. At the top, 100 um of wire and a repair buffer loaded it with about 26 fF against the 10 fF of the partition's budget, and the slew repair never sizes the partition's side. A buffer beside the pin keeps the partition's load within its budget.
 

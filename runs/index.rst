@@ -205,7 +205,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 0
      - 
-     - hold repair against the slow corner's gap at both corners; not kept
+     - hold repair against the slow corner's gap at both corners, not kept
    * - 013, run 2
      - ``vsf_top``, ``vsf_top_eco1``
      - GDS, timing sign-off
@@ -215,7 +215,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 0
      - 
-     - frozen top fails slew (0.5039 ns at ``u_quadrant2/map2_addr[3]``); not kept
+     - frozen top fails slew (0.5039 ns at ``u_quadrant2/map2_addr[3]``), not kept
    * - 013, runs 3 and 4
      - ``vsf_top``, ``vsf_top_eco1``
      - GDS, timing sign-off
@@ -225,7 +225,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 0
      - 
-     - wider slew margin on partition nets, then release of the net; not kept
+     - wider slew margin on partition nets, then release of the net, not kept
    * - 013, run 5
      - ``vsf_top``, ``vsf_top_eco1``
      - GDS, timing sign-off
@@ -235,7 +235,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.724 mm2
-     - buffer beside the partition pin; timing and electrical pass, whole sign-off in record 014
+     - buffer beside the partition pin, timing and electrical pass (whole sign-off in record 014)
    * - 014
      - all three
      - ``make signoff`` on an empty build folder, release sign-off
@@ -245,4 +245,4 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.724 mm2
-     - SIGNOFF PASS at every level, in 46 minutes from empty; the top of ECO 1 handed off
+     - SIGNOFF PASS at every level, in 46 minutes from empty, the top of ECO 1 handed off
