@@ -127,6 +127,8 @@ proc new_gate {name master_name} {
   return $inst
 }
 
+source $::env(PROJECT_ROOT)/flow/quadrant_padding.tcl
+
 # ROUTING STATE
 # The global router follows every change from here on.
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -67,6 +67,7 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_place.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # CLOCK TREE
 # The constraints are read again after the tree, and the repair runs there.
