@@ -3,27 +3,30 @@ set core_period 9.615
 set axi_period 19.23
 create_clock -name clk -period $core_period [get_ports clk]
 
-# Rises on every second rising edge of clk and comes from the same root, so both clocks are timed together
+# axi_clk comes from the same root as clk at half its rate, so
+# both clocks are timed together.
 create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports axi_clk]
 
+# Uncertainty
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Scan enable held low in functional mode
+# Scan enable low
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memories have a typical view only, so their delays take 10%
+# The memories have a typical view only, so their delays take 10%.
 set memory_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay 0.90 $memory_cells
 set_timing_derate -late -cell_delay 1.10 $memory_cells
 
 # SLEW LIMIT
-# The memories' own 0.04 ns limit on address and mask pins is met by no cell. The flow reads their Liberty without it, and those pins are held to this limit instead, as every other pin is.
+# The memories' address and mask pins are held to this limit instead of their
+# own 0.04 ns, which no cell meets. The flow reads their Liberty without it.
 set_max_transition 0.5 [current_design]
 
 # DRIVERS AND LOADS
@@ -34,13 +37,19 @@ set_load 0.010 [get_ports {link*_ready vertex_valid vertex_data* vertex_bop vert
 set_load 0.020 [get_ports {s_axi_* scan_out*} -filter "direction == output"]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at our registers. The AXI master's registers are taken to be clocked at that same arrival.
+# Budgets count from the mean clock arrival at our registers, and the
+# AXI master's registers are taken to be clocked at that same arrival.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # NEIGHBOUR CLOCK
-# The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the fast corner's for hold: the cap scales with our tree, so the cells that mend hold at the fast corner grow with the gap at the slow one, and the wider gap at both corners had hold repair take the setup of link*_ready.
+# Neighbours built to the 6.8 ns insertion cap, which scales with our
+# tree at the other corners, may clock their registers that late, so the
+# link and vertex input setup and output hold budgets grow by our gap to
+# the cap. Sign-off takes its own corner's gap, and the flow takes the
+# slow gap for setup and the fast gap for hold, because the wider gap at
+# both corners had hold repair take the setup of link*_ready.
 proc neighbour_gap {corner} {
   set cap [dict get {slow 6.8 typical 3.88 fast 2.67} $corner]
   set mean [mean_clock_arrival clk $corner]
@@ -53,6 +62,7 @@ proc neighbour_gap {corner} {
   expr {max(0.0, $cap - $mean)}
 }
 
+# Gap per session
 if {[info exists ::SIGNOFF_ROLE]} {
   set input_gap [neighbour_gap $::SIGNOFF_ROLE]
   set output_gap $input_gap
@@ -91,7 +101,8 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$axi -max [expr {$axi_period / 2}] [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
 
-# Scan ports carry no data in functional mode. A short budget leaves the chains of quadrants 2 and 3 the period for their route around the memory ring.
+# Scan ports carry no data in this mode, and the short budget leaves the chains
+# of quadrants 2 and 3 the period for their route around the memory ring.
 set_input_delay {*}$core -max 0.5 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 0.5 [get_ports scan_out*]

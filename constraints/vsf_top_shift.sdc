@@ -1,27 +1,29 @@
 # CLOCKS
-# Both clock ports carry the 20 MHz shift clock
+# 20 MHz shift clock
 set shift_period 50.0
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
 
+# Uncertainty
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Scan enable held high to shift
+# Scan enable high
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memories have a typical view only, so their delays take 10%
+# The memories have a typical view only, so their delays take 10%.
 set memory_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay 0.90 $memory_cells
 set_timing_derate -late -cell_delay 1.10 $memory_cells
 
 # SLEW LIMIT
-# The memories' own 0.04 ns limit on address and mask pins is met by no cell. The flow reads their Liberty without it, and those pins are held to this limit instead, as every other pin is.
+# The memories' address and mask pins are held to this limit instead of their
+# own 0.04 ns, which no cell meets. The flow reads their Liberty without it.
 set_max_transition 0.5 [current_design]
 
 # DRIVERS AND LOADS
@@ -32,13 +34,19 @@ set_load 0.010 [get_ports {link*_ready vertex_valid vertex_data* vertex_bop vert
 set_load 0.020 [get_ports {s_axi_* scan_out*} -filter "direction == output"]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at our registers. The AXI master's registers are taken to be clocked at that same arrival.
+# Budgets count from the mean clock arrival at our registers, and the
+# AXI master's registers are taken to be clocked at that same arrival.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # NEIGHBOUR CLOCK
-# The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their registers may be clocked as late as the cap. A later neighbour takes the gap from the setup of our link and vertex inputs and from the hold of our outputs, so those budgets grow by the gap to the cap. The cap at the other corners scales with our own tree. Sign-off reads one corner a session. The flow's two-corner session takes the slow corner's gap for setup and the fast corner's for hold: the cap scales with our tree, so the cells that mend hold at the fast corner grow with the gap at the slow one, and the wider gap at both corners had hold repair take the setup of link*_ready.
+# Neighbours built to the 6.8 ns insertion cap, which scales with our
+# tree at the other corners, may clock their registers that late, so the
+# link and vertex input setup and output hold budgets grow by our gap to
+# the cap. Sign-off takes its own corner's gap, and the flow takes the
+# slow gap for setup and the fast gap for hold, because the wider gap at
+# both corners had hold repair take the setup of link*_ready.
 proc neighbour_gap {corner} {
   set cap [dict get {slow 6.8 typical 3.88 fast 2.67} $corner]
   set mean [mean_clock_arrival clk $corner]
@@ -51,6 +59,7 @@ proc neighbour_gap {corner} {
   expr {max(0.0, $cap - $mean)}
 }
 
+# Gap per session
 if {[info exists ::SIGNOFF_ROLE]} {
   set input_gap [neighbour_gap $::SIGNOFF_ROLE]
   set output_gap $input_gap
@@ -59,14 +68,14 @@ if {[info exists ::SIGNOFF_ROLE]} {
   set output_gap [neighbour_gap fast]
 }
 
-# Scan chains
-# The chain of the AXI registers is timed against clk too, since both ports carry one shift clock from the same root.
+# The chain of the AXI registers is timed against clk too, because
+# both ports carry one shift clock from the same root.
 set_input_delay {*}$core -max 20.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
-# Functional ports keep their functional budgets, so that none is left untimed while shifting
+# Functional budgets while shifting
 set link_inputs [get_ports {link*_valid link*_data* link*_bop link*_eop}]
 set link_outputs [get_ports link*_ready]
 set_input_delay {*}$core -max [expr {3.9 + $input_gap}] $link_inputs
@@ -74,6 +83,7 @@ set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max 3.9 $link_outputs
 set_output_delay {*}$core -min [expr {-$output_gap}] $link_outputs
 
+# Vertex output
 set vertex_inputs [get_ports vertex_ready]
 set vertex_outputs [get_ports {vertex_valid vertex_data* vertex_bop vertex_eop}]
 set_input_delay {*}$core -max [expr {3.4 + $input_gap}] $vertex_inputs
@@ -81,6 +91,7 @@ set_input_delay {*}$core -min 0.0 $vertex_inputs
 set_output_delay {*}$core -max 3.4 $vertex_outputs
 set_output_delay {*}$core -min [expr {-$output_gap}] $vertex_outputs
 
+# AXI4-Lite
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 set_input_delay {*}$axi -max 10.6 $axi_inputs

@@ -42,8 +42,7 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # OUTLINE
-# The plan's partition is about 580 by 665 um. The setting and the layout
-# must both keep to that shape.
+# Planned 580 by 665 um shape
 set aspect_ratio [expr {$die_height / $die_width}]
 set planned_ratio [expr {665.0 / 580.0}]
 set ratio_setting [dict get $settings CORE_ASPECT_RATIO]
@@ -56,9 +55,8 @@ verdict [expr {abs($aspect_ratio / $planned_ratio - 1) <= 0.05 && max($aspect_ra
   && abs($ratio_setting / $planned_ratio - 1) <= 0.05}] outline $outline_detail
 
 # UTILIZATION
-# Cells over the core, taps and fill aside. The floorplan puts the
-# scan-mapped netlist at the specification's 60% start, and port buffers and
-# repair may add up to 8 points by the end of placement.
+# Port buffers and repair may add up to 8 points to the specification's 60%
+# start by the end of placement. Taps and fill are left out.
 set cell_area 0.0
 set taps {}
 foreach inst [$block getInsts] {
@@ -85,10 +83,9 @@ verdict [expr {$utilization >= $planned - 3 && $utilization <= $planned + 8 && $
   $utilization_detail
 
 # PINS
-# Edge of each port group, as the partition ports table of the architecture
-# gives it. A group at one end of an edge must lie within the given share of
-# the edge from that end. The layer-2 map group faces the top edge of its
-# macro, where the read data leaves, so it keeps to the north quarter.
+# A group with an end and a share must lie within that share of its edge
+# from that end. The layer-2 map group keeps to the north quarter, because it
+# faces the side of its macro where the read data leaves.
 set pin_plan {
   {map1_*}                      north  {}    {}
   {seed_read seed_addr* seed_valid seed_data*} north {} {}
@@ -204,8 +201,7 @@ set lowest [dict get $settings MIN_ROUTING_LAYER]
 set highest [dict get $settings MAX_ROUTING_LAYER]
 set top_level [[$tech findLayer met4] getRoutingLevel]
 
-# Wire layers of a routed net, read through the wire decoder: the layer of
-# each path, and the top layer of each via.
+# Layers of a routed wire
 proc wire_layers {wire} {
   set layers {}
   set decoder [odb::dbWireDecoder]
@@ -260,7 +256,7 @@ verdict [expr {$lowest eq "met1" && $highest eq "met4" && [llength $above] == 0}
   [expr {[llength $above] ? "shapes above met4: [join [lrange $above 0 9] {, }]" : "settings $lowest to $highest, nothing above met4"}]
 
 # SCAN CHAINS
-# Repeaters that the tree, the repair and hold fixing put into a chain
+# Repeaters in a chain
 proc is_buffer {inst} {
   return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlybuf4s[0-9]+|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -269,7 +265,7 @@ proc is_inverter {inst} {
   return [regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-# Source of a net through buffers: a port name or a driving pin.
+# Source past buffers
 proc scan_source {net} {
   while {1} {
     set ports [$net getBTerms]
@@ -296,7 +292,7 @@ proc scan_source {net} {
   }
 }
 
-# Clock root of a flop, traced through buffers and clock gates.
+# Clock root of a flop
 proc clock_root {inst} {
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL"} {
@@ -341,7 +337,7 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain_flops] == 0}] scan_flops \
   [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] {, }]" : "[llength $scan_flops] flops, all scan twins"}]
 
-# Six chains on scan_in[5:0], each of at most 1,000 flops
+# Chain count and length
 set chain_count 6
 set chain_first 0
 set chain_limit 1000
@@ -433,7 +429,7 @@ foreach head [dict keys $heads] {
 verdict [expr {[llength $problems] == 0}] scan_chains \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "$chain_count chains of [join $lengths {, }] flops (limit $chain_limit), one clock each"}]
 
-# The order file that the shift simulation reads must match the layout.
+# Order file against layout
 if {[info exists ::env(CHECK_CHAINS)]} {
   set listed {}
   set channel [open $::env(CHECK_CHAINS)]
@@ -447,8 +443,9 @@ if {[info exists ::env(CHECK_CHAINS)]} {
 }
 
 # TAPS
-# Every cell centre within 15 um of a tap along both of its wells: a tap in
-# its own row serves both, one in the row above or below serves one.
+# Every cell centre must lie within 15 um of a tap along both of its wells.
+# A tap in its own row serves both wells, and one in the row above or below
+# serves one.
 set tap_distance 15.0
 set taps_by_row [dict create]
 foreach tap $taps {

@@ -11,6 +11,7 @@ if {[file extension $layout] eq ".odb"} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Verdicts
 set failures 0
 proc verdict {passed item detail} {
   upvar failures failures
@@ -31,8 +32,8 @@ proc listed {items} {
 }
 
 # PLACEMENT
-# The legality check and the grid check stop with an error and list their
-# faults in the log above it.
+# The legality and grid checks stop with an error and list their faults in
+# the log above it.
 set placed 0
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
@@ -47,9 +48,8 @@ if {[catch {check_placement -verbose}]} {
 }
 
 # MACROS
-# Macros and partitions must lie on the manufacturing grid, on the site
-# grid across the rows, inside the die and clear of each other. Rows are cut
-# around them, so their height is not held to the row grid.
+# Rows are cut around macros and partitions, so their height is not held to
+# the row grid.
 set grid [$tech getManufacturingGrid]
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -78,6 +78,7 @@ foreach inst $macros {
     lappend problems "$name leaves the die"
   }
 }
+# Overlaps
 for {set first 0} {$first < [llength $macros]} {incr first} {
   set one [[lindex $macros $first] getBBox]
   for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
@@ -111,7 +112,6 @@ verdict [expr {[llength $open_nets] == 0}] signal_routing \
   [expr {[llength $open_nets] ? "[llength $open_nets] nets without wires: [listed $open_nets]" : "$routed nets of two or more pins routed, $single with one pin"}]
 
 # SUPPLY PINS
-# Every power and ground pin on a supply net of its own kind
 set supplies {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} && [$net isSpecial]} {
@@ -147,9 +147,8 @@ foreach net $supplies {
 }
 
 # UTILIZATION
-# Cell area over the core that macros and partitions leave free, with and
-# without the taps; fill and decap cells aside. The bound, where a level
-# has one, applies to the figure with taps.
+# The bound, where a level has one, applies to the figure with taps. Fill
+# and decap cells are left out.
 set core [$block getCoreArea]
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
@@ -181,6 +180,7 @@ if {[info exists ::env(ROUTED_UTILIZATION_LIMIT)]} {
   puts "INFO utilization: $figures (no bound for this level)"
 }
 
+# Result
 if {$failures > 0} {
   puts "$failures checks failed"
   exit 1

@@ -79,8 +79,7 @@ foreach inst [concat $srams [dict values $partitions]] {
 report macro_orientation $problems "[llength $srams] SRAMs and [dict size $partitions] partitions flipped only"
 
 # PARTITIONS
-# Quadrant 0 north-west, 1 north-east, 2 south-west, 3 south-east, each with
-# its frame north and west edges outward.
+# Each quadrant turns the north and west edges of its own frame outward.
 set problems {}
 set plan {0 R0 west north 1 MY east north 2 MX west south 3 R180 east south}
 if {[dict size $partitions] != 4} {
@@ -125,7 +124,7 @@ if {[dict size $partitions] == 4} {
 report plain_channels $problems "[join $gaps {, }] um, within the specification's 40"
 
 # KEEP-OUTS
-# The floorplan keeps 4 um free around every SRAM and partition
+# Halos of 4 um
 set macro_halo 4
 set partition_halo 4
 set problems {}
@@ -280,9 +279,7 @@ foreach entry [pin_boxes *] {
 report routing_layers $problems "flow and pins on met1 to met5"
 
 # SCAN CHAINS
-# A chain is followed from its scan_in port through repeaters to the next
-# scan data pin (SCD), partition scan input or scan output port, one register
-# at a time; functional loads of a register's output are passed over.
+# Follow a chain past repeaters
 proc is_repeater {inst} {
   return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
 }
@@ -337,8 +334,7 @@ proc register_output {name} {
   return ""
 }
 
-# Clock port of a register, traced back through repeaters and clock gates.
-# Anything else that drives a clock is named as the root.
+# Clock root of a register
 proc clock_root {name} {
   set inst [[ord::get_db_block] findInst $name]
   set pin [$inst findITerm CLK]
@@ -373,7 +369,7 @@ proc clock_root {name} {
   return "unresolved"
 }
 
-# Chains 0 to 23 pass to the partitions, and 24 to 31 are the top's own
+# The top's own chains
 set first_top 24
 set last_top 31
 set chain_limit 1000
@@ -452,8 +448,8 @@ for {set chain 0} {$chain <= $last_top} {incr chain} {
 report scan_chains $problems "top chains $first_top to $last_top hold [join $lengths {, }] registers, one clock each; chains 0 to [expr {$first_top - 1}] pass to the partitions"
 
 # POWER FEED
-# The chip feeds the met5 straps at their west and east ends. The points are
-# written for the sign-off configuration's power sources.
+# The met5 straps are fed at their west and east ends, and the points are
+# written out for the sign-off power sources.
 set problems {}
 set feed_counts {}
 set sources {}

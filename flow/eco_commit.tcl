@@ -24,8 +24,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# The register or port behind a net, past buffers and inverters, with the
-# number of inversions: {object parity}
+# Source past repeaters, with parity
 proc source_of {net} {
   set parity 0
   while {1} {
@@ -68,8 +67,7 @@ proc pin {inst name} {
   return $iterm
 }
 
-# Logic gates in the fan-in of a pin up to the registers, buffers and
-# inverters left out
+# Logic cone of a pin
 proc cone_of {iterm} {
   set gates {}
   set queue [list [$iterm getNet]]
@@ -98,7 +96,7 @@ proc cone_of {iterm} {
   return $gates
 }
 
-# Input pins of the gates that see a register's output without inversion
+# Pins reading a register
 proc pins_reading {gates source_inst} {
   set found {}
   foreach gate $gates {
@@ -130,13 +128,13 @@ proc new_gate {name master_name} {
 source $::env(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # ROUTING STATE
-# The global router follows every change from here on.
+# Incremental global routing
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # REGISTERS
-# The request register is the former one-cycle commit strobe, and the
+# The former one-cycle commit strobe becomes the request register, and the
 # register that saw the strobe now records that the core took the request.
 set request [register {u_registers.commit_strobe$_SDFF_PP0_}]
 set taken [register {u_registers.commit_seen$_SDFF_PP0_}]
@@ -148,8 +146,8 @@ set request_q [[pin $request Q] getNet]
 set taken_q [[pin $taken Q] getNet]
 
 # REQUEST HELD UNTIL TAKEN
-# D = accept or (request and not taken), both under the AXI reset. The AXI
-# reset is the input of the accept gate that comes from axi_rst_n unchanged.
+# The new D is accept or (request and not taken), under the AXI reset. That
+# reset is the accept gate's input that comes from axi_rst_n uninverted.
 set request_d [pin $request D]
 set accept_net [$request_d getNet]
 set accept_gate [[driver_of $accept_net] getInst]
@@ -183,7 +181,7 @@ $request_d disconnect
 $request_d connect $request_next
 
 # WRITES HELD WHILE A REQUEST WAITS
-# The ready register's next state is gated by the request at its D pin.
+# Ready gated by the request
 set ready_d [pin $ready D]
 set ready_net [$ready_d getNet]
 set ready_gate [new_gate eco_ready_hold sky130_fd_sc_hd__and2b_1]
@@ -195,8 +193,7 @@ $ready_d disconnect
 $ready_d connect $ready_next
 
 # STATUS SHOWS A WAITING REQUEST
-# The read data's pin that takes commit_pending takes commit_pending or the
-# request.
+# Pending or request
 set status_pins [pins_reading [cone_of [pin $status_data D]] $pending]
 if {[llength $status_pins] != 1} {
   utl::error FLW 806 "ECO: [llength $status_pins] pins of the STATUS read take commit_pending, not 1"
@@ -213,7 +210,7 @@ $status_pin connect $status_net
 puts "ECO: [[$status_pin getInst] getName]/[[$status_pin getMTerm] getName] reads [$status_net getName]"
 
 # NAMES
-# The registers take the names of the new RTL
+# Names of the new RTL
 $request rename {u_registers.commit_request$_SDFF_PP0_}
 $taken rename {u_registers.commit_taken$_SDFF_PP0_}
 $request_q rename u_registers.commit_request
@@ -223,8 +220,7 @@ $taken_q rename u_registers.commit_taken
 global_connect
 
 # PLACEMENT
-# Each new gate starts on the cell that it serves, and only the new gates
-# move in legalisation.
+# New gates beside their cells
 set new_gates [list $hold_gate $request_gate $ready_gate $status_gate]
 set anchors [dict create \
   $hold_gate [$request getLocation] \
@@ -236,6 +232,7 @@ dict for {gate place} $anchors {
   $gate setPlacementStatus PLACED
 }
 
+# Legalize the new gates only
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_gates $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -254,8 +251,8 @@ foreach gate $new_gates {
 check_placement
 
 # GLOBAL ROUTES
-# The nets whose pins changed get new guides. The flow's detailed routing
-# stage then routes the whole top again from these guides.
+# Only the changed nets get new guides, but the flow's detailed routing
+# stage then routes the whole top again from them.
 global_route -end_incremental
 
 write_db $::env(ECO_OUTPUT)

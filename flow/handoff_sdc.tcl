@@ -1,5 +1,5 @@
 # DESIGN
-# One corner's libraries, the routed level and its wires of that corner
+# One corner's libraries and wires
 foreach library $::env(HANDOFF_LIBERTY) {
   read_liberty $library
 }
@@ -7,7 +7,7 @@ read_db $::env(HANDOFF_DATABASE)
 read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
-# The budgets resolve against the routed tree at this corner, so the written
+# The budgets are resolved against this corner's routed tree, so the written
 # file needs neither the tree's measurement nor the corner's name.
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $::env(HANDOFF_CORNER)

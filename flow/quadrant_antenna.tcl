@@ -1,7 +1,9 @@
 # ANTENNAS
-# Diodes keep each net 30% below the kit's ratios, so that the detailed
-# routes, which differ from the global ones, still pass.
+# Diodes keep each net 30% below the kit's ratios, because the detailed
+# routes differ from the global ones.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Checks
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

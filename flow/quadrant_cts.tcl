@@ -1,17 +1,16 @@
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the built tree, so the
-# constraints are read again now that the tree exists.
+# Budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Scan enable is left free while the flow repairs, so that the short shift
-# paths between neighbouring flops get their hold repaired too. Sign-off
-# holds it by case analysis in each mode.
+# Scan enable is left free during repair so that the short shift paths
+# between neighbouring flops get their hold repaired too. Sign-off holds it
+# by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
 # UTILIZATION
-# Cell area over the core, taps included
+# Core utilization with taps
 proc core_utilization {} {
   set block [ord::get_db_block]
   set area 0.0
@@ -24,15 +23,16 @@ proc core_utilization {} {
 }
 
 # REPAIR
-# Setup repair sizes cells across the whole design when any end fails, and
-# took 10% more area for a handful of ends 0.2 ns short. A ceiling a few
-# points above the tree's utilization keeps room for hold cells and routing.
+# Setup repair is capped a few points above the tree's utilization to keep
+# room for hold cells and routing. Uncapped, it sized cells across the whole
+# design and took 10% more area for a handful of ends 0.2 ns short.
 estimate_parasitics -placement
 set setup_ceiling [expr {[core_utilization] + $::env(SETUP_REPAIR_AREA)}]
 puts [format "Setup repair ceiling %.1f%% of the core" $setup_ceiling]
 repair_timing_helper -setup -max_utilization $setup_ceiling
 repair_timing_helper -hold
 
+# Legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,9 +1,8 @@
 # INPUT DIODES
-# The top's wires into the memory-data inputs can reach met3 far from any
-# diode of the top, and the partition's own gates behind them are small
-# (met3 side area 840 times the gate area on map2_data[0] against the
-# kit's 400). A diode beside each such pin, on its net, covers every route
-# the top takes.
+# Each memory data input gets a diode on its net beside the pin. The top's
+# wires to these pins can reach met3 far from any of its diodes, and the
+# gates behind them are small (met3 side area 840 times the gate area on
+# map2_data[0] against the kit's 400).
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_block [ord::get_db_block]
 set diode_core [$diode_block getCoreArea]
@@ -17,7 +16,7 @@ foreach diode_port [$diode_block getBTerms] {
     continue
   }
 
-  # Point of the core nearest the pin
+  # Nearest core point
   set diode_box [$diode_port getBBox]
   set diode_x [expr {([$diode_box xMin] + [$diode_box xMax]) / 2}]
   set diode_y [expr {([$diode_box yMin] + [$diode_box yMax]) / 2}]
@@ -35,6 +34,7 @@ foreach diode_port [$diode_block getBTerms] {
   incr diode_count
 }
 
+# Count
 puts "Input diodes: $diode_count"
 if {$diode_count != 96} {
   error "expected 96 input diodes, placed $diode_count"

@@ -5,8 +5,7 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-# Every flop will be swapped for its scan twin, so the outline is sized on
-# the twins' area (dfxtp_1 counts as sdfxtp_1, edfxtp_1 as sedfxtp_1).
+# Area with scan twins
 set cell_area 0.0
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -22,12 +21,12 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect_ratio $::env(CORE_ASPECT_RATIO)
 set core_target [expr {$cell_area / $utilization}]
 
-# Widths in steps of two sites keep every track in place when the top mirrors the partition.
+# Widths go in steps of two sites so that every track stays in place when the top mirrors the partition.
 set width_step [expr {2 * $site_width}]
 set core_width [expr {ceil(sqrt($core_target / $aspect_ratio) / $width_step) * $width_step}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 
-# The core frozen with the RTL, as this sizing gave it, stands in its place
+# Frozen core size
 if {[info exists ::env(FROZEN_CORE_SIZE)]} {
   lassign $::env(FROZEN_CORE_SIZE) core_width core_height
 }
@@ -52,9 +51,7 @@ make_tracks
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME)
 
 # PINS
-# Groups along each edge, in the order written: west to east on the north
-# and south edges, north to south on the west and east edges. Bus bits rise
-# along that direction.
+# Pin groups by edge
 set pin_groups {
   north map1  {map1_read map1_addr map1_valid map1_data}
   north seed  {seed_read seed_addr seed_valid seed_data}
@@ -66,11 +63,12 @@ set pin_groups {
   east  clock {scan_en rst_n clk}
 }
 
-# Pins sit on every fourth track: met2 on the north and south edges, met3 on the west and east.
+# Pin layers and spacing
 set horizontal_layer [[ord::get_db_tech] findLayer met3]
 set vertical_layer [[ord::get_db_tech] findLayer met2]
 set pin_step 4
 
+# Bus bits in order
 proc bus_bits {block name} {
   set bits {}
   foreach bterm [$block getBTerms] {
@@ -100,7 +98,7 @@ foreach {edge group bases} $pin_groups {
   dict set group_ports $group $ports
 }
 
-# Every signal port must belong to a group.
+# Ungrouped ports
 set grouped [concat {*}[dict values $group_ports]]
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -111,13 +109,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Offsets of the first pin of each group, in um from the west or north end of
-# its edge. The map groups face their memories. The layer-2 map's read data
-# leaves its macro along the edge that lines up with the partition's north
-# edge, so that group starts one corner gap from the north-west corner. The
-# configuration and scan pins end near the north-east corner, next to the
-# register block, and the clock, reset and scan enable pins sit at the
-# south-east corner.
+# The layer-2 map group starts one corner gap from the north-west corner,
+# because its memory's read data leaves the macro on the side that lines up
+# with the partition's north edge.
 set vertical_pitch [expr {$pin_step * [ord::dbu_to_microns [$vertical_layer getPitchX]]}]
 set horizontal_pitch [expr {$pin_step * [ord::dbu_to_microns [$horizontal_layer getPitchY]]}]
 set group_gap 4
@@ -138,8 +132,8 @@ set group_starts [dict create \
   hist  [expr {0.03 * $die_width}] \
   clock [expr {$die_height - $corner_gap - $clock_span}]]
 
-# The layer-1 map group on the north edge also keeps one corner gap from the
-# north-west corner, so the top's wires to the two map groups stay apart there.
+# The layer-1 map group also keeps one corner gap from the north-west
+# corner, so that the top's wires to the two map groups stay apart there.
 if {[dict get $group_starts map1] < $corner_gap} {
   error "The layer-1 map pins reach into the north-west corner"
 }
@@ -148,9 +142,7 @@ proc snap_to_track {position offset pitch} {
   return [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
 }
 
-# The first pin of a group is put on a track and the rest follow at whole
-# steps, measured from the west end of the north and south edges and from the
-# north end of the west and east edges.
+# Place each group
 set last_position [dict create]
 foreach {edge group bases} $pin_groups {
   if {$edge in {north south}} {

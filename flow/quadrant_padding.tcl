@@ -1,4 +1,4 @@
 # TIE CELL PADDING
-# A conb_1 that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2
-# rule, so every legalization keeps one free site on each side of a tie.
+# Every legalization keeps one free site on each side of a tie, because a
+# conb_1 that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

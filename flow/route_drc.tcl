@@ -1,4 +1,7 @@
-# The router's own rule check on the routed database. It lists the
-# violations that the router's count leaves out, for the route gate.
+# DESIGN
 read_db $::env(ROUTE_DRC_DATABASE)
+
+# RULE CHECK
+# The router's own count leaves some violations out, so the route gate reads
+# this report.
 drt::check_drc -output_file $::env(ROUTE_DRC_REPORT)

@@ -22,8 +22,7 @@ proc net_driver {net} {
   return ""
 }
 
-# The clock domain of a flop is the port (or cell) that its clock pin traces
-# back to through buffers, inverters and clock gates, and the active edge.
+# Clock domain of a flop
 proc clock_domain {inst} {
   set clock_pin [$inst findITerm CLK]
   set falling 0
@@ -73,9 +72,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through bands across a set of flops, from the top band down
-# (or from the bottom up). Band height balances the run along a band against
-# the steps between bands.
+# Serpentine through bands
 proc serpentine {flops downward} {
   set count [llength $flops]
   if {$count == 0} {
@@ -113,9 +110,7 @@ proc serpentine {flops downward} {
   return $ordered
 }
 
-# Windowed 2-opt on a chain: two links i-(i+1) and j-(j+1) up to 40 flops
-# apart are swapped for i-j and (i+1)-(j+1) wherever that is shorter. The
-# ends of the chain stay where they are.
+# Windowed 2-opt, ends fixed
 proc shorten {flops} {
   set xs {}
   set ys {}
@@ -179,8 +174,7 @@ if {[dict size $domains] > $chain_count} {
 }
 
 # CHAINS PER DOMAIN
-# Each domain gets the chains that its flops need under the length limit,
-# and the rest go one by one to the domain with the longest chains.
+# Chains under the limit
 set chains_of [dict create]
 set used 0
 dict for {domain flops} $domains {
@@ -191,6 +185,8 @@ dict for {domain flops} $domains {
 if {$used > $chain_count} {
   error "$used chains are needed to keep every chain within $chain_limit flops"
 }
+
+# Spares to the longest chains
 for {} {$used < $chain_count} {incr used} {
   set longest ""
   set longest_length -1
@@ -205,9 +201,9 @@ for {} {$used < $chain_count} {incr used} {
 }
 
 # ORDER
-# A domain's flops are cut into columns of equal count from west to east.
-# Each chain runs down the west half of its column and back up the east
-# half, so that it starts and ends at the north edge near the scan ports.
+# Each chain takes one column of its domain's flops, down the west half and
+# back up the east half, so that it starts and ends at the north edge near
+# the scan ports.
 set chains {}
 foreach domain [lsort [dict keys $domains]] {
   set flops [sort_by_x [dict get $domains $domain]]
@@ -248,10 +244,9 @@ proc output_net {block inst} {
   return $net
 }
 
-# The scan outputs are tied low in the netlist. Walk back from the port
-# through its buffers to the tie, and drive the last buffer from the chain
-# instead. A port without a buffer gets one beside the last flop, so that
-# the wire to the port does not load a functional net.
+# The netlist ties the scan outputs low, so the chain takes the tie's place
+# at the last buffer before the port. A port without a buffer gets one beside
+# the last flop, so that its wire loads no functional net.
 proc redrive_output {block name flop net} {
   set port [$block findBTerm $name]
   set load $port
@@ -288,6 +283,7 @@ proc redrive_output {block name flop net} {
   return $current
 }
 
+# Link the chains
 set ties {}
 set chain_lines [list "chain\tposition\tinstance\tclock"]
 set index $chain_first
@@ -317,7 +313,7 @@ foreach chain $chains {
   incr index
 }
 
-# Remove ties that drive nothing now.
+# Unused ties
 foreach net [lsort -unique $ties] {
   if {$net eq "NULL"} {
     continue
@@ -348,6 +344,7 @@ foreach net [lsort -unique $ties] {
   }
 }
 
+# Chain order file
 set channel [open $chain_file w]
 puts $channel [join $chain_lines \n]
 close $channel

@@ -1,16 +1,15 @@
 # SCAN FLOPS
-# Each flop becomes its scan twin of the same drive (dfxtp_1 to sdfxtp_1,
-# edfxtp_1 to sedfxtp_1) under the same name and with every functional pin.
-# SCD stays open until the chains are stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Scan enable net
 set scan_port [$block findBTerm scan_en]
 if {$scan_port eq "NULL"} {
   error "The netlist has no scan_en port"
 }
 set scan_enable [$scan_port getNet]
 
+# Twin of the same drive
 set swapped [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,11 +35,13 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
+  # SCD stays open until the chains are stitched after global placement.
   [$inst findITerm SCE] connect $scan_enable
 
   dict incr swapped [$twin getName]
 }
 
+# Count by cell
 set total 0
 dict for {name count} $swapped {
   puts [format "Scan twin %-28s %6d" $name $count]

@@ -39,6 +39,7 @@ foreach inst $partitions {
 set west_right [tcl::mathfunc::max {*}[lmap inst $west {[$inst getBBox] xMax}]]
 set east_left [tcl::mathfunc::min {*}[lmap inst $east {[$inst getBBox] xMin}]]
 
+# Pins of a group
 proc pin_extent {insts pattern} {
   set xs {}
   set ys {}
@@ -55,10 +56,7 @@ proc pin_extent {insts pattern} {
 }
 
 # CENTRE REGISTER
-# The rows at the centre of the cluster hold only cells that scripts put
-# there: the register that drives the partitions' rst_n pins, and later the
-# clock tap. Placement and repair would fill them with cells whose wires have
-# no way out but north.
+# Register behind a pin
 proc register_behind {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -88,12 +86,14 @@ proc register_behind {iterm} {
   }
 }
 
+# Reset register
 set registers [lsort -unique [lmap inst $partitions {register_behind [$inst findITerm rst_n]}]]
 if {[llength $registers] != 1 || $registers eq ""} {
   utl::error FLW 711 "the partitions' rst_n pins are not driven by one register"
 }
 set register [lindex $registers 0]
 
+# Centre rows
 set centre_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -108,23 +108,22 @@ set centre_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b 
 set centre_left [tcl::mathfunc::min {*}[lmap row $centre_rows {[$row getBBox] xMin}]]
 set centre_right [tcl::mathfunc::max {*}[lmap row $centre_rows {[$row getBBox] xMax}]]
 
-# The register drives four rst_n pins across the centre, which a size 1
-# flop reached at 0.53 ns at ss, so it takes size 4.
+# The register takes size 4, because a size 1 flop reached the
+# four rst_n pins in 0.53 ns at ss.
 set strong_name [regsub {_[0-9]+$} [[$register getMaster] getName] _4]
 set strong_master [[ord::get_db] findMaster $strong_name]
 if {$strong_master ne "NULL"} {
   $register swapMaster $strong_master
 }
 
-# The register takes the lower middle row, centred across.
+# Lower middle row, centred
 set row [lindex $centre_rows [expr {([llength $centre_rows] - 1) / 2}]]
 set site_width [[$row getSite] getWidth]
 set x [expr {$centre_left + (($centre_right - $centre_left - [[$register getMaster] getWidth]) / 2 / $site_width) * $site_width}]
 
-# The partitions' size sets the centre, so the register steps a site at a
-# time outward from it until it abuts the row's taps or clears them by
-# three sites. The centre rows get no fillers, and a gap of one or two
-# sites breaks the n-well spacing rule.
+# The register steps a site at a time outward until it abuts the row's
+# taps or clears them by three sites. The centre rows get no fillers,
+# and a gap of one or two sites breaks the n-well spacing rule.
 set register_width [[$register getMaster] getWidth]
 set row_box [$row getBBox]
 set row_taps {}
@@ -161,9 +160,9 @@ $register setLocation $x [[$row getBBox] yMin]
 $register setPlacementStatus FIRM
 puts [format "Centre register %s at %.2f %.2f um" [$register getName] [microns $x] [microns [[$row getBBox] yMin]]]
 
-# Every free stretch of the centre rows is blocked. The blockages are hard,
-# since repair places and moves cells into soft ones, and they leave out the
-# register and the taps, which may not lie under one.
+# Every free stretch of the centre rows takes a hard blockage,
+# because cells there would have no way out but north and repair
+# places cells inside soft ones.
 foreach row $centre_rows {
   set box [$row getBBox]
   set taken {}
@@ -184,18 +183,15 @@ foreach row $centre_rows {
 }
 
 # CHANNEL ROUTING
-# Layer blockages close parts of the plain channels to signal wires. They come
-# after the grid, whose straps stay under them, and the placer's and repair's
-# wire estimates already go around them.
+# The middle of the horizontal channel and the vertical channel below the
+# centre are closed to signal wires. The histogram wires fill the
+# horizontal channel's ends, and the centre is reached from the north only.
 proc close_layer {layer_name left bottom right top} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   odb::dbObstruction_create [ord::get_db_block] $layer $left $bottom $right $top
 }
 
-# The ends of the horizontal channel take the histogram wires of two
-# partitions each, about all their horizontal tracks. Its middle is closed on
-# the horizontal layers, so that no other net passes through; those cross the
-# cluster on met5 over the partitions instead.
+# Horizontal channel middle
 set margin [expr {round(10.0 * $dbu)}]
 set west_end [expr {[lindex [pin_extent $west hist_*] 2] + $margin}]
 set east_end [expr {[lindex [pin_extent $east hist_*] 0] - $margin}]
@@ -204,10 +200,7 @@ foreach layer {met1 met3 met5} {
   close_layer $layer $east_left $south_top $east_end $north_bottom
 }
 
-# Below the centre the vertical channel is closed on the vertical layers. The
-# centre is reached from the north only, where clk, rst_n and scan_en enter,
-# and the configuration and scan chains of quadrants 2 and 3 go around the
-# ring.
+# Vertical channel below the centre
 set lowest_pin [tcl::mathfunc::min {*}[lmap pin {clk rst_n scan_en} {lindex [pin_extent $partitions $pin] 1}]]
 set halo [expr {round($::env(PARTITION_HALO) * $dbu)}]
 set south_end [expr {$lowest_pin - $margin - $halo}]

@@ -15,23 +15,19 @@ proc net_driver {net} {
 }
 
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the built tree, so the
-# constraints are read again now that the tree exists.
+# Budgets from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Scan enable is left free while the flow repairs, so that the shift paths
-# between neighbouring flops get their hold repaired too. Sign-off holds it
-# by case analysis in each mode.
+# Scan enable is left free while the flow repairs, so that the shift paths get
+# their hold repaired too. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 
 # REGISTER TREE
-# The leaves of the register tree are the nets from clk through tree buffers
-# and inverters alone, with register clock pins on them; nets behind clock
-# gates and the centre tap are left out.
+# Leaves with register clock pins
 proc register_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -68,11 +64,9 @@ if {[llength $leaves] == 0} {
 }
 
 # FAR CLOCK PINS
-# The builder groups clock gates of like insertion delay under one driver,
-# also from both ends of the horizontal channel, whose middle is closed to
-# horizontal wires; such a net goes round the cluster, over 4 mm, and its
-# edge crawls. A clock pin far from its driver moves to the net of the tree
-# nearby, of the same polarity, whose arrival comes nearest its own.
+# A clock pin far from its driver moves to a nearby net of the tree with the
+# same polarity and the nearest arrival. The builder grouped clock gates from
+# both ends of the closed horizontal channel, and such a net ran over 4 mm.
 proc clock_nets {root} {
   set found {}
   set nets [list [list $root 0]]
@@ -100,6 +94,7 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Move far pins
 set tree [clock_nets [[$block findBTerm clk] getNet]]
 set far_reach [expr {600 * $dbu}]
 set near_reach [expr {200 * $dbu}]
@@ -149,9 +144,8 @@ foreach entry $tree {
 puts "$moved far clock pins moved"
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the nearest cell of a
-# leaf, so that the long way to a port-0 corner, where only gated registers
-# lie, loads no leaf.
+# Each SRAM clock pin gets its own buffer beside the nearest leaf
+# cell, so that the long way to a port-0 corner loads no leaf.
 set sram_buffers {}
 foreach entry $::top_sram_clock_pins {
   lassign $entry inst_name pin_name
@@ -185,12 +179,9 @@ foreach buffer $sram_buffers {
 }
 
 # LONG LEAVES
-# The builder clusters by diameter, yet a few leaves string their registers
-# along an SRAM edge, up to 0.9 mm from the driver, and their edges crawl
-# (330 ps at tt against the specification's 150). Upsizing the driver reached
-# 283 ps, so the far pins of such a leaf move behind a buffer of their own
-# at the nearest of them. Pins within 250 um of each other share a buffer,
-# and the new net is judged again, so that a long string gets a chain.
+# The far pins of a long leaf move behind a buffer of their own, shared by pins
+# within 250 um of each other. Such leaves had edges of 330 ps at tt against
+# the specification's 150, and upsizing the driver reached only 283 ps.
 proc clock_sink_nets {root} {
   set found {}
   set nets [list $root]
@@ -228,8 +219,8 @@ proc net_span {net} {
 }
 
 # PORT BUFFER
-# The clk port drives the wire to the tree's first inverters, 0.6 ns at ss
-# behind the SDC's driving cell, so a buffer under the pin takes that wire.
+# A buffer under the clk pin takes the wire to the first inverters,
+# which reached 0.6 ns at ss behind the SDC's driving cell.
 set port_net [[$block findBTerm clk] getNet]
 set port_loads {}
 foreach iterm [$port_net getITerms] {
@@ -246,10 +237,9 @@ set port_buffer [$block findInst [get_full_name $port_buffer]]
 puts "[llength $port_loads] loads of the clk port behind [$port_buffer getName]"
 
 # TRUNK DRIVERS
-# Inverters of the upper levels drive up to 2 mm of wire, up to 0.75 ns at
-# ss in extraction, so each inverter that drives other inverters over more
-# than 600 um takes the largest size. Upsizing every trunk inverter sped the
-# capture of the partitions' histogram paths and missed setup by 1 ns.
+# Inverters that drive other inverters over more than 600 um take the
+# largest size, because such wires reached 0.75 ns at ss. Upsizing every
+# trunk inverter missed setup on the partitions' histogram paths by 1 ns.
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set upsized 0
 foreach net [clock_sink_nets $port_net] {
@@ -273,10 +263,9 @@ puts "$upsized trunk inverters upsized"
 set leaf_reach [expr {250 * $dbu}]
 
 # GATED ROOTS
-# A clock gate drives the wire to the root of its own tree, 0.64 ns at ss
-# from a size 1 gate. Gates that drive a tree over more than 200 um take
-# size 4, and where the root lies beyond reach, a buffer beside the gate
-# takes the wire.
+# Gates that drive a tree over more than 200 um take size 4,
+# because a size 1 gate reached 0.64 ns at ss. A buffer beside the
+# gate takes the wire to a root beyond reach.
 set gate_buffers {}
 set gates_upsized 0
 foreach net [clock_sink_nets $port_net] {
@@ -316,6 +305,8 @@ foreach net [clock_sink_nets $port_net] {
   puts [format "%s: %d loads up to %.0f um away behind %s" [$net getName] [llength $loads] [microns $farthest] [$buffer getName]]
 }
 puts "$gates_upsized clock gates upsized"
+
+# Leaf splits
 set split_buffers {}
 set split_nets {}
 foreach clock_port {clk axi_clk} {
@@ -329,7 +320,7 @@ while {[llength $split_nets] > 0} {
     continue
   }
 
-  # Standard-cell clock pins beyond reach of the driver
+  # Far standard cell pins
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
@@ -345,7 +336,7 @@ while {[llength $split_nets] > 0} {
     }
   }
 
-  # Groups of far pins linked within reach of each other
+  # Group linked far pins
   while {[llength $far] > 0} {
     set group [list [lindex $far 0]]
     set far [lrange $far 1 end]
@@ -373,7 +364,7 @@ while {[llength $split_nets] > 0} {
       set far $rest
     }
 
-    # Buffer at the group's pin nearest the driver
+    # Buffer at the nearest pin
     set group [lsort -integer -index 3 $group]
     lassign [lindex $group 0] - near_x near_y
     set pins [lmap member $group {pin_name [lindex $member 0]}]
@@ -411,10 +402,7 @@ puts "[llength $split_buffers] buffers split long clock leaves"
 estimate_parasitics -placement
 
 # AXI CLOCK
-# The axi_clk tree is local to the north gap and far smaller than the clk
-# tree, which waits for the partitions' own trees. Delay cells at its root
-# bring its registers to the mean arrival of the clk registers of the AXI
-# block, where the two clocks meet.
+# Balance against the clk arrival
 proc mean_arrival {clock pattern} {
   set total 0.0
   set count 0
@@ -437,7 +425,7 @@ proc mean_arrival {clock pattern} {
 
 set crossing_pattern u_registers.*/CLK
 set target [mean_arrival clk $crossing_pattern]
-# The delay cells sit beside the root of the axi_clk tree, which they drive.
+# Delay cells at the root
 set xs {}
 set ys {}
 foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
@@ -446,7 +434,7 @@ foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
   lappend ys $y
 }
 set location [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-# Each delay cell that overshoots is swapped for the next smaller one.
+# Smaller cell on overshoot
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set tolerance 0.05
 set choice 0

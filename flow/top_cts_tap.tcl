@@ -8,11 +8,9 @@ proc microns {value} {
 }
 
 # CENTRE TAP
-# Each partition's clk pin has its own clock buffer in the centre rows, all
-# four fed by one trunk from a root buffer under the clk pin, down the
-# vertical centre channel. The centre rows are blocked and get no fillers,
-# so each buffer abuts a well tap at one end of a free stretch, the end
-# nearest its pin, and the blockage is cut around it.
+# Each partition's clk pin gets its own clock buffer in the centre rows,
+# fed by one trunk down the vertical centre channel. The centre rows get no
+# fillers, so each buffer abuts a well tap at the end of a free stretch.
 proc well_tap_at {row_bottom x} {
   foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
@@ -24,6 +22,7 @@ proc well_tap_at {row_bottom x} {
   return 0
 }
 
+# Free stretch nearest the pin
 proc centre_place {inst target_x target_y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -78,6 +77,7 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Partition taps
 set taps {}
 set tap_nets {}
 foreach inst [$block getInsts] {
@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
   puts [format "Clock tap %s at %.2f %.2f um drives %s/clk" [$tap getName] [microns $tap_x] [microns $tap_y] [$inst getName]]
 }
 
-# The root sits under the clk pin; the legalizer finds it a site.
+# Root under the clk pin
 set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set port_box [$port_pin getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -108,6 +108,8 @@ set root [$block findInst [get_full_name $root]]
 detailed_placement
 $root setPlacementStatus FIRM
 set trunk [[$root findITerm X] getNet]
+
+# Trunk held as built
 foreach inst [concat $taps [list $root]] {
   $inst setDoNotTouch 1
   [[$inst findITerm X] getNet] setDoNotTouch 1
@@ -115,16 +117,15 @@ foreach inst [concat $taps [list $root]] {
 lassign [$root getLocation] x y
 puts [format "Clock trunk %s at %.2f %.2f um drives the taps" [$root getName] [microns $x] [microns $y]]
 
-# The tree is built on clk and axi_clk up to the root's input. Behind it the
-# trunk, the taps and the partitions' own trees follow, and the builder
-# counts their insertion delay, from the partitions' Liberty, when it
-# balances.
+# The tree stops at the root's input, and the builder balances
+# with the insertion delay of the trunk, the taps and the
+# partitions' own trees from their Liberty.
 set_cts_config -skip_nets [concat [list [$trunk getName]] $tap_nets]
 
 # SRAM CLOCK PINS
-# The tree builder puts macros on a tree of their own and clocked the SRAMs
-# of a top 1.5 ns before its registers. Their clock pins leave the net here
-# and join the register tree once it is built (flow/top_cts.tcl).
+# The SRAM clock pins leave the net here and join the register tree
+# in flow/top_cts.tcl. The tree builder put the macros on a tree of
+# their own and clocked the SRAMs 1.5 ns before the registers.
 set ::top_sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {

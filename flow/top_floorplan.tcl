@@ -32,9 +32,9 @@ proc snap {value grid direction} {
   return [expr {$steps * $grid}]
 }
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, the global router's
-# cell size, so that the cells along the top pins lie almost wholly outside
-# the macro; at other offsets global routing overflowed there.
+# SRAM top edges sit 0.8 um above a multiple of the global router's
+# 6.9 um cell, so that the cells along the top pins lie almost wholly
+# outside the macro. At other offsets global routing overflowed there.
 proc sram_top {value direction} {
   return [expr {[snap [expr {$value - 0.8}] 6.9 $direction] + 0.8}]
 }
@@ -67,8 +67,7 @@ if {[dict size $partitions] != 4 || [llength $srams] != 12} {
 }
 
 # SRAM ROLES
-# Each SRAM's read data runs through its capture register into one partition
-# port group (seed_data, map1_data or map2_data), which names the SRAM's role.
+# Role by read destination
 proc read_destination {sram} {
   set nets {}
   foreach iterm [$sram getITerms] {
@@ -111,9 +110,7 @@ foreach sram $srams {
 }
 
 # OUTLINE
-# The die follows from the stack: west column, ring channel, the 2 by 2 cluster,
-# ring channel and east column across; edge, memory row, ring channel, cluster,
-# ring channel, memory row and edge from south to north.
+# Die from the block stack
 set cluster_width [expr {2 * $partition_width + $plain_channel}]
 set cluster_height [expr {2 * $partition_height + $plain_channel}]
 set row_depth [expr {max($map_height, $seed_height)}]
@@ -123,37 +120,36 @@ set plan_height [expr {2 * $edge_north_south + 2 * $row_depth + 2 * $ring_channe
 set core_left [snap $edge_west_east $site_width up]
 set core_bottom [snap $edge_north_south $row_height up]
 
-# South row: the layer-1 maps keep their bottom edge on the core edge.
+# South row
 set south_top [sram_top [expr {$core_bottom + $map_height}] up]
 set south_seed_top [sram_top [expr {$south_top - $map_height + $seed_height}] down]
 if {$south_seed_top - $seed_height < $edge_north_south} {
   set south_seed_top [sram_top [expr {$south_top - $map_height + $seed_height}] up]
 }
 
-# Partitions: their pins stay on the top's met2 and met3 tracks when the frame
-# edge that the orientation puts at the lower left lies on a 0.92 um step
-# across and on the row grid up.
+# The lower left frame edge of each partition lies on a 0.92 um step across and
+# on the row grid up, so that its pins stay on the top's met2 and met3 tracks.
 set track_x [expr {2 * $site_width}]
 set cluster_left [snap [expr {$core_left + $map_width + $ring_channel}] $track_x up]
 set cluster_bottom [expr {[snap [expr {$south_top + $ring_channel + $partition_height}] $row_height up] - $partition_height}]
 set west_right [expr {$cluster_left + $partition_width}]
 set east_left [expr {[snap [expr {$west_right + $plain_channel + $partition_width}] $track_x down] - $partition_width}]
 set south_top_edge [expr {$cluster_bottom + $partition_height}]
-# The horizontal channel is as wide as the specification allows on the met3
-# grid, which keeps the partitions' met3 pins on tracks; the histogram wires
-# of two partitions leave it at each end.
+# Horizontal channel on met3 pitch
 set met3_pitch [microns [[[$db getTech] findLayer met3] getPitch]]
 set north_bottom [expr {$south_top_edge + [snap $plain_channel $met3_pitch down]}]
 set cluster_right [expr {$east_left + $partition_width}]
 set cluster_top [expr {$north_bottom + $partition_height}]
 set cluster_center_x [expr {($west_right + $east_left) / 2.0}]
 
+# North row and core top
 set core_right [expr {$core_left + [snap [expr {$cluster_right + $ring_channel + $map_width - $core_left}] $site_width up]}]
 set north_top [sram_top [expr {$cluster_top + $ring_channel + $map_height}] up]
 set core_top [expr {$core_bottom + [snap [expr {$north_top - $core_bottom}] $row_height up]}]
 set die_width [expr {$core_right + $core_left}]
 set die_height [expr {$core_top + $core_bottom}]
 
+# Area and aspect limits
 set area_mm2 [expr {$die_width * $die_height / 1e6}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 puts [format "Plan outline %.2f x %.2f um" $plan_width $plan_height]
@@ -169,11 +165,12 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# The flow initializes the floorplan again after this script; the same outline
-# leaves the rows, blocks and pins placed here as they are.
+# The outline goes to the flow too, because it initializes the
+# floorplan again after this script.
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_left $core_bottom $core_right $core_top]
 
+# Fixed block with halo
 proc place_block {inst x y orient halo} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -187,7 +184,7 @@ proc place_block {inst x y orient halo} {
 }
 
 # PARTITIONS
-# Each copy turns its frame north and west edges outward, to its memories.
+# Memory sides outward
 puts "Partitions"
 place_block [dict get $partitions 0] $cluster_left $north_bottom R0 $partition_halo
 place_block [dict get $partitions 1] $east_left $north_bottom MY $partition_halo
@@ -195,9 +192,7 @@ place_block [dict get $partitions 2] $cluster_left $cluster_bottom MX $partition
 place_block [dict get $partitions 3] $east_left $cluster_bottom R180 $partition_halo
 
 # SRAMS
-# In R0 dout1 lies on the top edge and the port-1 address on the east edge.
-# Each macro is flipped so that dout1 faces the channel toward its partition
-# and the address faces the partition's side; no macro is turned.
+# Orientation from pin sides
 proc sram_orient {dout1_side address_side} {
   return [dict get {
     north,east R0 south,east MX north,west MY south,west R180
@@ -242,9 +237,7 @@ puts [format "North edge %.2f um above the north row, seed gap %.2f um" \
   [expr {$die_height - $north_top}] [expr {$seed_east_x - $seed_west_x - $seed_width}]]
 
 # CHANNEL BLOCKAGES
-# The plain channels hold no cells but at the centre, where the partitions'
-# clk, rst_n and scan_en pins lie. A few rows stay there for the register that
-# drives the partitions' rst_n pins and for the clock tap (flow/top_channels.tcl).
+# Centre rows only
 proc pin_extent {insts pattern} {
   set xs {}
   set ys {}
@@ -273,19 +266,14 @@ create_blockage -soft -region [list $west_right $centre_bottom $centre_left $cen
 create_blockage -soft -region [list $centre_right $centre_bottom $east_left $centre_top]
 puts [format "Centre rows %.2f %.2f %.2f %.2f um" $centre_left $centre_bottom $centre_right $centre_top]
 
-# The histogram wires of two partitions, 134 in all, leave the horizontal
-# channel at each end and fill its horizontal tracks there. The blockage reaches
-# across the ring channel at each end, so that no rows or supply rails take
-# those tracks and the wires cross the ring channel's own where no cells stand.
-# The merge stages sit beyond.
+# The blockage at each end of the horizontal channel reaches
+# across the ring channel, so that no rows or rails take the
+# tracks that the 134 histogram wires fill there.
 set mouth_reach $ring_channel
 create_blockage -soft -region [list [expr {$cluster_left - $mouth_reach}] $south_top_edge $west_right $north_bottom]
 create_blockage -soft -region [list $east_left $south_top_edge [expr {$cluster_right + $mouth_reach}] $north_bottom]
 
-# In front of the north partitions' configuration and scan pins and at the
-# head of the vertical channel, the ring channel carries the working set to
-# both partitions and the clock, reset and scan wires. The AXI registers stay
-# in the gap between the seed lists above it.
+# North partitions' pin front
 set front [pin_extent [list [dict get $partitions 0] [dict get $partitions 1]] cfg_*]
 set seed_bottom {}
 foreach quadrant {0 1} {
@@ -294,11 +282,9 @@ foreach quadrant {0 1} {
 set seed_bottom [tcl::mathfunc::min {*}$seed_bottom]
 create_blockage -soft -region [list [lindex $front 0] $cluster_top [lindex $front 2] $seed_bottom]
 
-# The ring channels beside the layer-2 maps carry the write streams,
-# configuration, status and scan of the north and south rows past the maps,
-# besides the maps' own read wires. The row controllers would spill into them
-# and leave too few vertical tracks, so they hold no cells over each map's
-# height.
+# The ring channels beside the layer-2 maps hold no cells over
+# each map's height, because the row controllers spilled into them
+# and left too few vertical tracks.
 foreach quadrant {0 1 2 3} {
   set map_box [[dict get $roles [list $quadrant map2]] getBBox]
   set partition_box [[dict get $partitions $quadrant] getBBox]
@@ -312,10 +298,9 @@ foreach quadrant {0 1 2 3} {
   create_blockage -soft -region [list $left [microns [$map_box yMin]] $right [microns [$map_box yMax]]]
 }
 
-# Where a ring channel meets the strip between a layer-1 and a layer-2 map,
-# both maps' read data turn toward the partition, and a controller split
-# between that strip and the one beside the seed list would join its halves.
-# The corner holds no cells from the partition to the first dout1 pin.
+# The corner between a layer-1 and a layer-2 map holds no cells
+# from the partition to the first dout1 pin, because a controller
+# split across it would join its halves there.
 set dout1_margin 10.0
 foreach quadrant {0 1 2 3} {
   set upper [dict get $roles [list $quadrant map1]]
@@ -346,9 +331,7 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Pins go in the given order, each on the next free track of its layer at
-# least one step from the pin before and one spacing from the last pin on its
-# layer; layers alternate when several are given.
+# Pins along an edge
 proc place_pin_row {names edge start step spacing layers} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -395,8 +378,7 @@ proc place_pin_row {names edge start step spacing layers} {
   return $position
 }
 
-# Links in layer order from the north, centered on the ingest between the
-# west column's maps; the vertex port between the east column's maps.
+# Link and vertex pins
 set link_pins {}
 foreach link {link0 link1 link2} {
   lappend link_pins [concat [ports ${link}_valid] [ports ${link}_ready] [ports ${link}_bop] \
@@ -418,13 +400,9 @@ set vertex_pins [concat [ports vertex_valid] [ports vertex_ready] [ports vertex_
 set vertex_span [expr {([llength $vertex_pins] - 1) * $link_step}]
 place_pin_row $vertex_pins east [expr {$ingest_center - $vertex_span / 2.0}] $link_step $link_step met3
 
-# AXI4-Lite, clocks, resets and scan in the gap between the seed lists, with
-# clk at the head of the vertical centre channel. Pins alternate between met2
-# and met4, 0.92 um apart on each layer. Each partition's scan ports lie on
-# the side of clk where its chains run: quadrant 0's pins are west of the
-# centre channel and quadrant 2's chains go down the west side, quadrants 1 and
-# 3 likewise east. The AXI write channel lies west and the read channel east,
-# so that the pins keep clear of the seed lists' edges.
+# Each partition's scan ports lie on the side of clk where its
+# chains run. The AXI write channel lies west and the read channel
+# east, so that the pins keep clear of the seed lists' edges.
 proc partition_scan_ports {partition} {
   set names {}
   foreach iterm [$partition getITerms] {
@@ -437,6 +415,7 @@ proc partition_scan_ports {partition} {
   return [lsort -dictionary $names]
 }
 
+# Scan ports by quadrant
 set chain_ports [dict create]
 set partition_chains {}
 foreach quadrant {0 1 2 3} {
@@ -459,6 +438,7 @@ set position [place_pin_row $west_of_clock north $start 0.23 0.92 {met2 met4}]
 set position [place_pin_row [ports clk] north [expr {max($position, $cluster_center_x)}] 0.46 0.92 met4]
 place_pin_row $east_of_clock north $position 0.23 0.92 {met2 met4}
 
+# Every port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {

@@ -1,9 +1,7 @@
 # CENTRE REGISTER
-# The register fixed at the centre drives the partitions' rst_n pins. Its scan
-# successor lies far outside the centre, so repair buffered the whole net out
-# there and the rst_n pins came to hang behind long wires. The buffers go, and
-# one buffer beside the register, in the nearest blocked stretch of its row,
-# takes the scan load alone.
+# The repair buffers on the centre register's output are removed, and one buffer
+# beside the register takes the scan load alone. Repair had buffered the whole
+# net toward its far scan successor and left the rst_n pins behind long wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set register ""
@@ -32,11 +30,14 @@ proc buffers_behind {net} {
   return $found
 }
 
+# Repair buffers
 set output [[$register findITerm Q] getNet]
 set buffers [buffers_behind $output]
 if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
+
+# Partition and scan loads
 set output [[$register findITerm Q] getNet]
 set far_loads {}
 set partition_pins 0
@@ -54,6 +55,7 @@ if {$partition_pins != 4} {
   utl::warn FLW 714 "[$register getName] drives $partition_pins partition pins directly, not 4"
 }
 
+# Scan buffer
 if {[llength $far_loads] > 0} {
   set cell [$register getBBox]
   set buffer_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -99,8 +101,7 @@ if {[llength $far_loads] > 0} {
 }
 
 # SETUP REPAIR
-# The flow repairs only slew and load before detailed placement. The long
-# crossings of the top (the merge transport, the write streams, the status
-# counters) need setup repair on the placed wires before the clock tree.
+# The long crossings of the top get setup repair on the placed wires,
+# because the flow repairs only slew and load before the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

@@ -1,17 +1,17 @@
 source $::env(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # SRAM PINS AT THE DIE EDGE
-# A few input pins of the corner SRAMs lie on the edge that faces the die
-# boundary, where no rows are. A net that reaches such a pin from met5 over
-# the macro leaves the pin alone with its via4 until met5 is etched, which
-# breaks the antenna rule whatever the diodes beside the driver. met5 is
-# taken away over each corner SRAM and the edge bands beside it, so that
-# these nets go round the macro on met1 to met4 from their drivers.
+# Global routing may not use met5 over each corner SRAM and the
+# edge bands beside it, so that nets to its outer pins go round on
+# met1 to met4. A route from met5 leaves such a pin alone with its
+# via4 until met5 is etched, which no diode at the driver mends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set reach [expr {40 * $dbu}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+
+# Corner SRAMs
 set corners 0
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {

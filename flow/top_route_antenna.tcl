@@ -5,13 +5,10 @@ proc pin_path {iterm} {
 }
 
 # SLEW AFTER ROUTING
-# Routed wires leave some long nets over the specification's 0.5 ns at ss
-# that the estimates at global route passed: antenna loads, repair buffers
-# and their drivers. Three times, the routed design is extracted and
-# repaired, and each net whose pins changed or moved is routed again. The
-# last round repairs slew alone, behind the cells that hold repair sized or
-# added. A single round with a margin of 35% buffered 680 nets, and their
-# new routes overflowed and missed setup by 1 ns.
+# Routed wires put some nets over the specification's 0.5 ns of
+# slew, so three rounds extract, repair and route again the nets
+# whose cells changed. One round with a 35% margin buffered 680
+# nets, whose routes overflowed and missed setup by 1 ns.
 define_process_corner -ext_model_index 0 X
 set eco_block [ord::get_db_block]
 set eco_dbu [$eco_block getDbUnitsPerMicron]
@@ -27,13 +24,16 @@ foreach eco_round {1 2 3} {
   puts "Before routed repair round $eco_round"
   report_check_types -max_slew -max_capacitance -violators
 
+  # Cells before the round
   set eco_cells [dict create]
   foreach inst [$eco_block getInsts] {
     dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # Nets from the partitions' outputs keep their buffers: the partitions
-  # drive them within the limit, and each round strung more buffers on them
+  # Partition output nets are held, because each round strung more
+  # buffers on them. A buffer beside the pin takes any that breaks
+  # the slew limit, since 100 um of wire to a repair buffer put
+  # 0.52 ns on map2_addr[3] of u_quadrant2.
   set eco_held {}
   foreach inst [$eco_block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -48,11 +48,7 @@ foreach eco_round {1 2 3} {
     }
   }
 
-  # A partition output whose routed wire breaks the slew limit gets a buffer
-  # beside the partition's pin, so that the partition drives no more than its
-  # budget's load. The partition drives map1_addr and map2_addr from one cell,
-  # and 100 um of wire to a repair buffer put 0.52 ns on map2_addr[3] of
-  # u_quadrant2. The slew repair cannot size the partition's side.
+  # Buffers at partition pins
   with_output_to_variable eco_violators {report_check_types -max_slew -violators}
   foreach line [split $eco_violators \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name term_name]} {
@@ -77,11 +73,10 @@ foreach eco_round {1 2 3} {
   global_route -start_incremental
 
   # MEMORY PINS ON THE DIE EDGE
-  # A corner memory's pins on its outer side are reached only around the
-  # memory, through the channel on its inner side, up to 1.1 mm from their
-  # drivers. Sign-off's extraction gave them up to 0.64 ns of slew at ss
-  # where this one gave 0.44, and the repair cannot place a buffer over the
-  # memory. Each such pin gets a buffer in that channel, halfway along.
+  # Each outer pin of a corner memory gets a buffer halfway along
+  # the channel on the memory's inner side, because repair cannot
+  # place one over the memory. Sign-off's extraction gave these
+  # wires 0.64 ns of slew at ss where this one gave 0.44.
   if {$eco_round == 1} {
     set edge_buffers 0
     foreach inst [$eco_block getInsts] {
@@ -133,10 +128,7 @@ foreach eco_round {1 2 3} {
   }
 
   if {$eco_round < 3} {
-    # Wires into the memories' pins run up to 1.1 mm around a memory's corner,
-    # and sign-off's extraction gave them up to 0.55 ns of slew where this one
-    # gave under 0.4. Those nets alone are repaired again with a wider margin,
-    # while every other net is held.
+    # Memory nets with wider margin
     set memory_nets {}
     foreach inst [$eco_block getInsts] {
       if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
@@ -167,15 +159,12 @@ foreach eco_round {1 2 3} {
       $net setDoNotTouch 0
     }
 
-    # Setup on the extracted wires, by sizing and buffering on failing paths
-    # alone, so that the clock tree and the other paths stay as routed
+    # Setup on failing paths
     repair_timing -setup -setup_margin 0.1 -sequence {size buffer} -skip_pin_swap {*}$::env(PNR_REPAIR_LOCAL_ARGS) -verbose
 
-    # Hold at the fast corner on the extracted wires, without smaller sizes,
-    # then slew again for the delay cells. A link input whose port register
-    # the tree clocks 0.25 ns after the ports' mean arrival missed hold by
-    # 7 ps in sign-off. Hold repair ahead of the slew repair was undone by
-    # it, and after it left five pins at 0.6 ns behind delay cells.
+    # Hold is repaired without smaller sizes, then slew again for the
+    # delay cells. A link input missed hold by 7 ps in sign-off, and
+    # hold repair placed before the slew repair was undone by it.
     repair_timing -hold -hold_margin 0.05 -skip_size_down -verbose
     foreach net $eco_held {
       $net setDoNotTouch 1
@@ -186,7 +175,7 @@ foreach eco_round {1 2 3} {
     }
   }
 
-  # Only new and resized cells move in legalization
+  # Legalize new and resized cells
   set eco_locked {}
   foreach inst [$eco_block getInsts] {
     set name [$inst getName]
@@ -200,7 +189,7 @@ foreach eco_round {1 2 3} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets of new, resized or moved cells lose their wires
+  # Unroute changed nets
   set eco_nets [dict create]
   foreach inst [$eco_block getInsts] {
     set name [$inst getName]
@@ -227,10 +216,10 @@ foreach eco_round {1 2 3} {
 }
 
 # ANTENNAS AT THE PARTITION PINS
-# The router's own check passes a few nets into partition pins whose met3
-# inside the partition already comes near the kit's ratio, and OpenROAD's
-# check, which sign-off runs, reads them over the limit. That check runs on
-# the routed design, and each pin that it names gets a diode beside it.
+# Each pin that OpenROAD's check names on the routed design gets a diode
+# beside it. Sign-off runs that check, which reads a few nets into
+# partition pins over the limit where the router's own check passes them,
+# because their met3 inside the partition is already near the ratio.
 set check_dir $::env(OBJECTS_DIR)/antenna
 file mkdir $check_dir
 set ::env(ANTENNA_CHECK_DEF) $check_dir/routed.def
@@ -239,6 +228,7 @@ write_def $::env(ANTENNA_CHECK_DEF)
 exec $::env(ANTENNA_CHECK_EXE) -exit -no_init -no_splash $::env(PROJECT_ROOT)/flow/top_antenna_check.tcl \
   > $check_dir/check.log 2>@1
 
+# Pins in the report
 proc violating_pins {report} {
   set pins {}
   set net ""
@@ -257,6 +247,7 @@ proc violating_pins {report} {
   return [lsort -unique $pins]
 }
 
+# Diodes beside the pins
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes {}
@@ -275,6 +266,7 @@ foreach entry [violating_pins $::env(ANTENNA_CHECK_REPORT)] {
 }
 puts "[llength $diodes] diodes at pins that OpenROAD's check reads over the antenna rule"
 
+# Place and route the diodes
 if {[llength $diodes] > 0} {
   global_connect
   detailed_placement

@@ -1,6 +1,5 @@
 # DESIGN
-# The cells of this corner, and at the top also the memories and the
-# partition's view of this corner
+# One corner's libraries
 foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
@@ -8,9 +7,9 @@ read_db $::env(VIEW_DATABASE)
 set design [[ord::get_db_block] getName]
 
 # CONSTRAINTS
-# The views leave out the drivers that the constraints put on the inputs,
-# because the timing model would count the driving cell into every arc. The
-# cells of the level above drive these pins.
+# The driving cells are dropped from the view's constraints, because the
+# timing model would count them into every arc. The level above drives these
+# pins with its own cells.
 set source [open $::env(VIEW_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
@@ -24,14 +23,14 @@ set view_sdc $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
-# The top's constraints take the corner's role under sign-off's name for it
+# Budgets at this corner
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $::env(VIEW_CORNER)
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted from the routed wires with the rules of this corner
+# This corner's rules
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
 set spef $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).spef
@@ -44,7 +43,7 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 
-# The abstract is the same at every corner, so one session writes it.
+# One abstract for every corner
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

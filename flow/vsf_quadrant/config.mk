@@ -17,19 +17,19 @@ export SLOW_LIB_FILES = $(CELL_LIBRARY)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIBRARY)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # FLOORPLAN
-# The flow's first outline counts plain flops. The floorplan script sizes
-# the partition again from the area with every flop as its scan twin.
+# The flow's first outline counts plain flops, so the floorplan script sizes
+# the partition again with every flop as its scan twin.
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 1.15
 export CORE_MARGIN = 2.5
 
-# Core frozen at RTL freeze, sized as above from the netlist of commit 3f5549d
+# Frozen core (commit 3f5549d)
 export FROZEN_CORE_SIZE = 590.64 680.00
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/quadrant_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/quadrant_pdn.tcl
 
-# Taps are placed by the floorplan script, so the tap step only cuts rows.
+# Taps from the floorplan script
 export TAPCELL_TCL =
 
 # SCAN
@@ -39,42 +39,40 @@ export SCAN_CHAIN_LIMIT = 1000
 export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # PLACEMENT
-# The placer's own repair, run at an early overflow, buffered for the 0.5 ns
-# slew limit on wires longer than they end up, and took 12.7% more cell area
-# (67.8% placed against 63.3%) for 0.14 ns of slack. Its changes are dropped,
-# and the repair after global placement buffers on settled wires.
+# The placer's own repair is dropped, and the repair after global placement
+# buffers on settled wires. Run at an early overflow, it buffered for the slew
+# limit on wires longer than they end up and took 12.7% more cell area (67.8%
+# placed against 63.3%) for 0.14 ns of slack.
 export PLACE_DENSITY = 0.68
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # CLOCK TREE
-# The port budgets follow the built tree, so the constraints are read again
-# after clock tree synthesis and the repair runs there. The flow unsets
-# SDC_FILE before that step, so its path travels under another name.
+# The constraints are read again after the tree, where the repair runs,
+# because the port budgets follow the built tree. The flow unsets SDC_FILE
+# before that step, so its path travels as FLOW_SDC_FILE.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/quadrant_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # An inverter tree reaches the registers sooner at ss than the stock
-# buffers (2.12 to 2.24 ns against 2.27 to 2.39 ns), within the plan's
-# 2.3 ns and with 0.12 ns of skew.
+# buffers (2.12 to 2.24 ns against 2.27 to 2.39 ns), within the 2.3 ns
+# budget and with 0.12 ns of skew.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 
 # REPAIR MARGINS
-# Hold is repaired at the fast corner with margin for extraction, and setup
-# keeps a little in hand for the difference between estimated and
-# extracted wires.
+# Setup and hold margins
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
-# Slew and load repair aim a little under the limits, since routed wires
-# left nine pins up to 0.53 ns against the 0.5 ns limit at ss.
+# Slew and load repair aim under the limits, because routed wires left nine
+# pins at up to 0.53 ns against the 0.5 ns limit at ss.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 
-# Points of utilization that setup repair may add after the clock tree
+# Setup repair area
 export SETUP_REPAIR_AREA = 3
 
 # ROUTING
@@ -85,14 +83,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quadrant_route.tcl
 export OR_SEED = 17
 
 # ANTENNAS
-# The global-route repair runs in its own hook with a ratio margin. The
-# repair after detailed routing stays as the flow has it.
+# Own repair after global routing
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/quadrant_antenna.tcl
 
 # FINAL
-# Extraction for the final report at the slow corner's wires. The grid is
-# fed at the partition's met4 pins.
+# Slow extraction and supplies
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export PWR_NETS_VOLTAGES = VPWR 1.6
 export GND_NETS_VOLTAGES = VGND 0.0

@@ -19,7 +19,8 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 
 # MACROS
-# Run-time copies from top.mk: Liberty without the 0.04 ns pin slew limit, LEF with antenna gate areas
+# The macro views are run-time copies from flow/top.mk, with Liberty that
+# drops the 0.04 ns pin slew limit and LEF that adds antenna gate areas.
 MACRO_VIEWS = $(TOP_WORK)/macros
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(MACRO_VIEWS)/$(name).lef)
@@ -27,12 +28,13 @@ SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(MACRO_VIEWS)/$(name)_TT_1p8V_25C.lib)
 
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
-# The partition's GDS has its pin shapes on the drawing datatype too, so
-# that the top's wires that end on them touch drawn metal.
+# The partition's GDS repeats its pin shapes on the drawing
+# datatype, so that the top's wires touch drawn metal.
 export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds) $(PARTITION_GDS)
 
 # CORNERS
-# The SRAMs have a typical view only, used at both corners with the SDC's derate
+# The SRAMs have a typical view only, used at both corners with
+# the SDC's derate.
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
@@ -51,48 +53,43 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # SCAN
-# The top's own chains are 24 to 31; chains 0 to 23 belong to the partitions.
+# Top chains 24 to 31
 export SCAN_CHAIN_COUNT = 8
 export SCAN_CHAIN_FIRST = 24
 export SCAN_CHAIN_LIMIT = 1000
 export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # PLACEMENT
-# The top's cells fill a sixth of the free core, so the density sets how far
-# each unit spreads: at 0.55 the row controllers spilled along the ring
-# channels and met their own halves across the corners.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_place.tcl
+# The density is 0.70, because the top's cells fill a sixth of the
+# free core and at 0.55 the row controllers spilled along the ring
+# channels and met their own halves across the corners.
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # CLOCK TREE
-# The constraints are read again after the tree, and the repair runs there.
-# The flow unsets SDC_FILE before that step, so its path travels under
-# another name.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts_tap.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts.tcl
+# The post-tree hook reads the constraints again and repairs. The flow
+# unsets SDC_FILE before that step, so its path goes as FLOW_SDC_FILE.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export PROJECT_ROOT
 
-# Inverters reach the registers sooner at ss than the tree builder's own
-# choice of buffers (3.4 to 3.9 ns against 5.1 ns at the latest register,
-# with the same balance to the partitions' flops). Without a skew limit the
-# registers at the ports spread 0.64 ns about their mean at ss, over the
-# 0.5 ns that the port budgets allow. A skew bound of 0.3 ns, given in the
-# tools' make file, keeps them within 0.15 ns.
-# Leaf clusters of up to 150 um keep the leaf wires short, whose routed
-# length had reached 0.9 mm and 0.3 ns of slew at the registers.
+# The tree uses inverters, which reach the registers at 3.4 to 3.9 ns at
+# ss against 5.1 ns with buffers. The 0.3 ns skew bound in the tools' make
+# file holds the port registers within 0.15 ns of their mean, where they
+# spread 0.64 ns without it. Leaf clusters of up to 150 um keep routed
+# leaf wires under the 0.9 mm and 0.3 ns of slew that they had reached.
 export CTS_ARGS = -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
   $(PNR_CTS_SKEW_ARGS) -sink_clustering_max_diameter 150
 
 # REPAIR MARGINS
-# Hold is repaired at every corner with margin for extraction, the fast one
-# binding; setup keeps a little in hand for the extracted wires.
+# Margins for extraction
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -100,15 +97,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_route.tcl
 
 # ANTENNAS
-# The global-route repair runs in its own hook with a ratio margin. The
-# repair after detailed routing stays as the flow has it.
+# Own global route repair
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_antenna.tcl
-# OpenROAD's antenna check, as sign-off runs it, reads the routed design
-# after detailed routing.
+# Sign-off's check after routing
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_route_antenna.tcl
 export ANTENNA_CHECK_EXE ?= openroad
 
 # FINAL
-# Extraction for the final report at the slow corner's wires
+# Slow corner extraction rules
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
