@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``vsf_top`` beside the cluster-link receivers, the vertex serializer and the AXI4-Lite master. Ports and registers are specified in the interface note, and the floorplan and budgets in the plan.
+``vsf_top`` finds the vertex seeds of one barrel sector. It takes clusters of three pixel layers on three 32-bit links at its west edge, sends the four highest peaks of each event on the vertex output at its east edge, and is configured over AXI4-Lite from its north edge. In the chip it sits beside the cluster-link receivers and the vertex serializer, and the AXI4-Lite master is far from it. Ports and registers are specified in the interface note, and the floorplan and budgets in the plan.
 
 Clocks
 ------
 
-``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``; the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (runs 008, 010 and 013), with its latest sink at 5.89 ns.
+``clk`` and ``axi_clk`` come from one root. Each rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``, because the block has no synchronizer between them. The plan budgets 4.8 ns of insertion delay inside the block at the slow corner, within the specification's 6.8 ns cap. The routed block came out later (runs 008, 010 and 013), with its latest sink at 5.89 ns.
 
-The port budgets count from the mean clock arrival at the block's registers, which sign-off measures at each corner. The AXI master must clock its flops at that arrival. The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their flops may be clocked at any time from that mean arrival up to the cap. The constraints therefore time the link and vertex inputs for setup, and their outputs for hold, against a neighbour clocked at the cap, and the inputs for hold and the outputs for setup against one clocked at the mean. The requirements give the cap at the slow corner only. At the typical and fast corners we take the cap to scale with a clock tree, by the ratio of our own tree's mean arrival at that corner to the slow one (run 010: 0.571 and 0.393).
+The port budgets count from the mean clock arrival at the block's registers, which sign-off measures at each corner. The AXI master must clock its flops at that arrival. The link receivers and the vertex serializer are built to the 6.8 ns insertion cap, so their flops may be clocked at any time from that mean arrival up to the cap. The constraints therefore time the link and vertex inputs for setup, and their outputs for hold, against a neighbour clocked at the cap, and the inputs for hold and the outputs for setup against one clocked at the mean. The requirements give the cap at the slow corner only. At the typical and fast corners we take the cap to scale with a clock tree, by the ratio of our own tree's mean arrival at that corner to the slow one (0.571 and 0.393 in run 010).
 
 .. list-table:: Neighbours' clock cap and our mean arrival (ECO 1, run 013)
    :header-rows: 1
@@ -97,7 +97,9 @@ A neighbour clocked more than these offsets outside its window misses hold at ou
 Resets
 ------
 
-Both resets are synchronous and active low. The core reset acts one edge late, since it is registered once in each region of the die; ``link*_ready`` and ``vertex_valid`` are low from the second edge that samples ``rst_n`` low. A commit accepted just before the core logic enters reset is cleared by it, so software commits again after a core reset.
+Both resets are synchronous and active low. The core reset acts one edge late, since it is registered once in each region of the die. ``link*_ready`` and ``vertex_valid`` are low from the second edge that samples ``rst_n`` low.
+
+A core reset clears the working configuration and any commit that the core has already taken, which is every commit accepted before the edge that first samples ``rst_n`` low. Software therefore commits again after a core reset. A ``COMMIT`` written during the reset is applied after it. One accepted at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low waits, and is taken at the first ``clk`` edge at which the core logic is out of reset. One offered later in the reset is held until the core logic has left reset, and is then accepted. This is the behaviour of ECO 1, whose top is the one handed off (interface note, Configuration and commit).
 
 Edges and pins
 --------------
@@ -124,4 +126,4 @@ Scan chains 0 to 23 belong to the four partitions (chains 6 *q* to 6 *q* + 5 to 
 Hand-off views
 --------------
 
-The hand-off set of each level is the GDS, the LEF abstract, the netlist, and Liberty, parasitics (SPEF) and the constraints of each mode at the slow, typical and fast corners, all built by ``make handoff`` from a clean checkout into ``build/handoff``. Each timing view is written in a session of its own, from constraints without ``set_driving_cell``. The constraints are written out at each corner against the routed clock tree and that corner's wires, so the port budgets and the neighbours' gap appear as plain delays with a reference pin, and the files read without the tool that measured the tree. They come from the flow's own extraction, which puts our clock about 0.1 ns earlier at ff than sign-off's does, so their gap to the cap is that much wider (0.540 ns at ff against sign-off's 0.436 ns). Timed with that extraction, the fast constraints of ECO 1 leave 0.063 ns of hold at the vertex outputs and 0.248 ns at ``link*_ready``. The netlists leave out the antenna diodes and other cells without function, which the GDS and the DEF keep. The top is that of ECO 1. The partition's pin order is in doc/pin_order.rst. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.
+The hand-off set of each level is the GDS, the LEF abstract, the netlist, and Liberty, parasitics (SPEF) and the constraints of each mode at the slow, typical and fast corners, all built by ``make handoff`` from a clean checkout into ``build/handoff``. Each timing view is written in a session of its own, from constraints without ``set_driving_cell``. The constraints are written out at each corner against the routed clock tree and that corner's wires, so the port budgets and the neighbours' gap appear as plain delays with a reference pin, and the files read without the tool that measured the tree. They come from the flow's own extraction, which puts our clock about 0.1 ns earlier at ff than sign-off's does, so their gap to the cap is that much wider (0.540 ns at ff against sign-off's 0.436 ns). Timed with that extraction, the fast constraints of ECO 1 leave 0.063 ns of hold at the vertex outputs and 0.248 ns at ``link*_ready``. The netlists leave out the antenna diodes and other cells without function, which the GDS and the DEF keep. The top's ``shift`` timing reads partition views written from the partition's ``func`` constraints, with ``scan_en`` held at 0, and this holds because the views keep the arcs of the scan data pins and the shift clock of 50 ns leaves ample setup (sign-off of ECO 1's top in ``shift``, run 014, reads +20.15 ns of setup at ss and +0.104 ns of hold at ff). The top is that of ECO 1. The partition's pin order is in doc/pin_order.rst. The memories' timing rests on their typical views only, so every figure that includes them is an estimate.

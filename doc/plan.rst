@@ -1,7 +1,7 @@
 Pittsboro-VSF plan
 ==================
 
-Pittsboro-VSF finds vertex seeds for one barrel sector. Clusters of three pixel layers arrive on three 32-bit links. The top level ``vsf_top`` sorts each event into four phi quadrants held in twelve SRAMs, four copies of the hardened partition ``vsf_quadrant`` form triplets and fill a 64-bin beamline-z histogram each, and the top merges the four histograms and sends the four highest peaks. The kit is sky130hd, and the core clock is 104 MHz at the slow corner (ss, 1.60 V, 100 C), with hold also checked at the fast corner. Ports, registers and the arithmetic are specified in the interface note (doc/interface.rst); this note gives the structure, the floorplan, the clocking and the budgets derived from them.
+Pittsboro-VSF finds vertex seeds for one barrel sector. Clusters of three pixel layers arrive on three 32-bit links. The top level ``vsf_top`` sorts each event into four phi quadrants held in twelve SRAMs, four copies of the hardened partition ``vsf_quadrant`` form triplets and fill a 64-bin beamline-z histogram each, and the top merges the four histograms and sends the four highest peaks. The kit is sky130hd, and the core clock is 104 MHz at the slow corner (ss, 1.60 V, 100 C), with hold also checked at the fast corner. Ports, registers and the arithmetic are specified in the interface note (doc/interface.rst).
 
 Levels, clocks and modes
 ------------------------
@@ -31,14 +31,14 @@ Levels, clocks and modes
      - mode
      - scan shift, both clocks at 50 ns, ``scan_en`` = 1
 
-The two clocks are synchronous and are timed together; there is no synchronizer in the design. ``axi_clk`` clocks only the AXI4-Lite slave and the shadow registers. The commit crosses into the core domain as a request that the AXI side holds until the core domain has taken it (ECO 1; the frozen RTL sent a strobe one ``axi_clk`` cycle long), and an AXI reset clears a waiting request, so an AXI reset can never produce a commit.
+The two clocks are synchronous and are timed together, and there is no synchronizer in the design. ``axi_clk`` clocks only the AXI4-Lite slave and the shadow registers. Since ECO 1 the commit crosses into the core domain as a request that the AXI side holds until the core domain has taken it, in place of the frozen RTL's strobe one ``axi_clk`` cycle long. An AXI reset clears a waiting request, so an AXI reset can never produce a commit.
 
 Data flow
 ---------
 
 Each link has a receiver with a two-word buffer and the framing check. The ingest aligns the three links on the event number and sends one write stream per layer toward the map controllers, closed by an end-of-event token. The streams run from the west edge to the far column of memories (about 2.3 mm) through register stages, since they carry no latency requirement.
 
-The streams carry only what the memories keep: valid, the end-of-event token, ``z`` and ``phi``, 26 wires each. Each map controller derives the quadrant and bin from the word, and every memory stores the word with 0 in bits [31:24]. Since a token never travels in the same cycle as a cluster, the layer-2 token's word carries the event number to the merge. The configuration reaches quadrants 0 and 1 directly from the registers beside them, and quadrants 2 and 3 down the west and east sides in four 17-bit parts; the ingest opens an event only once both have the set. Status counts are summed in each region before they travel to the registers, over two register stages.
+The streams carry only what the memories keep: valid, the end-of-event token, ``z`` and ``phi``, 26 wires each. Each map controller derives the quadrant and bin from the word, and every memory stores the word with 0 in bits [31:24]. Since a token never travels in the same cycle as a cluster, the layer-2 token's word carries the event number to the merge. The configuration reaches quadrants 0 and 1 directly from the registers beside them, and quadrants 2 and 3 down the west and east sides in four 17-bit parts. The ingest opens an event only once both have the set. Status counts are summed in each region before they travel to the registers, over two register stages.
 
 A map controller sits beside its macro. It keeps the fill counts of both halves, writes the fill half on port 0 and serves the partition's reads from the read half on port 1. A quadrant sequencer per quadrant collects the three tokens of an event and the partition's ``event_done``, then starts the partition and switches the quadrant's three read halves together. The ingest opens the next event only after every partition has started the last one closed, which releases the half that the new event fills and keeps one configuration per event in all four quadrants.
 
@@ -54,7 +54,7 @@ Resets
 Seed interval
 ~~~~~~~~~~~~~
 
-A full window is 16 by 16 candidates, or 64 work units. With units dealt in turn, ``ENGINES`` engines take 64 / ``ENGINES`` cycles, rounded up: 22 cycles at three engines. The windows of the next seed are read meanwhile in 16 cycles plus the read latency of 4 cycles, which is 20 cycles, so the engines set the interval at one seed every 22 cycles. Dealing whole layer-1 candidates would cost 24 cycles at three engines, because 16 candidates do not divide by three.
+A full window is 16 by 16 candidates, or 64 work units. With units dealt in turn, ``ENGINES`` engines take 64 / ``ENGINES`` cycles, rounded up, which is 22 cycles at three engines. The windows of the next seed are read meanwhile in 16 cycles plus the read latency of 4 cycles, which is 20 cycles, so the engines set the interval at one seed every 22 cycles. Dealing whole layer-1 candidates would cost 24 cycles at three engines, because 16 candidates do not divide by three.
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -90,33 +90,33 @@ Floorplan
 
 The four partitions form a 2 by 2 cluster in the middle of the die with plain channels of 40 um between them. Quadrant 0 is at the north-west and placed R0, quadrant 1 at the north-east mirrored about the vertical axis (MY), quadrant 2 at the south-west mirrored about the horizontal axis (MX), and quadrant 3 at the south-east rotated by 180 degrees. Every partition therefore turns its frame north and west edges, which hold the memory ports, outward toward its memories, and its south-east corner, which holds ``clk``, ``rst_n`` and ``scan_en``, to the centre of the cluster.
 
-The twelve memories form a ring around the cluster with 60 um channels. The north row holds the layer-1 map of quadrant 0, the seed lists of quadrants 0 and 1 and the layer-1 map of quadrant 1; the south row mirrors it for quadrants 2 and 3. The west column holds the layer-2 maps of quadrants 0 and 2 with the ingest between them at the link pins, and the east column the layer-2 maps of quadrants 1 and 3 with the east merge stage and the vertex port. Macros are only flipped, never turned, so that their met4 supply bars stay vertical under the met5 straps, and each is flipped so that ``dout1`` faces the channel toward its partition. The AXI4-Lite, clock, reset and scan pins lie on the north edge in the gap between the two seed lists, with the AXI registers below them.
+The twelve memories form a ring around the cluster with 60 um channels. The north row holds the layer-1 map of quadrant 0, the seed lists of quadrants 0 and 1 and the layer-1 map of quadrant 1. The south row mirrors it for quadrants 2 and 3. The west column holds the layer-2 maps of quadrants 0 and 2 with the ingest between them at the link pins, and the east column the layer-2 maps of quadrants 1 and 3 with the east merge stage and the vertex port. Macros are only flipped, never turned, so that their met4 supply bars stay vertical under the met5 straps, and each is flipped so that ``dout1`` faces the channel toward its partition. The AXI4-Lite, clock, reset and scan pins lie on the north edge in the gap between the two seed lists, with the AXI registers below them.
 
 Sizes
 ~~~~~
 
-A partition is sized for 60% utilization of its netlist with scan flops mapped, since scan flops, taps, the clock tree and repair add about ten points later. We took 68% as the final utilization that routes on met1 to met4. The routed partition came out at 74.3% with taps and routed without a DRC violation (run 008), so the router's result, not a utilization bound, judges routability after placement. The plan's estimate of 19,000 to 20,000 cells gives a partition of about 580 by 665 um. The die then follows from the macro sizes (512x32: 683.1 by 416.54 um; 256x32: 479.78 by 397.5 um):
+A partition is sized for 60% utilization of its netlist with scan flops mapped, since scan flops, taps, the clock tree and repair add about ten points later. We took 68% as the final utilization that routes on met1 to met4. The routed partition came out at 74.3% with taps and routed without a DRC violation (run 008), so the router's result, not a utilization bound, judges routability after placement. The plan's estimate of 19,000 to 20,000 cells gives a partition of about 580 by 665 um. The die then follows from the macro sizes (683.1 by 416.54 um for a 512x32 and 479.78 by 397.5 um for a 256x32):
 
-- width: two memory columns of 683.1 um, two 60 um ring channels, the cluster (2 x 580 + 40 um) and two 20 um edges, about 2,730 um;
-- height: two memory rows of 416.54 um, two 30 um edge channels, two 60 um ring channels and the cluster (2 x 665 + 40 um), about 2,390 um;
-- area about 6.5 mm2 and aspect ratio 1.14, within the specification's 7.0 mm2 and 1.2:1.
+- The width is two memory columns of 683.1 um, two 60 um ring channels, the cluster (2 x 580 + 40 um) and two 20 um edges, about 2,730 um.
+- The height is two memory rows of 416.54 um, two 30 um edge channels, two 60 um ring channels and the cluster (2 x 665 + 40 um), about 2,390 um.
+- The area is about 6.5 mm2 and the aspect ratio 1.14, within the specification's 7.0 mm2 and 1.2:1.
 
 The outline is fixed at RTL freeze from the measured partition size.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped netlist at 60%, so its outline follows synthesis, and the histogram output budget of commit 3f5549d moved it from 599.84 by 688.16 um to 596.16 by 685.44 um. With it the die is 2,759.08 by 2,437.12 um: 6.724 mm2 and an aspect ratio of 1.132. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 63.78 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. This outline is the frozen one. A later change to the design is made as an ECO on the frozen design's database, with any RTL or testbench change as a patch in eco/ that make applies to a copy in build/eco.
+The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped netlist at 60%, so its outline follows synthesis, and the histogram output budget of commit 3f5549d moved it from 599.84 by 688.16 um to 596.16 by 685.44 um. With it the die is 2,759.08 by 2,437.12 um, which is 6.724 mm2 with an aspect ratio of 1.132. The ring channels came out at 60.26 um (west and east), 62.06 um (south) and 63.78 um (north, where the macros' top edges keep to the router's grid), and the plain channels at 39.56 um across and 39.44 um up. This outline is the frozen one. A later change to the design is made as an ECO on the frozen design's database, with any RTL or testbench change as a patch in eco/ that make applies to a copy in build/eco.
 
 ECO 1
 ~~~~~
 
-The AXI slave's ready outputs are registers set one AXI cycle ahead of the handshake, so the frozen RTL still accepted a ``COMMIT`` in the first two ``clk`` edges of a core reset, and the core logic, already in reset, lost it. In ECO 1 the commit strobe becomes a request that waits in the AXI domain until the core takes it, every later write is held meanwhile, and ``STATUS.commit_pending`` shows the waiting request (eco/1_commit_hand_over.patch, with the testbench cases in eco/2_commit_hand_over_bench.patch). Four gates carry it: an AND and an OR ahead of the request register, an AND at the D pin of the write-ready register, and an OR on the STATUS read. The script flow/eco_commit.tcl finds their places by query on the frozen top's database after global routing, since on the routed database the router could not reconnect the changed nets in the crowded north channel. The variant ``eco1`` of the top's flow then routes the whole top again with its own detailed routing stage. Partitions, memories, pins, outline and clock tree are unchanged, and sign-off holds them with its frozen check (signoff/vsf_top_eco1.toml). The routed top of ECO 1 is the one handed off (run 010).
+The AXI slave's ready outputs are registers set one AXI cycle ahead of the handshake, so the frozen RTL still accepted a ``COMMIT`` at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, and the core logic, already in reset, lost it. In ECO 1 the commit strobe becomes a request that waits in the AXI domain until the core takes it, every later write is held meanwhile, and ``STATUS.commit_pending`` shows the waiting request (eco/1_commit_hand_over.patch, with the testbench cases in eco/2_commit_hand_over_bench.patch). Four gates carry it: an AND and an OR ahead of the request register, an AND at the D pin of the write-ready register, and an OR on the STATUS read. The script flow/eco_commit.tcl finds their places by query on the frozen top's database after global routing, since on the routed database the router could not reconnect the changed nets in the crowded north channel. The variant ``eco1`` of the top's flow then routes the whole top again with its own detailed routing stage. Partitions, memories, pins, outline and clock tree are unchanged, and sign-off holds them with its frozen check (signoff/vsf_top_eco1.toml). The routed top of ECO 1 is the one handed off (run 010).
 
 Channels
 ~~~~~~~~
 
-The sky130hd routing pitches are 0.46 um on met2 (vertical), 0.68 um on met3 (horizontal), 0.92 um on met4 (vertical) and 3.4 um on met5 (horizontal). A 40 um vertical channel therefore has 86 met2 and 43 met4 tracks; after the met4 straps about 120 are usable. The vertical centre channel carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring. A 60 um ring channel has 88 met3 tracks along it and 130 met2 tracks across.
+The sky130hd routing pitches are 0.46 um on met2 (vertical), 0.68 um on met3 (horizontal), 0.92 um on met4 (vertical) and 3.4 um on met5 (horizontal). A 40 um vertical channel therefore has 86 met2 and 43 met4 tracks, and about 120 of them are usable after the met4 straps. The vertical centre channel carries only ``clk``, ``rst_n`` and ``scan_en``, and the configuration and scan chains of quadrants 2 and 3 go around the ring. A 60 um ring channel has 88 met3 tracks along it and 130 met2 tracks across.
 
 Each partition exchanges 125 signals with its three memories (41 with the seed list and 42 with each map), 68 configuration bits, 10 event signals, 67 histogram signals, 12 scan data signals and 3 clock, reset and scan-enable signals, 285 in all. Its north edge (about 580 um) holds the seed list, layer-1 map, event, configuration and scan pins, 173 in all, at one pin in three met2 tracks at most.
 
@@ -128,7 +128,7 @@ The clock enters at the north centre and runs down the vertical centre channel t
 - Inside a partition, about 4,800 flops at ten a leaf buffer need some 480 leaf buffers, and a fan-out of five above them needs four more levels. Five buffer levels and the clock gate take 1.8 ns, and the trunk from the pin at the south-east corner to the middle of the partition, about 640 um, takes 0.5 ns.
 - From ``clk`` to a partition pin, the input and root buffers and the tap at the cluster centre are about four stages (1.1 ns), and the 1.2 mm down the vertical centre channel take 1.0 ns. The remaining 0.4 ns balance the four pins against the root's other branches.
 
-The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns in reserve for what a stage count does not show: the spread of arrivals about the mean, the 5% derate (0.24 ns on 4.8 ns) and a deeper tree after repair on the final placement. Skew toward the neighbours is not taken from it, since the ports are timed against the neighbours' own window (below). The routed top came out later than this budget (run 008): 3.28 ns at the partition pins, a mean of 5.2 ns at the flops of both levels and 5.85 ns at most (5.89 ns in the layout of run 013), which leaves 0.91 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
+The top's own sinks (map controllers, macros, ingest, merge) are balanced to the partitions' flops at the same 4.8 ns, not to their pins. Against the requirement's 6.8 ns cap this leaves 2 ns in reserve for what a stage count does not show: the spread of arrivals about the mean, the 5% derate (0.24 ns on 4.8 ns) and a deeper tree after repair on the final placement. Skew toward the neighbours is not taken from it, since the ports are timed against the neighbours' own window (below). The routed top came out later than this budget. In the layout handed off, which run 014 built and signed off, the clock reaches the partition pins at 3.31 ns, the flops of both levels at a mean of 5.2 ns and its latest sink at 5.89 ns, which leaves 0.91 ns under the cap. The tree builder put six more inverter levels into the tree on the final placement than on the one before it, which accounts for the whole rise (run 009).
 
 The port budgets count from the mean clock arrival at our registers. The link receivers and the vertex serializer, on our root, are built to the 6.8 ns insertion cap, so their registers may be clocked anywhere from that mean arrival up to the cap. The link and vertex inputs' setup and the outputs' hold are timed against a neighbour at the cap, which adds the gap to the cap (1.10 ns at ss, 0.44 ns at ff in run 013) to those budgets, and the inputs' hold and the outputs' setup against one at the mean. The cap at tt and ff scales by our own tree's ratio to ss (3.88 and 2.67 ns). The AXI master, far from the block, is taken to be clocked at our mean arrival. The window is a requirement on the integration (doc/integration.rst).
 
@@ -141,15 +141,15 @@ The requirement's 3% static drop is shared out as 2% for the top, from the feed 
 
 The split follows from where the current flows. We estimate both drops at 1.80 V, the corner of the drop check, with the workload's power in run 010, 229.6 mW in all (114 mW for the twelve macros with the added figures, 22.8 mW for each partition and 24 mW for the top's own cells), or 128 mA.
 
-- Top: each net has 87 met5 straps of 1.6 by 2,759 um, which at 0.0285 ohm/sq is 49 ohm each, and each strap carries about 1.5 mA. Fed at both ends, a strap drops I R / 8 = 9 mV (0.5%) with its current spread along it, and I R / 4 = 18 mV (1.0%) with all of it drawn in the middle, where the cluster sits.
-- Partition: a met1 rail between two met4 straps 55.2 um apart has 14 ohm (0.48 um wide at 0.125 ohm/sq) and carries about 5 uA, and a met5 strap crosses each met4 strap every 27.2 um. The drop inside a partition is therefore well under 1 mV, or 0.06% of the rail.
+- At the top, each net has 87 met5 straps of 1.6 by 2,759 um, which at 0.0285 ohm/sq is 49 ohm each, and each strap carries about 1.5 mA. Fed at both ends, a strap drops I R / 8 = 9 mV (0.5%) with its current spread along it, and I R / 4 = 18 mV (1.0%) with all of it drawn in the middle, where the cluster sits.
+- In a partition, a met1 rail between two met4 straps 55.2 um apart has 14 ohm (0.48 um wide at 0.125 ohm/sq) and carries about 5 uA, and a met5 strap crosses each met4 strap every 27.2 um. The drop inside a partition is therefore well under 1 mV, or 0.06% of the rail.
 
 The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. Sign-off measured 0.470% at the top (run 010) and 0.021% in a partition (run 008).
 
 Scan
 ----
 
-Every flop is scanned. Chains hold at most 1,000 flops, never mix clock domains, and are stitched by location after the first global placement. A partition has six chains and the top eight of its own; the top brings the 24 partition chains to its ports beside its own. Clock gates use the sdlclkp cell with its test enable on ``scan_en``, and every gate opens while its domain's reset is asserted, so that a synchronous reset reaches gated registers.
+Every flop is scanned. Chains hold at most 1,000 flops, never mix clock domains, and are stitched by location after the first global placement. A partition has six chains and the top eight of its own, and the top brings the 24 partition chains to its ports beside its own. Clock gates use the sdlclkp cell with its test enable on ``scan_en``, and every gate opens while its domain's reset is asserted, so that a synchronous reset reaches gated registers.
 
 Partition port budgets
 ----------------------
@@ -166,7 +166,7 @@ Every signal that crosses a partition's edge runs from a register on one side to
    * - memory reads, event, configuration, ``hist_ready``
      - 4.81 (inputs and outputs)
      - 4.51
-     - An input comes from the capture register at ``dout1`` or a top register over up to 700 um (1.9 ns), plus 0.3 ns of port skew; an output goes to the address register at the macro's port-0 corner (about 1.7 ns). The partition's own register and its route to the pin take 1.2 to 1.6 ns. Both sides keep about 2.6 ns of margin.
+     - An input comes from the capture register at ``dout1`` or a top register over up to 700 um (1.9 ns), plus 0.3 ns of port skew. An output goes to the address register at the macro's port-0 corner (about 1.7 ns). The partition's own register and its route to the pin take 1.2 to 1.6 ns. Both sides keep about 2.6 ns of margin.
    * - ``hist_valid``, ``hist_last``, ``hist_data``
      - 7.3
      - 2.0

@@ -37,8 +37,8 @@ We synthesized both levels at full size from commit 68c6a32 with the synthesis s
      - 18
      - -8.74
 
-``ENGINES`` stays at 3: 20,444 cells is the nearest to 20,000, and three engines meet the seed interval of 22 cycles. The four partitions and the top's own cells come to 100,000 cells, against the plan's 96,000.
+``ENGINES`` stays at 3, because 20,444 cells is the nearest to 20,000 and three engines meet the seed interval of 22 cycles. The four partitions and the top's own cells come to 100,000 cells, against the plan's 96,000.
 
-The negative slacks are those of the netlist before any buffering. The partition's worst path runs from the histogram's merged bin register through the bin decode into a counter; it met timing after placement (see record 002). The top's worst path was an unbuffered high-fanout net from a map controller's bin register to its count table, which the placement repair also cleared.
+The negative slacks are those of the netlist before any buffering. The partition's worst path runs from the histogram's merged bin register through the bin decode into a counter, and it met timing after placement (see record 002). The top's worst path was an unbuffered high-fanout net from a map controller's bin register to its count table, which the placement repair also cleared.
 
 Scan chains. The partition's 4,835 flops fill six chains of 805 or 806 flops. The top's 6,886 ``clk`` flops need seven chains and its 113 ``axi_clk`` flops one, so the top's eight chains are all used, with 114 ``clk`` flops of headroom. Every chain is within the specification's 1,000 flops.

@@ -6,7 +6,7 @@ The partition was floorplanned and placed at full size with the scan flops and c
 First run (commit a6cf607)
 --------------------------
 
-The partition is sized from its netlist with every flop counted at its scan twin's area: 243,023 um2 at 60% gives 599.84 by 688.16 um, 3% over the plan's 580 by 665 um.
+The partition is sized from its netlist with every flop counted at its scan twin's area. At 60%, its 243,023 um2 give 599.84 by 688.16 um, 3% over the plan's 580 by 665 um.
 
 After global placement the worst path ran from ``rst_n`` through the netlist's inverter tree (fanout 40 to 46 a stage) to a histogram clock gate, at -3.92 ns. The repair after placement buffered it and the slew limit of 0.5 ns, and detailed placement ended at WNS +0.043 ns.
 
@@ -67,4 +67,4 @@ The top's first trial global route overflowed in the ring channel beside the lay
 
 The project's floorplan check passed 11 of 11 items, and ``signoff run --early`` on the placed DEF gave SIGNOFF PARTIAL with lock, placement, sdc, constrained and exceptions passing.
 
-A study in a scratch copy compared the design-wide 0.5 ns slew limit with one on the ports only. The design-wide limit costs about 2,000 cells and 2.2 to 2.8 points of utilization, but its buffering also gives the slack at placement: with the ports alone the placed WNS was -0.33 ns. The design-wide limit stays.
+A study in a scratch copy compared the design-wide 0.5 ns slew limit with one on the ports only. The design-wide limit costs about 2,000 cells and 2.2 to 2.8 points of utilization, but its buffering also gives the slack at placement, and with the ports alone the placed WNS was -0.33 ns. The design-wide limit stays.

@@ -47,7 +47,7 @@ After record 003 the top RTL was narrowed for the ring channels (commit f8bee82)
      - +0.21
      - 25
    * - r27
-     - met5 closed in the channel too; layer blockages made after the grid
+     - met5 closed in the channel too, with layer blockages made after the grid
      - +1.41
      - 5
    * - r30
@@ -87,4 +87,4 @@ Final placement (commit 665f5b9 RTL, flow of commit 70a795c):
    * - ``signoff run --early``
      - SIGNOFF PARTIAL: lock, placement (22,314 cells on rows), exceptions, constrained (19 of 19), sdc (23 of 23)
 
-Open. 177 max-slew misses remained at placement in r31, 62 of them on ``hist_data`` partition pins at 0.6 to 0.7 ns; the histogram pins at the channel ends are the last structural limit on the routes there. The clock tap at the centre has to be placed by script, since the centre rows are blocked.
+Open. 177 max-slew misses remained at placement in r31, 62 of them on ``hist_data`` partition pins at 0.6 to 0.7 ns. The histogram pins at the channel ends are the last structural limit on the routes there. The clock tap at the centre has to be placed by script, since the centre rows are blocked.

@@ -3,9 +3,9 @@ Partition clock tree, routing and first sign-off run
 
 The partition was taken from the placement of record 002 through the clock tree, routing, fill, GDS and views (flow of commit 988169a), and the whole sign-off was run on it once.
 
-Clock tree. With ``SKIP_CTS_REPAIR_TIMING`` and a hook after the tree that sets ``clock_tree_built``, reads the SDC again (the port budgets follow the tree), frees ``scan_en`` so that shift paths get hold repair, and repairs setup and hold (hold margin 0.15 ns). An inverter tree (clkinv_4, 8 and 16) gave 2.12 to 2.24 ns of insertion, against 2.27 to 2.39 ns for the stock buffer tree; the plan allows 2.3 ns. Setup repair after the tree was capped at three points of utilization, because uncapped it added 10% of area for five paths 0.2 ns short.
+Clock tree. With ``SKIP_CTS_REPAIR_TIMING`` and a hook after the tree that sets ``clock_tree_built``, reads the SDC again (the port budgets follow the tree), frees ``scan_en`` so that shift paths get hold repair, and repairs setup and hold (hold margin 0.15 ns). An inverter tree (clkinv_4, 8 and 16) gave 2.12 to 2.24 ns of insertion, against 2.27 to 2.39 ns for the stock buffer tree, and the plan allows 2.3 ns. Setup repair after the tree was capped at three points of utilization, because uncapped it added 10% of area for five paths 0.2 ns short.
 
-Routing. The layer adjustments of 0.6, 0.45, 0.2 and 0.15 on met1 to met4 left 1,890 tracks of overflow at 72% utilization; 0.1, 0.1, 0 and 0 gave none, and detailed routing stayed clean. Antenna repair with a ratio margin of 30 after global routing left nothing for the router to mend beyond jumpers.
+Routing. The layer adjustments of 0.6, 0.45, 0.2 and 0.15 on met1 to met4 left 1,890 tracks of overflow at 72% utilization. Adjustments of 0.1, 0.1, 0 and 0 gave none, and detailed routing stayed clean. Antenna repair with a ratio margin of 30 after global routing left nothing for the router to mend beyond jumpers.
 
 .. list-table::
    :header-rows: 1

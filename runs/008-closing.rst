@@ -1,7 +1,7 @@
 Histogram budget, clock leaves, routed slew repair and flat timing
 ==================================================================
 
-Record 006 left the top with 15 clock pins over the 150 ps slew limit at tt, 209 pins over the 0.5 ns slew limit at ss and no flat timing. These runs closed the clocks and the slew misses, added hold repair on the routed top, re-split one partition port budget that flat timing showed to be wrong, and froze the outline. Both levels' whole sign-off runs now end in SIGNOFF PASS. The final figures come from the flow at commit d405d18; figures of earlier layouts name their state.
+Record 006 left the top with 15 clock pins over the 150 ps slew limit at tt, 209 pins over the 0.5 ns slew limit at ss and no flat timing. These runs closed the clocks and the slew misses, added hold repair on the routed top, re-split one partition port budget that flat timing showed to be wrong, and froze the outline. Both levels' whole sign-off runs now end in SIGNOFF PASS. The final figures come from the flow at commit d405d18, and figures of earlier layouts name their state.
 
 Partition
 ---------
@@ -35,7 +35,7 @@ The same commit adds a diode on each memory-data input of the partition, since t
 Top clock tree
 --------------
 
-The tree builder clusters sinks by diameter, and a few leaves strung their registers along an SRAM edge up to 0.9 mm from the driver. After the tree, each leaf's pins beyond 250 um of its driver now hang behind a buffer of their own at the nearest of them, trunk inverters that drive more than 600 um take the largest size, and a ``clkbuf_16`` under the ``clk`` pin takes the port wire. The clocks check passes at every corner. The insertion delay report (flow/clock_insertion.tcl, flat at ss) gives 3.28 ns at the partition pins against the plan's 2.5 ns, the partitions' flops at 3.90 to 5.32 ns, the top's at 4.22 to 5.85 ns, the SRAM clock pins at 5.30 to 5.58 ns, and 5.85 ns at most, at a map controller register, against the 6.8 ns cap. On the layout before the centre register moved, the same scripts gave 2.41 ns at the pins and 4.85 ns at most; what made the whole tree 0.9 ns later was not traced. Port-register skew is 0.196 ns on ``clk`` and 0.051 ns on ``axi_clk``. The report was seen to fail with its limit set to 4.0 ns.
+The tree builder clusters sinks by diameter, and a few leaves strung their registers along an SRAM edge up to 0.9 mm from the driver. After the tree, each leaf's pins beyond 250 um of its driver now hang behind a buffer of their own at the nearest of them, trunk inverters that drive more than 600 um take the largest size, and a ``clkbuf_16`` under the ``clk`` pin takes the port wire. The clocks check passes at every corner. The insertion delay report (flow/clock_insertion.tcl, flat at ss) gives 3.28 ns at the partition pins against the plan's 2.5 ns, the partitions' flops at 3.90 to 5.32 ns, the top's at 4.22 to 5.85 ns, the SRAM clock pins at 5.30 to 5.58 ns, and 5.85 ns at most, at a map controller register, against the 6.8 ns cap. On the layout before the centre register moved, the same scripts gave 2.41 ns at the pins and 4.85 ns at most, and what made the whole tree 0.9 ns later was not traced. Port-register skew is 0.196 ns on ``clk`` and 0.051 ns on ``axi_clk``. The report was seen to fail with its limit set to 4.0 ns.
 
 Top slew, hold and DRC after routing
 ------------------------------------
@@ -44,15 +44,15 @@ Slew repair at global route passes nets whose routed wires later exceed the limi
 
 Sign-off's extraction reads more slew than the router's on long nets (0.547 ns against 0.44 on one memory address), so repair alone left the memory pins on a corner memory's outer side over the limit. Those pins are reached only around the memory. Each now gets a ``buf_8`` in the channel on the memory's inner side, halfway along (27 to 29 pins), and nets into memory pins over 600 um are repaired a second time with a 45% margin.
 
-That left two pins on one net at 0.515 and 0.505 ns: a bit of the ingest's write stream to the east layer-2 column, driven by a ``clkbuf_16`` 1.39 mm straight across the partition cluster, where the plain channels have no rows. Three attempts at it failed and were taken out:
+That left two pins on one net at 0.515 and 0.505 ns. The net is a bit of the ingest's write stream to the east layer-2 column, driven by a ``clkbuf_16`` 1.39 mm straight across the partition cluster, where the plain channels have no rows. Three attempts at it failed and were taken out:
 
-- a buffer in the horizontal centre channel: the legalizer moved it back to the west column, where it did nothing;
-- buffers in the free stretches of the centre rows: only two fit, and each drove its far half at 0.565 ns;
-- moving both end cells of such nets to the cluster's edge: 44 router violations and shorts that stopped extraction.
+- A buffer in the horizontal centre channel. The legalizer moved it back to the west column, where it did nothing.
+- Buffers in the free stretches of the centre rows. Only two fit, and each drove its far half at 0.565 ns.
+- Both end cells of such nets moved to the cluster's edge. This gave 44 router violations and shorts that stopped extraction.
 
-The whole sign-off on that layout also failed DRC once (``nwell.2a`` in the centre rows): the reset register had been stepped one site clear of a well tap, and the centre rows get no fillers. It now abuts the tap or clears it by three sites. With the register moved, the top was placed anew and the crossing net came in under the limit. A link input (``link0_data[21]``) then missed hold at ff by 7 ps, because its port register is clocked 0.25 ns after the ports' mean arrival. The routed repair now repairs hold with a 50 ps margin and without smaller sizes, then slew again behind the delay cells, and its third round repairs slew alone. Hold repair placed ahead of the slew repair was undone by it, and hold repair last left five pins at 0.6 ns; both orders were run and dropped.
+The whole sign-off on that layout also failed DRC once (``nwell.2a`` in the centre rows). The reset register had been stepped one site clear of a well tap, and the centre rows get no fillers. It now abuts the tap or clears it by three sites. With the register moved, the top was placed anew and the crossing net came in under the limit. A link input (``link0_data[21]``) then missed hold at ff by 7 ps, because its port register is clocked 0.25 ns after the ports' mean arrival. The routed repair now repairs hold with a 50 ps margin and without smaller sizes, then slew again behind the delay cells, and its third round repairs slew alone. Hold repair placed ahead of the slew repair was undone by it, and hold repair last left five pins at 0.6 ns. Both orders were run and dropped.
 
-The first whole run on the new die stopped in ``ir``: the supply feed points in signoff/vsf_top.toml still lay on the old die edge. flow/power_sources.py now writes them from the routed DEF (``make power-sources``).
+The first whole run on the new die stopped in ``ir``, because the supply feed points in signoff/vsf_top.toml still lay on the old die edge. flow/power_sources.py now writes them from the routed DEF (``make power-sources``).
 
 .. list-table:: Top whole sign-off
    :header-rows: 1
@@ -100,12 +100,12 @@ Both routed netlists are timed as one design, each partition copy's extracted wi
      - +0.052
      - +0.016 (``seed_data`` of ``u_quadrant3``, held to zero)
 
-The setup margin inside a partition copy is 4 ps flat, against the partition's own +0.199 ns. On that path the launch clock arrives 0.48 ns after the capture clock, of which the reconvergence credit gives back 0.38 ns: the 5% derate works on the top's part of the tree too. Hold inside a copy reads about 50 ps less than alone. The flat check was seen to fail on the first layout of this record, on the histogram budget above.
+The setup margin inside a partition copy is 4 ps flat, against the partition's own +0.199 ns. The 5% derate works on the top's part of the tree too, so on that path the launch clock arrives 0.48 ns after the capture clock, and the reconvergence credit gives back 0.38 ns of it. Hold inside a copy reads about 50 ps less than alone. The flat check was seen to fail on the first layout of this record, on the histogram budget above.
 
 Mutants
 -------
 
-The partition's mutant run on the netlist of commit 3f5549d left survivors 109, 111 and 114. The whole run on the frozen outline drew 115 in place of 114, since the draw follows the netlist, and 115 is answered in record 007. 109 and 111 are answered in record 007. Survivor 114 inverts ``partial_valid`` in one engine's datapath clock-gate enable, which matters only in a cycle where ``partial_valid`` is the engine's only valid stage. The dealer never makes that cycle: every seed deals all 64 work units, and each engine takes its 21 or 22 of them on consecutive cycles, so while an engine's last unit is in the partial stage, the unit before it is in predict. A proof in SymbiYosys (``abc pdr``) on the real dealer driving three real engines, with fills, reset and data free, showed that ``partial_valid`` is never alone. The same proof fails in four steps with the engines' valid left free, and a cover reaches the partial stage with the delta stage empty. All 11 bench runs pass on a copy of the RTL with the mutant in both simulators. The proof's harness and the engine copy with its assertion stand outside the repository. The top's survivors (14, 16, 99, 102) are those of record 007.
+The partition's mutant run on the netlist of commit 3f5549d left survivors 109, 111 and 114. The whole run on the frozen outline drew 115 in place of 114, since the draw follows the netlist, and 115 is answered in record 007. 109 and 111 are answered in record 007. Survivor 114 inverts ``partial_valid`` in one engine's datapath clock-gate enable, which matters only in a cycle where ``partial_valid`` is the engine's only valid stage. The dealer never makes that cycle, because every seed deals all 64 work units, and each engine takes its 21 or 22 of them on consecutive cycles, so while an engine's last unit is in the partial stage, the unit before it is in predict. A proof in SymbiYosys (``abc pdr``) on the real dealer driving three real engines, with fills, reset and data free, showed that ``partial_valid`` is never alone. The same proof fails in four steps with the engines' valid left free, and a cover reaches the partial stage with the delta stage empty. All 11 bench runs pass on a copy of the RTL with the mutant in both simulators. The proof's harness and the engine copy with its assertion stand outside the repository. The top's survivors (14, 16, 99, 102) are those of record 007.
 
 Reproduction
 ------------
@@ -202,4 +202,4 @@ Not run or open
 
 - The 0.9 ns rise of the top's clock tree between the last two layouts was not traced.
 - The proof for survivor 114 is not kept in the repository.
-- The whole runs were made with ``--record``, so their record checks compared nothing; CI cannot record.
+- The whole runs were made with ``--record``, so their record checks compared nothing. CI cannot record.

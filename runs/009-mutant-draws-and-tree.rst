@@ -43,11 +43,11 @@ The gain in control mutants at partition seed 2 is survivor 100, which the sign-
 
 The other survivors change no output under legal input:
 
-- A bin's or an entry's clock-gate enable stuck open, or a gate's scan enable inverted (top seed 2 survivors 4 and 95, seed 3 survivors 18 and 102; partition seed 2 survivor 92, seed 3 survivor 2). The register then reloads the value it holds, so only power changes.
+- A bin's or an entry's clock-gate enable stuck open, or a gate's scan enable inverted (top seed 2 survivors 4 and 95 and seed 3 survivors 18 and 102, partition seed 2 survivor 92 and seed 3 survivor 2). The register then reloads the value it holds, so only power changes.
 - A clock gate's clock inverted (top seed 2 survivor 29, partition seed 2 survivor 3). The count updates half a cycle early, and the drain ends every update before its beat is read.
-- A valid or ready that loses its reset term (partition seed 2 survivor 91, seed 3 survivors 92 and 98; top seed 3 survivor 14). Its source is cleared at the first edge of a legal reset, so the second edge clears it too, or a fill writes every entry before it is dealt.
+- A valid or ready that loses its reset term (partition seed 2 survivor 91 and seed 3 survivors 92 and 98, top seed 3 survivor 14). Its source is cleared at the first edge of a legal reset, so the second edge clears it too, or a fill writes every entry before it is dealt.
 - ``seed_return_valid`` stuck at 1 (partition seed 2 survivor 8) and ``fill_start`` stuck at 1 as the load of ``seed_write_present`` (seed 3 survivor 102). The partition reads only seeds below the half's fill count, so every seed read returns valid. This rests on the top's behaviour and is argued, not proved.
-- The dealer's refill compare with one index bit stuck at 0 (partition seed 2 survivor 2). It closes buffer 0 for one cycle at unit 45, while the next window's reads always start at unit 42; 6,144 such starts in the 11 runs were all at 42. A proof on the real event control, window and dealer was undecided after 1,800 s, so this survivor rests on the argument and the probe.
+- The dealer's refill compare with one index bit stuck at 0 (partition seed 2 survivor 2). It closes buffer 0 for one cycle at unit 45, while the next window's reads always start at unit 42. The 6,144 such starts in the 11 runs were all at 42. A proof on the real event control, window and dealer was undecided after 1,800 s, so this survivor rests on the argument and the probe.
 - The stored seed's z bit 11 inverted at its register (partition seed 3 survivor 15). The inverted register feeds itself, so the bit flips on each of the 15 hold cycles, and the store takes it exactly 16 cycles after the load, when it is true again.
 
 Proofs
@@ -106,7 +106,7 @@ Each design review finding that a testbench run covers (S1, S6, S7, S8, M2, M3, 
      - the far controllers take the swap token straight from the ingest
      - ``halves``
    * - M3
-     - window start cells not clamped; a beamline z past the histogram kept
+     - window start cells not clamped, and a beamline z past the histogram kept
      - ``overflow``, for each patch
    * - M4
      - link ready not held low while ``scan_en`` is high
@@ -127,7 +127,7 @@ Each design review finding that a testbench run covers (S1, S6, S7, S8, M2, M3, 
      - a ``COMMIT`` write is accepted while ``rst_n`` is low
      - ``core_reset``
 
-The faults check took 3.0 minutes at the partition (4 faults) and 4.3 at the top (9 faults) on seven threads. Two points stand out. The M2 fault fails ``halves`` only on the map controller's own assertion that a write never meets the read half; with that assertion removed on a scratch copy, ``halves`` passed and only the random runs failed, on the model comparison. No event of the halves case ends with a late cluster for the far quadrants. The R3 patch keeps the event opening gated and loads only the configuration early, because dropping the gate altogether would also bring back R1.
+The faults check took 3.0 minutes at the partition (4 faults) and 4.3 at the top (9 faults) on seven threads. Two points stand out. The M2 fault fails ``halves`` only on the map controller's own assertion that a write never meets the read half. With that assertion removed on a scratch copy, ``halves`` passed and only the random runs failed, on the model comparison. No event of the halves case ends with a late cluster for the far quadrants. The R3 patch keeps the event opening gated and loads only the configuration early, because dropping the gate altogether would also bring back R1.
 
 Top clock tree
 --------------

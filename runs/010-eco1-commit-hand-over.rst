@@ -8,7 +8,7 @@ The fix
 
 A ``COMMIT`` now sets a request that stays in the AXI domain until the core takes it at its first ``clk`` edge out of reset. Every later write is held while a request waits, so the shadow set that the core copies is the committed one, and ``STATUS.commit_pending`` reads 1 from the handshake on. The rules are in doc/interface.rst (Configuration and commit, and the table of requests that meet).
 
-The ``core_reset`` bench run gained directed cases with the handshake at the edge where ``rst_n`` is first sampled low, one edge after and two edges after. Each checks the handshake edge, ``STATUS`` during the reset, a second write held until the commit is taken, ``STATUS`` in the first cycle after the reset, and the next event against the model with the committed set. A commit taken before a reset must be cleared by it. The bench's monitor now follows the specification's rule, a ``COMMIT`` handshake being an error only when the reset was first sampled more than two edges earlier. These cases fail on the frozen RTL: the patch tests/faults/eco1_commit_lost_at_reset_start.patch puts that behaviour back into the ECO's copy, and sign-off's faults check sees ``core_reset`` fail on it, as it does on the older fault that drops the reset gate of the handshake. All 11 runs pass in the simulator (6.3 s) and in Verilator (6.9 s).
+The ``core_reset`` bench run gained directed cases with the handshake at the edge where ``rst_n`` is first sampled low, one edge after and two edges after. Each checks the handshake edge, ``STATUS`` during the reset, a second write held until the commit is taken, ``STATUS`` in the first cycle after the reset, and the next event against the model with the committed set. A commit taken before a reset must be cleared by it. The bench's monitor now follows the specification's rule, a ``COMMIT`` handshake being an error only when the reset was first sampled more than two edges earlier. These cases fail on the frozen RTL. The patch tests/faults/eco1_commit_lost_at_reset_start.patch puts that behaviour back into the ECO's copy, and sign-off's faults check sees ``core_reset`` fail on it, as it does on the older fault that drops the reset gate of the handshake. All 11 runs pass in the simulator (6.3 s) and in Verilator (6.9 s).
 
 First attempt: new RTL through the whole flow
 ---------------------------------------------
@@ -100,13 +100,13 @@ Other changes
 -------------
 
 - The partition's sign-off held the histogram outputs to the 4.8 ns outside share of the other data ports, looser than the plan's 7.3 ns. They now have that budget of their own. The partition's release sign-off still passes with its recorded figures (29 passed).
-- The hand-off set now has the top's LEF and its Liberty and SPEF at the slow, typical and fast corners, each view written in a session of its own from constraints without ``set_driving_cell`` (flow/views.tcl, flow/handoff.mk). Every clock-to-output arc of the top's fast view is shorter than the typical one, and that shorter than the slow one (``vertex_valid`` rises 2.67, 3.95 and 7.13 ns after ``clk`` at the first entry of each view's table; an earlier version of this record gave 2.03, 3.02 and 5.50 ns, which no view holds). The partition's pin order is in doc/pin_order.rst, generated from the routed DEF.
-- flow/check_routed.tcl holds each routed database to legal placement, macros on the grid, every net routed, every supply pin on its net and each supply one grid, and reports utilization. The partition's 74.3% after routing lies above the 68% that the plan took from an earlier block; the router finished it without a violation, so the plan now judges routability by the router and the check reports utilization without a bound. Planted faults show each floorplan and routed item failing alone (``make check-faults``, 16 faults in 23 s).
+- The hand-off set now has the top's LEF and its Liberty and SPEF at the slow, typical and fast corners, each view written in a session of its own from constraints without ``set_driving_cell`` (flow/views.tcl, flow/handoff.mk). Every clock-to-output arc of the top's fast view is shorter than the typical one, and that shorter than the slow one (``vertex_valid`` rises 2.67, 3.95 and 7.13 ns after ``clk`` at the first entry of each view's table, where an earlier version of this record gave 2.03, 3.02 and 5.50 ns, which no view holds). The partition's pin order is in doc/pin_order.rst, generated from the routed DEF.
+- flow/check_routed.tcl holds each routed database to legal placement, macros on the grid, every net routed, every supply pin on its net and each supply one grid, and reports utilization. The partition's 74.3% after routing lies above the 68% that the plan took from an earlier block. The router finished it without a violation, so the plan now judges routability by the router and the check reports utilization without a bound. Planted faults show each floorplan and routed item failing alone (``make check-faults``, 16 faults in 23 s).
 
 Not run or open
 ---------------
 
-- The routed-database ECO was not made to route; the ECO reroutes the whole top from global routing.
-- ``make signoff`` ran as one command on the committed inputs (59 minutes, on a build folder that held the frozen results, so that only ECO 1, bit for bit as before, and the hand-off views were built again). Every step passed: the three sign-offs (29, 32 and 33 passed), the floorplan and routed checks, scan shift and four-state reset, equivalence, clock insertion, flat timing and the formal proofs on the frozen top, and ``make eco-checks``. It was not run from an empty build folder; the CI run on a clean clone (15.5 minutes, commit 36c559b) builds everything but runs only the function groups of the sign-off.
-- The neighbours' clock arrival is still an integration requirement. Flat timing now reports the top's port slacks against it (``Neighbour margin`` lines): at ff the outputs keep 0.141 ns (vertex), 0.185 ns (links) and 0.299 ns (AXI) of hold, and the AXI inputs 0.083 ns, so a neighbour may be clocked at most that much later or earlier than our port registers (doc/integration.rst). A neighbour clocked at the 6.8 ns cap without that balance would miss hold at our outputs; no run times that case, and the design was not changed for it.
+- The routed-database ECO was not made to route, so the ECO reroutes the whole top from global routing.
+- ``make signoff`` ran as one command on the committed inputs (59 minutes, on a build folder that held the frozen results, so that only ECO 1, bit for bit as before, and the hand-off views were built again). Every step passed: the three sign-offs (29, 32 and 33 passed), the floorplan and routed checks, scan shift and four-state reset, equivalence, clock insertion, flat timing and the formal proofs on the frozen top, and ``make eco-checks``. It was not run from an empty build folder. The CI run on a clean clone (15.5 minutes, commit 36c559b) builds everything but runs only the function groups of the sign-off.
+- The neighbours' clock arrival is still an integration requirement. Flat timing now reports the top's port slacks against it (``Neighbour margin`` lines). At ff the outputs keep 0.141 ns (vertex), 0.185 ns (links) and 0.299 ns (AXI) of hold, and the AXI inputs 0.083 ns, so a neighbour may be clocked at most that much later or earlier than our port registers (doc/integration.rst). A neighbour clocked at the 6.8 ns cap without that balance would miss hold at our outputs. No run times that case, and the design was not changed for it.
 - The clock tree and the 4 ps flat setup margin are as in record 009.

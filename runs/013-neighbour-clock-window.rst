@@ -1,7 +1,7 @@
 Neighbours clocked up to the insertion cap
 ==========================================
 
-The requirements say that the link receivers and the vertex serializer on our root are built to the 6.8 ns insertion cap. Until this run the constraints timed every port against neighbours clocked at the mean arrival of our own registers, 5.67 ns at ss, so a neighbour clocked at the cap, 1.1 ns later, was never timed (review case R5). We now time the link and vertex ports against a window from our mean arrival to the cap. The inputs' setup budget and the outputs' hold budget grow by the gap to the cap, at each corner, and the inputs' hold and the outputs' setup stay against the mean. The requirements give the cap at ss only, and we scale it to the other corners by our own tree's ratio (run 010: 3.239 and 2.229 ns against 5.673 ns), which gives 3.88 ns at tt and 2.67 ns at ff. The AXI master stays at the mean.
+The requirements say that the link receivers and the vertex serializer on our root are built to the 6.8 ns insertion cap. Until this run the constraints timed every port against neighbours clocked at the mean arrival of our own registers, 5.67 ns at ss, so a neighbour clocked at the cap, 1.1 ns later, was never timed (review case R5). We now time the link and vertex ports against a window from our mean arrival to the cap. The inputs' setup budget and the outputs' hold budget grow by the gap to the cap, at each corner, and the inputs' hold and the outputs' setup stay against the mean. The requirements give the cap at ss only, and we scale it to the other corners by our own tree's ratio (3.239 and 2.229 ns against 5.673 ns in run 010), which gives 3.88 ns at tt and 2.67 ns at ff. The AXI master stays at the mean.
 
 The check fails on the old layout
 ---------------------------------

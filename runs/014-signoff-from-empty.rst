@@ -1,7 +1,7 @@
 Whole sign-off from an empty build folder
 =========================================
 
-``make signoff`` had only been run on a build folder that held earlier results (record 010). We ran it as one command in a fresh clone of commit 19bde83, whose build folder was an empty link under /var/cache. It synthesized and laid out both levels and ECO 1, wrote the hand-off views and the layout picture, ran the three sign-offs with ``--record``, and ran the project's own checks. It ended with exit 0 after 2,734 s (46 minutes).
+``make signoff`` had only been run on a build folder that held earlier results (record 010). We ran it as one command in a fresh clone of commit 19bde83, with an empty build folder. It synthesized and laid out both levels and ECO 1, wrote the hand-off views and the layout picture, ran the three sign-offs with ``--record``, and ran the project's own checks. It ended with exit 0 after 2,734 s (46 minutes).
 
 .. code-block:: text
 
@@ -19,9 +19,12 @@ The release runs compare every recorded figure and allow no open item. The parti
 
 .. code-block:: text
 
+    PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS vsf_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, goals
+
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS vsf_top: 32 passed; not applicable: frozen, rebuilt
+
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS vsf_top_eco1: 33 passed; not applicable: rebuilt
 
@@ -47,6 +50,10 @@ Figures
      - 0.079
      - 0.316
      - 0.333
+   * - clock skew (ns)
+     - 0.206
+     - 0.846
+     - 0.865
    * - static IR drop
      - 0.021%
      - 0.470%
@@ -64,11 +71,11 @@ Figures
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
    * - faults caught
-     - 
+     - 4 of 4
      - 16 of 16
      - 2 of 2
 
-ECO 1 against the frozen top: 71 cells added, 53 removed, 190 resized, 307 moved and 6,595 nets routed again, with ports, pins, pin order, outline and clock tree unchanged. Flat timing of ECO 1: setup +0.004 ns at ss and hold +0.040 ns at ff, with the link and vertex neighbours timed up to the cap, and the latest clock sink at 5.886 ns.
+ECO 1 against the frozen top: 71 cells added, 53 removed, 190 resized, 307 moved and 6,595 nets routed again, with ports, pins, pin order, outline and clock tree unchanged. Flat timing of ECO 1: setup +0.004 ns at ss and hold +0.040 ns at ff, with the link and vertex neighbours timed up to the cap. The clock insertion report of ECO 1 puts the top's own flops at 4.231 to 5.886 ns, the partition pins at 3.311 to 3.312 ns and the partitions' flops at 3.930 to 5.342 ns, with the latest sink at 5.886 ns.
 
 CI
 --

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something, failed ones too; each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty; overflow is the trial global route's, counted as gcell edges short of tracks. Edges over the adjusted capacity that still have free tracks are not counted (25 at the routed top of record 013, GRT-9010). Hold, DRC count and area stand where the run measured them.
+The table has one row per run that decided something, failed ones too, and each record gives the cause, the fix and the figures before and after. WNS and TNS are setup at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.3 ns uncertainty. Overflow is the trial global route's, counted as gcell edges short of tracks. Edges over the adjusted capacity that still have free tracks are not counted (25 at the routed top of record 013, GRT-9010). Hold, DRC count and area stand where the run measured them.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.757 mm2, 77.6%
-     - SIGNOFF FAIL (clock slew at tt, 209 slew misses at ss); record 008 closed them
+     - SIGNOFF FAIL (clock slew at tt, 209 slew misses at ss), which record 008 closed
    * - 007
      - both
      - mutants on the frozen RTL
@@ -125,7 +125,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 596.16 x 685.44 um, 74.3%
-     - SIGNOFF PASS; earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
+     - SIGNOFF PASS, after earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
    * - 008
      - ``vsf_top``
      - GDS, whole sign-off
@@ -135,7 +135,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.724 mm2, 77.7%
-     - SIGNOFF PASS; earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
+     - SIGNOFF PASS, after earlier runs of the record failed drc (nwell.2a) and ir (old feed points)
    * - 009
      - both
      - release sign-off of the record 008 layout
@@ -155,7 +155,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.724 mm2
-     - SIGNOFF FAIL (antenna, slew, hold, port skew); not kept
+     - SIGNOFF FAIL (antenna, slew, hold, port skew), not kept
    * - 010, ECO on routed database
      - ``vsf_top``
      - detailed routing
@@ -165,7 +165,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 5 to 29,091
      - 
-     - opens or shorts; not kept
+     - opens or shorts, not kept
    * - 010, ECO 1
      - ``vsf_top_eco1``
      - GDS, release sign-off
@@ -175,7 +175,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 0
      - 0
      - 6.724 mm2, 77.7%
-     - SIGNOFF PASS; the top handed off
+     - SIGNOFF PASS, the top handed off
    * - 011
      - both
      - own netlist checks
@@ -185,7 +185,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 
      - 
-     - four-state reset led to the reset of ``vertex_bop`` and ``vertex_eop``; all pass since
+     - four-state reset led to the reset of ``vertex_bop`` and ``vertex_eop``, and all pass since
    * - 012
      - both
      - placement figures of the frozen layouts
@@ -195,7 +195,7 @@ One row per run that decided something, failed ones too; each record gives the c
      - 
      - 
      - 63.8% (partition)
-     - record only, no flow run
+     - record only, no flow run, and the build of record 014 placed both again with the same figures
    * - 013, run 1
      - ``vsf_top``
      - detailed routing
@@ -244,5 +244,5 @@ One row per run that decided something, failed ones too; each record gives the c
      - +0.098 / +0.073 / +0.085 at ff
      - 0
      - 0
-     - 6.724 mm2
+     - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
      - SIGNOFF PASS at every level, in 46 minutes from empty, the top of ECO 1 handed off
