@@ -88,6 +88,11 @@ signoff-release: all
 power-sources: $(TOP_RESULTS)/6_final.def
 	python3 flow/power_sources.py $< signoff/vsf_top_common.toml
 
+# The partition's feed points, at the vias where the routed top's met5 straps
+# cross the met4 straps of its first copy
+quadrant-power-sources: $(TOP_RESULTS)/6_final.def $(PARTITION_LEF)
+	python3 flow/quadrant_power_sources.py $< $(PARTITION_LEF) u_quadrant0 signoff/vsf_quadrant.toml
+
 signoff-config: $(foreach level,$(LEVELS),signoff-config-$(level))
 
 signoff-config-%:
@@ -108,7 +113,7 @@ picture: doc/vsf_top_routed.png
 doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
 
-.PHONY: all synth floorplan place route handoff picture power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
+.PHONY: all synth floorplan place route handoff picture power-sources quadrant-power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
 # REFERENCE CASES
 # The model's cases stand committed beside their generator. The check makes them
