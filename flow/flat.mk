@@ -23,7 +23,7 @@ FLAT_LIBERTY_ff := $(FLAT_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 FLAT_COPIES := u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3
 
-.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-fault
+.PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-fault flat-timing-neighbour-fault
 .SECONDARY: $(FLAT_WORK)/top/vsf_top_ss.spef $(FLAT_WORK)/top/vsf_top_ff.spef $(FLAT_WORK)/flat/vsf_top_ss.spef $(FLAT_WORK)/flat/vsf_top_ff.spef
 
 # The top's wires at each corner
@@ -66,3 +66,21 @@ flat-timing-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_fin
 	! grep -q '^PASS' $(FLAT_WORK)/fault/flat_ff.log
 	grep 'FAIL: driver .* has 1 loads and no extracted wires' $(FLAT_WORK)/fault/flat_ff.log
 	test "$$(grep -c '^FAIL' $(FLAT_WORK)/fault/flat_ff.log)" = 2
+
+# A copy of the constraints with the fast corner's neighbour clock cap
+# 0.5 ns later takes 0.5 ns from the hold of every output to the link and
+# vertex neighbours, more than any of them keeps. They must fail hold at ff,
+# and nothing else.
+flat-timing-neighbour-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
+	$(FLAT_WORK)/flat/vsf_top_ff.spef $(FLAT_SRAM_LIBS)
+	mkdir -p $(FLAT_WORK)/neighbour
+	sed 's/fast 2\.67}/fast 3.17}/' constraints/vsf_top_func.sdc > $(FLAT_WORK)/neighbour/vsf_top_func.sdc
+	! cmp -s constraints/vsf_top_func.sdc $(FLAT_WORK)/neighbour/vsf_top_func.sdc
+	-FLAT_CORNER=ff CELL_LIBERTY=$(FLAT_LIBERTY_ff) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/flat/vsf_top_ff.spef \
+	TOP_SDC=$(FLAT_WORK)/neighbour/vsf_top_func.sdc \
+	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/neighbour/flat_ff.log 2>&1
+	! grep -q '^PASS' $(FLAT_WORK)/neighbour/flat_ff.log
+	grep -E '^FAIL: flat hold at ff WNS -[0-9.]+ ns over [0-9]+ endpoints \((vertex_[a-z]+|link[0-2]_ready)(, (vertex_[a-z]+|link[0-2]_ready))*\)$$' \
+		$(FLAT_WORK)/neighbour/flat_ff.log
+	test "$$(grep -c '^FAIL' $(FLAT_WORK)/neighbour/flat_ff.log)" = 1

@@ -87,7 +87,13 @@ foreach {check path_side} {setup max hold min} {
   report_checks -path_delay $path_side -group_path_count 3 -fields {slew cap fanout} -digits 3
   puts [format "Flat %s at %s: WNS %.3f ns, TNS %.3f ns" $check $corner $worst $total]
   if {$worst < 0} {
-    lappend failures [format "flat %s at %s WNS %.3f ns" $check $corner $worst]
+    set ends [find_timing_paths -path_delay $path_side -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+    set names [lsort -unique [lmap path $ends {regsub {\[[0-9]+\]$} [get_full_name [get_property $path endpoint]] ""}]]
+    if {[llength $names] > 8} {
+      set names [concat [lrange $names 0 7] "and [expr {[llength $names] - 8}] more"]
+    }
+    lappend failures [format "flat %s at %s WNS %.3f ns over %d endpoints (%s)" $check $corner $worst [llength $ends] \
+      [join $names ", "]]
   }
 }
 set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -208,10 +214,26 @@ proc port_use {partition pin direction mean period side setup_uncertainty hold_u
   return $worst
 }
 
+# UNTIMED PINS
+# Partition pins that may have no timed path, each with its reason
+set memory_reason "the memories hold 0 in bits 31:24 of every word"
+set merge_reason "the four histograms advance in step, so the merge reads the last-beat flag of quadrant 0 alone"
+set untimed [dict create]
+foreach partition $partitions {
+  foreach bus {seed_data map1_data map2_data} {
+    for {set bit 24} {$bit < 32} {incr bit} {
+      dict set untimed $partition/$bus\[$bit\] $memory_reason
+    }
+  }
+}
+foreach partition {u_quadrant1 u_quadrant2 u_quadrant3} {
+  dict set untimed $partition/hist_last $merge_reason
+}
+
 set results [dict create]
 set buses [dict create]
 set unbudgeted {}
-set unmeasured [dict create]
+set unmeasured {}
 foreach partition $partitions {
   lassign [mean_arrival $partition] mean registers
   if {$mean eq "none"} {
@@ -233,7 +255,7 @@ foreach partition $partitions {
     set use [port_use $partition $pin $direction $mean $period $side $setup_uncertainty $hold_uncertainty]
     set bus [regsub {\[[0-9]+\]$} $port ""]
     if {$use eq ""} {
-      dict incr unmeasured $partition/$bus
+      lappend unmeasured [get_full_name $pin]
       continue
     }
     set key [list $group $partition]
@@ -290,8 +312,22 @@ foreach {group direction patterns budget} $groups {
   }
 }
 # Pins without a timed path
-dict for {bus count} $unmeasured {
-  puts "No timed path through $count pins of $bus"
+set listed [dict create]
+foreach pin $unmeasured {
+  if {![dict exists $untimed $pin]} {
+    puts "No timed path through $pin"
+    lappend failures "no timed path through $pin"
+    continue
+  }
+  dict lappend listed [list [regsub {\[[0-9]+\]$} $pin ""] [dict get $untimed $pin]] $pin
+}
+dict for {key pins} $listed {
+  puts [format "No timed path through %d pins of %s, as listed (%s)" [llength $pins] {*}$key]
+}
+foreach pin [dict keys $untimed] {
+  if {$pin ni $unmeasured} {
+    lappend failures "$pin is listed without a timed path but has one"
+  }
 }
 foreach pin $unbudgeted {
   puts "No budget for $pin"

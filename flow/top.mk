@@ -144,19 +144,45 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # CLOCK INSERTION
 # Insertion delay at ss from the clk pin to every flop and SRAM through both
 # levels, on the routed netlists and their extracted parasitics, with the
-# specification's limits for the report.
+# specification's limit for the report.
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PARTITION_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
 
 # TOP_INSERTION_RESULTS names another routed top, such as an ECO's.
 TOP_INSERTION_RESULTS ?= $(TOP_RESULTS)
 TOP_INSERTION_LOG ?= $(TOP_WORK)/clock_insertion.log
+TOP_INSERTION_FAULT_WORK = $(dir $(TOP_INSERTION_LOG))clock_insertion_fault
+
+TOP_INSERTION_INPUTS = SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	SRAM_LIBS="$(filter %.lib,$(TOP_SRAM_VIEWS))" TOP_SPEF=$(TOP_INSERTION_RESULTS)/6_final.spef \
+	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	PARTITION_PIN_ESTIMATE=2.5
+TOP_INSERTION_RUN = $(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl
 
 top-clock-insertion: $(TOP_INSERTION_RESULTS)/6_final.def
-	set -o pipefail; SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	SRAM_LIBS="$(filter %.lib,$(TOP_SRAM_VIEWS))" \
-	TOP_NETLIST=$(TOP_INSERTION_RESULTS)/6_final.v TOP_SPEF=$(TOP_INSERTION_RESULTS)/6_final.spef \
-	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	INSERTION_LIMIT=6.8 PARTITION_PIN_BUDGET=2.5 \
-	$(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl | tee $(TOP_INSERTION_LOG)
+	set -o pipefail; $(TOP_INSERTION_INPUTS) TOP_NETLIST=$(TOP_INSERTION_RESULTS)/6_final.v INSERTION_LIMIT=6.8 \
+	$(TOP_INSERTION_RUN) | tee $(TOP_INSERTION_LOG)
 	grep -q '^PASS' $(TOP_INSERTION_LOG)
+
+# FAULT
+# A limit below the measured insertion delay must fail on the delay alone,
+# and a top netlist with one flop's clock pin tied low on the top's sink
+# count alone, one sink short.
+.PHONY: top-clock-insertion-fault
+top-clock-insertion-fault: $(TOP_INSERTION_RESULTS)/6_final.def
+	mkdir -p $(TOP_INSERTION_FAULT_WORK)
+	-$(TOP_INSERTION_INPUTS) TOP_NETLIST=$(TOP_INSERTION_RESULTS)/6_final.v INSERTION_LIMIT=5.0 \
+	$(TOP_INSERTION_RUN) > $(TOP_INSERTION_FAULT_WORK)/limit.log 2>&1
+	! grep -q '^PASS' $(TOP_INSERTION_FAULT_WORK)/limit.log
+	grep 'FAIL: insertion delay .* over the limit of 5.0 ns' $(TOP_INSERTION_FAULT_WORK)/limit.log
+	test "$$(grep -c '^FAIL' $(TOP_INSERTION_FAULT_WORK)/limit.log)" = 1
+	python3 $(TOP_PROJECT_ROOT)/tests/faults/clock_pin_fault.py $(TOP_INSERTION_RESULTS)/6_final.v \
+		$(TOP_INSERTION_FAULT_WORK)/6_final.v
+	! cmp -s $(TOP_INSERTION_RESULTS)/6_final.v $(TOP_INSERTION_FAULT_WORK)/6_final.v
+	-$(TOP_INSERTION_INPUTS) TOP_NETLIST=$(TOP_INSERTION_FAULT_WORK)/6_final.v INSERTION_LIMIT=6.8 \
+	$(TOP_INSERTION_RUN) > $(TOP_INSERTION_FAULT_WORK)/sinks.log 2>&1
+	! grep -q '^PASS' $(TOP_INSERTION_FAULT_WORK)/sinks.log
+	grep 'FAIL: top has [0-9]* clock sinks in its netlist' $(TOP_INSERTION_FAULT_WORK)/sinks.log
+	test "$$(( $$(sed -n 's/^FAIL: top has \([0-9]*\) clock sinks in its netlist and \([0-9]*\) measured$$/\1 - \2/p' \
+		$(TOP_INSERTION_FAULT_WORK)/sinks.log) ))" = 1
+	test "$$(grep -c '^FAIL' $(TOP_INSERTION_FAULT_WORK)/sinks.log)" = 1
