@@ -28,7 +28,7 @@ CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.tsv
 $(CHECKS_TOP_PLACED): $(CHECKS_TOP_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
-	$(PNR_EXE) -exit -no_splash -threads $(CHECKS_THREADS) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	$(PNR_BATCH) -threads $(CHECKS_THREADS) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 		|| { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 # RUNS

@@ -37,7 +37,7 @@ EQUIV_NETLIST_vsf_top ?= $(or $(wildcard $(EQUIV_TOP_RESULTS)/6_final.v),$(EQUIV
 
 $(EQUIV_TOP_PLACED): $(EQUIV_TOP_RESULTS)/3_place.odb
 	mkdir -p $(@D)
-	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -exit -no_splash -threads $(EQUIV_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(@D)/vsf_top.log 2>&1 \
+	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_BATCH) -threads $(EQUIV_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(@D)/vsf_top.log 2>&1 \
 		|| { tail -20 $(@D)/vsf_top.log; exit 1; }
 
 # STEPS

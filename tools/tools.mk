@@ -1,6 +1,7 @@
 # TOOLS
 GATESYN := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
+PNR_BATCH = $(PNR_EXE) -exit -no_splash
 POPPY := poppy
 EQCHECK := eqcheck
 
