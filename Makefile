@@ -178,7 +178,7 @@ ci-layout: synth place route
 
 # Each check must fail on a copy with one planted fault, and in that item alone
 FAULTS := build/faults
-ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_EXE) -exit -no_splash tests/faults/odb_fault.tcl
+ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_BATCH) tests/faults/odb_fault.tcl
 
 # The spliced partition brings its own order file, where the check finds it in another work folder.
 # The settings faults read copies of the placed designs, so that no layout is made again with them.
@@ -303,7 +303,7 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 QUADRANT_ROUTE_LOGS := $(QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
 TOP_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/base
 ECO_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT)
-ROUTE_DRC_LIST = ROUTE_DRC_DATABASE=$< ROUTE_DRC_REPORT=$@ $(PNR_EXE) -exit -no_splash -threads 4 flow/route_drc.tcl > $@.log 2>&1 \
+ROUTE_DRC_LIST = ROUTE_DRC_DATABASE=$< ROUTE_DRC_REPORT=$@ $(PNR_BATCH) -threads 4 flow/route_drc.tcl > $@.log 2>&1 \
 	&& test -f $@
 
 $(QUADRANT_ROUTE_LOGS)/5_2_route_drc.rpt: $(QUADRANT_RESULTS)/5_2_route.odb flow/route_drc.tcl

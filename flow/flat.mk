@@ -30,7 +30,7 @@ FLAT_COPIES := u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3
 $(FLAT_WORK)/top/vsf_top_%.spef: $(FLAT_TOP_RESULTS)/6_final.odb flow/flat_extract.tcl
 	mkdir -p $(@D)
 	EXTRACT_DATABASE=$< EXTRACT_RC_RULES=$(FLAT_RC_RULES).$(FLAT_RC_$*).calibre EXTRACT_SPEF=$@ \
-		$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_extract.tcl > $(@D)/extract_$*.log 2>&1
+		$(PNR_BATCH) -threads $(FLAT_THREADS) flow/flat_extract.tcl > $(@D)/extract_$*.log 2>&1
 	test -s $@
 
 # Each copy's parasitics under its path, joined to the top's at its pins
@@ -49,7 +49,7 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_RESULTS)/6_final.v $(FL
 	set -o pipefail; FLAT_CORNER=$* CELL_LIBERTY=$(FLAT_LIBERTY_$*) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/flat/vsf_top_$*.spef \
 	TOP_SDC=constraints/vsf_top_func.sdc \
-	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_$*.log
+	$(PNR_BATCH) -threads $(FLAT_THREADS) flow/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_$*.log
 	grep -q '^PASS' $(FLAT_WORK)/flat_$*.log
 
 # FAULT
@@ -62,7 +62,7 @@ flat-timing-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_fin
 	-FLAT_CORNER=ff CELL_LIBERTY=$(FLAT_LIBERTY_ff) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/fault/vsf_top_ff.spef \
 	TOP_SDC=constraints/vsf_top_func.sdc \
-	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/fault/flat_ff.log 2>&1
+	$(PNR_BATCH) -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/fault/flat_ff.log 2>&1
 	! grep -q '^PASS' $(FLAT_WORK)/fault/flat_ff.log
 	grep 'FAIL: driver .* has 1 loads and no extracted wires' $(FLAT_WORK)/fault/flat_ff.log
 	test "$$(grep -c '^FAIL' $(FLAT_WORK)/fault/flat_ff.log)" = 2
@@ -79,7 +79,7 @@ flat-timing-neighbour-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESU
 	-FLAT_CORNER=ff CELL_LIBERTY=$(FLAT_LIBERTY_ff) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v PARTITION_NETLIST=$(FLAT_PARTITION_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_WORK)/flat/vsf_top_ff.spef \
 	TOP_SDC=$(FLAT_WORK)/neighbour/vsf_top_func.sdc \
-	$(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/neighbour/flat_ff.log 2>&1
+	$(PNR_BATCH) -threads $(FLAT_THREADS) flow/flat_timing.tcl > $(FLAT_WORK)/neighbour/flat_ff.log 2>&1
 	! grep -q '^PASS' $(FLAT_WORK)/neighbour/flat_ff.log
 	grep -E '^FAIL: flat hold at ff WNS -[0-9.]+ ns over [0-9]+ endpoints \((vertex_[a-z]+|link[0-2]_ready)(, (vertex_[a-z]+|link[0-2]_ready))*\)$$' \
 		$(FLAT_WORK)/neighbour/flat_ff.log

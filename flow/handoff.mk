@@ -19,7 +19,7 @@ TOP_VIEWS := $(HANDOFF_TOP_RESULTS)/views
 TOP_SRAM_LIBS := $(filter %.lib,$(TOP_SRAM_VIEWS))
 TOP_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 TOP_VIEW = VIEW_DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_VIEWS) \
-	$(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) flow/views.tcl
+	$(PNR_BATCH) -threads $(TOP_CORES) flow/views.tcl
 
 # The libraries of one corner: cells, memories and the partition
 top_view_liberty = $(TOP_CELL_LIBS)/$(1).lib $(TOP_SRAM_LIBS) $(PARTITION_VIEWS)/vsf_quadrant_$(2).lib
@@ -97,7 +97,7 @@ define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(4)_$(5).sdc: constraints/$(1)_$(4).sdc $(3)/$(1)_$(5).lib flow/handoff_sdc.tcl | $(HANDOFF)/$(1)
 	HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(5))" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(3)/$(1)_$(5).spef \
 	HANDOFF_CORNER=$(5) HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC=$$@ \
-	$(PNR_EXE) -exit -no_splash -threads 2 flow/handoff_sdc.tcl > $$@.log 2>&1
+	$(PNR_BATCH) -threads 2 flow/handoff_sdc.tcl > $$@.log 2>&1
 	test -s $$@
 	! grep -q 'sdc.tcl\|at_mean_arrival' $$@
 endef

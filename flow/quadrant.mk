@@ -102,7 +102,7 @@ QUADRANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 QUADRANT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 QUADRANT_VIEW_INPUTS := $(QUADRANT_RESULTS)/6_final.def $(QUADRANT_STAMPS)_views.sum
 QUADRANT_VIEW = VIEW_DATABASE=$(QUADRANT_RESULTS)/6_final.odb VIEW_SDC=$(QUADRANT_SDC) VIEW_DIR=$(QUADRANT_VIEWS) \
-	$(PNR_EXE) -exit -no_splash flow/views.tcl
+	$(PNR_BATCH) flow/views.tcl
 
 $(QUADRANT_VIEWS)/vsf_quadrant.lef $(QUADRANT_VIEWS)/vsf_quadrant_slow.lib &: $(QUADRANT_VIEW_INPUTS)
 	mkdir -p $(QUADRANT_VIEWS)
@@ -129,7 +129,7 @@ quadrant-abstract: quadrant-views
 QUADRANT_CHECK_LAYOUT ?= $(QUADRANT_RESULTS)/placed.def
 quadrant-check: $(QUADRANT_CHECK_LAYOUT)
 	CHECK_LAYOUT=$< CHECK_CONFIG=$(QUADRANT_CONFIG) CHECK_CHAINS=$(QUADRANT_RESULTS)/scan_chains.tsv \
-		$(PNR_EXE) -exit -no_splash flow/check_quadrant.tcl
+		$(PNR_BATCH) flow/check_quadrant.tcl
 
 # ROUTED CHECK
 # Placement, macros, routing, supply pins and the grid of the routed
@@ -142,7 +142,7 @@ QUADRANT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_
 
 quadrant-check-routed: $(QUADRANT_CHECK_ROUTED)
 	CHECK_LAYOUT=$< CHECK_LEFS="$(QUADRANT_LEFS)" \
-		$(PNR_EXE) -exit -no_splash flow/check_routed.tcl
+		$(PNR_BATCH) flow/check_routed.tcl
 
 quadrant-clean:
 	rm -rf $(QUADRANT_WORK)

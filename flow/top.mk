@@ -103,7 +103,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)
 	$(filter %.lef,$(TOP_SRAM_VIEWS)) $(PARTITION_LEF)
 
 top-check-routed: $(TOP_CHECK_ROUTED)
-	CHECK_LAYOUT=$< CHECK_LEFS="$(TOP_LEFS)" $(PNR_EXE) -exit -no_splash $(TOP_FLOW_DIR)/check_routed.tcl
+	CHECK_LAYOUT=$< CHECK_LEFS="$(TOP_LEFS)" $(PNR_BATCH) $(TOP_FLOW_DIR)/check_routed.tcl
 
 # CLOCK TREE
 # The tree with the centre tap, the SRAM clock pins on the register tree,
@@ -157,7 +157,7 @@ TOP_INSERTION_INPUTS = SLOW_LIBERTY=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v
 	SRAM_LIBS="$(filter %.lib,$(TOP_SRAM_VIEWS))" TOP_SPEF=$(TOP_INSERTION_RESULTS)/6_final.spef \
 	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	PARTITION_PIN_ESTIMATE=2.5
-TOP_INSERTION_RUN = $(PNR_EXE) -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl
+TOP_INSERTION_RUN = $(PNR_BATCH) -threads $(TOP_CORES) $(TOP_FLOW_DIR)/clock_insertion.tcl
 
 top-clock-insertion: $(TOP_INSERTION_RESULTS)/6_final.def
 	set -o pipefail; $(TOP_INSERTION_INPUTS) TOP_NETLIST=$(TOP_INSERTION_RESULTS)/6_final.v INSERTION_LIMIT=6.8 \
