@@ -257,6 +257,13 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_links.def > $(FAULTS)/top_links.log 2>&1
 	grep 'FAIL pin_edges: link0 pins are not all north of link1 pins' $(FAULTS)/top_links.log
 	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_links.log
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_settings.def MAX_ROUTING_LAYER=met4 > $(FAULTS)/top_layers.log 2>&1
+	grep 'FAIL routing_layers: flow routes on met1 to met4' $(FAULTS)/top_layers.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_layers.log
+	python3 tests/faults/def_fault.py $(TOP_PLACED_DEF) $(FAULTS)/top_feed.def trim-straps VDD met5
+	! $(MAKE) top-check TOP_CHECK_LAYOUT=$(CURDIR)/$(FAULTS)/top_feed.def > $(FAULTS)/top_feed.log 2>&1
+	grep 'FAIL power_feed: no met5 strap of VDD runs from the west edge to the east edge' $(FAULTS)/top_feed.log
+	grep 'FAIL floorplan check: 1 items' $(FAULTS)/top_feed.log
 	FAULT=unroute FAULT_TARGET=vertex_valid FAULT_OUTPUT=$(FAULTS)/routed_open.odb $(ROUTED_FAULT)
 	! $(MAKE) top-check-routed TOP_CHECK_ROUTED=$(CURDIR)/$(FAULTS)/routed_open.odb > $(FAULTS)/routed_open.log 2>&1
 	grep 'FAIL signal_routing' $(FAULTS)/routed_open.log

@@ -149,6 +149,22 @@ def add_strap(lines, net, layer):
     lines.insert(routed + 1, f'      NEW {layer} 1600 + SHAPE STRIPE ( {x_low + 5000} {y} ) ( {x_high - 5000} {y} )')
 
 
+# Every stripe of the net on the layer that spans the die ends 5 um short of its east edge
+def trim_straps(lines, net, layer):
+    x_low, y_low, x_high, y_high = die_area(lines)
+    start, end = section(lines, 'SPECIALNETS')
+    head = next(index for index in range(start + 1, end) if re.match(rf'\s*- {re.escape(net)} ', lines[index]))
+    tail = next(index for index in range(head, end) if lines[index].rstrip().endswith(';'))
+    trimmed = 0
+    for index in range(head, tail + 1):
+        pattern = rf'({re.escape(layer)} \d+ \+ SHAPE STRIPE \( {x_low} (-?\d+) \) \( ){x_high}( \2 \))'
+        lines[index], count = re.subn(pattern, rf'\g<1>{x_high - 5000}\g<3>', lines[index])
+        trimmed += count
+    if trimmed == 0:
+        raise SystemExit(f'no {layer} stripe of {net} spans the die')
+    print(f'{trimmed} {layer} stripes of {net} trimmed')
+
+
 # The first register clock pin found leaves its net for the named one
 def move_clock(lines, target):
     start, end = section(lines, 'NETS')
@@ -308,6 +324,7 @@ FAULTS = {
     'copy-cells': copy_cells,
     'split-east': split_east,
     'add-strap': add_strap,
+    'trim-straps': trim_straps,
     'move-clock': move_clock,
     'splice-chains': splice_chains,
     'swap-pins': swap_pins,
