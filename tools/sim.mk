@@ -36,7 +36,7 @@ define sim_summary
 	[ $$failed = 0 ]
 endef
 
-.PHONY: sim sim-runs sim-verilator sim-verilator-runs sim-cases
+.PHONY: sim sim-runs sim-eco sim-eco-runs sim-verilator sim-verilator-runs sim-cases
 
 sim-cases:
 	python3 tests/cases/make_cases.py
@@ -46,20 +46,47 @@ $(SIM_DIR)/files.f: designs/vsf_top.json tools/sim.mk
 	printf '%s\n' $(SIM_SOURCES) > $@
 
 # POPPY
-$(SIM_DIR)/poppy/%.log: $(SIM_DIR)/files.f $(SIM_SOURCES) $(SIM_CASES)
+# $(call poppy_run,FILE LIST,RUN) for the log $@
+define poppy_run
 	@mkdir -p $(@D)
 	@start=$$(date +%s.%N); \
-	poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps --threads 1 \
-	  $(call sim_plusargs,$*) > $@.part 2>&1; \
-	echo $$? > $(SIM_DIR)/poppy/$*.rc; \
-	echo "$$(date +%s.%N) - $$start" | bc > $(SIM_DIR)/poppy/$*.seconds; \
+	poppy sim -f $(1) --top $(SIM_TOP) --seed 1 --timescale 1ns/1ps --threads 1 \
+	  $(call sim_plusargs,$(2)) > $@.part 2>&1; \
+	echo $$? > $(@D)/$(2).rc; \
+	echo "$$(date +%s.%N) - $$start" | bc > $(@D)/$(2).seconds; \
 	mv $@.part $@
+endef
+
+$(SIM_DIR)/poppy/%.log: $(SIM_DIR)/files.f $(SIM_SOURCES) $(SIM_CASES)
+	$(call poppy_run,$(SIM_DIR)/files.f,$*)
 
 sim-runs: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/poppy/$(run).log)
 
 sim:
 	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) sim-runs
 	$(call sim_summary,$(SIM_DIR)/poppy)
+
+# ECO 1
+# The same runs on the patched RTL and bench in build/eco. The main make file's eco-sources
+# target makes them, and this file has no rule for them, so a missing copy stops the target.
+SIM_ECO_DIR := $(SIM_DIR)/eco
+SIM_ECO_DESIGN := designs/vsf_top_eco1.json
+SIM_ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_ECO_DESIGN)"))["files"]))')
+SIM_ECO_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_ECO_DESIGN)"))["bench"]["files"]))')
+SIM_ECO_SOURCES := $(SIM_ECO_RTL) $(SIM_MODELS) $(SIM_ECO_BENCH)
+
+$(SIM_ECO_DIR)/files.f: $(SIM_ECO_DESIGN) tools/sim.mk build/eco/sources.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_ECO_SOURCES) > $@
+
+$(SIM_ECO_DIR)/poppy/%.log: $(SIM_ECO_DIR)/files.f $(SIM_ECO_SOURCES) $(SIM_CASES)
+	$(call poppy_run,$(SIM_ECO_DIR)/files.f,$*)
+
+sim-eco-runs: $(foreach run,$(SIM_RUNS),$(SIM_ECO_DIR)/poppy/$(run).log)
+
+sim-eco:
+	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) sim-eco-runs
+	$(call sim_summary,$(SIM_ECO_DIR)/poppy)
 
 # VERILATOR
 # Built with --binary --timing, warnings not fatal, and each run started from the
