@@ -1,7 +1,7 @@
 ECO 1: testbench cases for a COMMIT at the start of a core reset, and the monitor of the COMMIT rule
 
 diff --git a/tb/vsf_tb.sv b/tb/vsf_tb.sv
-index 0be2d1e..94f3768 100644
+index a5db766..6a33c26 100644
 --- a/tb/vsf_tb.sv
 +++ b/tb/vsf_tb.sv
 @@ -27,6 +27,10 @@ module vsf_tb;
@@ -82,7 +82,7 @@ index 0be2d1e..94f3768 100644
          if (last_bvalid && !last_bready && bvalid !== 1'b1)
            report_error("bvalid fell before bready");
          if (last_rvalid && !last_rready && (rvalid !== 1'b1 || {rresp, rdata} !== last_read))
-@@ -629,10 +652,19 @@ module vsf_tb;
+@@ -629,6 +652,14 @@ module vsf_tb;
        last_rready <= rready;
        last_read <= {rresp, rdata};
      end
@@ -97,20 +97,7 @@ index 0be2d1e..94f3768 100644
    end
  
    // AXI MASTER
-   int unsigned write_cycle;
-+  int unsigned read_cycle;
- 
-   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
-                            input int response_wait = -2, input bit aligned = 0);
-@@ -699,6 +731,7 @@ module vsf_tb;
-       if (waited > AXI_WAIT_CYCLES)
-         fatal($sformatf("AXI read of %02h not accepted", address));
-     end while (arready_s !== 1'b1);
-+    read_cycle = cycle;
-     arvalid = 1'b0;
- 
-     if (wait_cycles < 0)
-@@ -741,8 +774,8 @@ module vsf_tb;
+@@ -743,8 +774,8 @@ module vsf_tb;
    endtask
  
    // COMMIT alone, for a shadow set written beforehand
@@ -121,7 +108,7 @@ index 0be2d1e..94f3768 100644
      commit_cycle[id] = write_cycle;
      commit_seen[id] = 1;
      committed_config = id;
-@@ -753,6 +786,60 @@ module vsf_tb;
+@@ -755,6 +786,60 @@ module vsf_tb;
      commit_only(id);
    endtask
  
@@ -182,7 +169,7 @@ index 0be2d1e..94f3768 100644
    // STATUS
    task automatic check_counters(input int checkpoint);
      logic [31:0] value;
-@@ -823,6 +910,7 @@ module vsf_tb;
+@@ -825,6 +910,7 @@ module vsf_tb;
        commit_seen[id] = 0;
      rst_n = 1'b0;
      axi_rst_n = 1'b0;
@@ -190,13 +177,7 @@ index 0be2d1e..94f3768 100644
      repeat (6) @(posedge axi_drive);
      rst_n = 1'b1;
      axi_rst_n = 1'b1;
-@@ -908,12 +996,27 @@ module vsf_tb;
- 
-   task automatic run_core_reset();
-     logic [31:0] value;
-+    logic [31:0] expected;
-     bit commit_done;
-     int expected_groups;
+@@ -917,7 +1003,21 @@ module vsf_tb;
  
      ready_mode = READY_RANDOM;
      start_run();
@@ -219,7 +200,7 @@ index 0be2d1e..94f3768 100644
      cut_group = 1;
      cut_words = 2;
      start_links();
-@@ -924,27 +1027,60 @@ module vsf_tb;
+@@ -928,27 +1028,60 @@ module vsf_tb;
      while (!hold_ready)
        @(posedge drive);
      check_counters(0);
@@ -290,7 +271,7 @@ index 0be2d1e..94f3768 100644
      commit_done = 0;
      fork
        begin
-@@ -956,37 +1092,42 @@ module vsf_tb;
+@@ -960,11 +1093,9 @@ module vsf_tb;
      if (commit_done)
        report_error("COMMIT accepted during the core reset");
  
@@ -303,12 +284,8 @@ index 0be2d1e..94f3768 100644
      axi_read(ADDRESS_STATUS, value, -1, 1);
      wait (commit_done);
      if (commit_cycle[2] <= core_reset_end)
-       report_error("COMMIT accepted before the core reset ended");
-+
-+    // a read accepted with the COMMIT returns STATUS from before it
-+    expected = commit_cycle[2] < read_cycle ? 32'h2 : 32'h0;
-+    if (value !== expected)
-+      report_error($sformatf("STATUS in the first cycle after the core reset reads %08h, expected %08h", value, expected));
+@@ -976,20 +1107,17 @@ module vsf_tb;
+       report_error($sformatf("STATUS in the first cycle after the core reset reads %08h, expected %08h", value, expected));
      wait_clocks(4);
      expect_read(ADDRESS_STATUS, 32'h2, "STATUS after the core reset, with the commit pending");
 -
@@ -319,8 +296,8 @@ index 0be2d1e..94f3768 100644
 -    check_counters(1);
      release_links(3);
  
--    // a reset of two cycles while the engines work on an event, and a link word in the
--    // first cycle after it
+-    // a reset of two cycles while the engines work on an event, and a link word and a STATUS
+-    // read in the first cycle after it
 +    // set 1 committed a few cycles before a reset of two cycles while the engines work on an
 +    // event, so the core has taken it and the reset clears it, and a link word and a STATUS
 +    // read in the first cycle after the reset
@@ -330,21 +307,28 @@ index 0be2d1e..94f3768 100644
      if (word_count != 0 || next_group != expected_groups)
        report_error("a vertex packet came out of the event in flight");
 +    commit_only(1);
+ 
+     // The read is offered at an AXI edge and accepted two AXI edges later, which is the first
+     // edge that samples rst_n high. The logic is still in reset at that edge, so core_reset reads 1.
+@@ -1003,6 +1131,7 @@ module vsf_tb;
+     join_none
+     @(posedge drive);
      rst_n = 1'b0;
 +    core_reset_start = cycle + 1;
      wait_clocks(2);
      rst_n = 1'b1;
      core_reset_end = cycle;
-     vertex_after_reset(expected_groups);
-     release_links(4);
+@@ -1014,6 +1143,9 @@ module vsf_tb;
+                       read_cycle, core_reset_end + 1));
+     if (value !== 32'h1)
+       report_error($sformatf("STATUS at the first edge that samples rst_n high reads %08h, expected 1", value));
 +    axi_read(ADDRESS_STATUS, value, -1, 1);
 +    if (value !== 32'h0)
-+      report_error($sformatf("STATUS in the first cycle after the core reset reads %08h, expected 0 with the commit cleared",
-+                      value));
++      report_error($sformatf("STATUS after the core reset reads %08h, expected 0 with the commit cleared", value));
      end_run(2);
    endtask
  
-@@ -1356,6 +1497,7 @@ module vsf_tb;
+@@ -1383,6 +1515,7 @@ module vsf_tb;
      rready = 1'b0;
      rst_n = 1'b0;
      axi_rst_n = 1'b0;

@@ -87,3 +87,23 @@ fails = "bench:run/test=axi_reset"
 [[fault]]
 patch = "tests/faults/r6_commit_in_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+# STATUS.core_reset from the rst_n port, read at the first edge that samples it high
+[[fault]]
+patch = "tests/faults/status_core_reset_from_port.patch"
+fails = "bench:run/test=core_reset"
+
+# Vertex word reloaded while vertex_ready is low
+[[fault]]
+patch = "tests/faults/vertex_word_reloaded_in_stall.patch"
+fails = "bench:run/test=random,seed=1"
+
+# Written value returned to a read of the same register in the same cycle
+[[fault]]
+patch = "tests/faults/read_beside_write_forwarded.patch"
+fails = "bench:run/test=axi"
+
+# Seed list and bins take one word past their capacity
+[[fault]]
+patch = "tests/faults/drop_limit_one_late.patch"
+fails = "bench:run/test=overflow"

@@ -633,6 +633,7 @@ module vsf_tb;
 
   // AXI MASTER
   int unsigned write_cycle;
+  int unsigned read_cycle;
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                            input int response_wait = -2, input bit aligned = 0);
@@ -699,6 +700,7 @@ module vsf_tb;
       if (waited > AXI_WAIT_CYCLES)
         fatal($sformatf("AXI read of %02h not accepted", address));
     end while (arready_s !== 1'b1);
+    read_cycle = cycle;
     arvalid = 1'b0;
 
     if (wait_cycles < 0)
@@ -908,7 +910,9 @@ module vsf_tb;
 
   task automatic run_core_reset();
     logic [31:0] value;
+    logic [31:0] expected;
     bit commit_done;
+    bit read_done;
     int expected_groups;
 
     ready_mode = READY_RANDOM;
@@ -965,6 +969,11 @@ module vsf_tb;
     wait (commit_done);
     if (commit_cycle[2] <= core_reset_end)
       report_error("COMMIT accepted before the core reset ended");
+
+    // a read accepted with the COMMIT returns STATUS from before it
+    expected = {30'd0, commit_cycle[2] < read_cycle, read_cycle <= core_reset_end + 1};
+    if (value !== expected)
+      report_error($sformatf("STATUS in the first cycle after the core reset reads %08h, expected %08h", value, expected));
     wait_clocks(4);
     expect_read(ADDRESS_STATUS, 32'h2, "STATUS after the core reset, with the commit pending");
 
@@ -975,18 +984,36 @@ module vsf_tb;
     check_counters(1);
     release_links(3);
 
-    // a reset of two cycles while the engines work on an event, and a link word in the
-    // first cycle after it
+    // a reset of two cycles while the engines work on an event, and a link word and a STATUS
+    // read in the first cycle after it
     wait_sync(4);
     wait_clocks(300);
     if (word_count != 0 || next_group != expected_groups)
       report_error("a vertex packet came out of the event in flight");
+
+    // The read is offered at an AXI edge and accepted two AXI edges later, which is the first
+    // edge that samples rst_n high. The logic is still in reset at that edge, so core_reset reads 1.
+    @(posedge axi_drive);
+    read_done = 0;
+    fork
+      begin
+        axi_read(ADDRESS_STATUS, value, -1, 1);
+        read_done = 1;
+      end
+    join_none
+    @(posedge drive);
     rst_n = 1'b0;
     wait_clocks(2);
     rst_n = 1'b1;
     core_reset_end = cycle;
     vertex_after_reset(expected_groups);
     release_links(4);
+    wait (read_done);
+    if (read_cycle != core_reset_end + 1)
+      report_error($sformatf("STATUS read accepted at cycle %0d, expected at %0d, the first edge that samples rst_n high",
+                      read_cycle, core_reset_end + 1));
+    if (value !== 32'h1)
+      report_error($sformatf("STATUS at the first edge that samples rst_n high reads %08h, expected 1", value));
     end_run(2);
   endtask
 
