@@ -209,6 +209,42 @@ $status_pin disconnect
 $status_pin connect $status_net
 puts "ECO: [[$status_pin getInst] getName]/[[$status_pin getMTerm] getName] reads [$status_net getName]"
 
+# LINK READY IN RESET
+# The gate goes at the output of the cell that drives each port through its
+# buffers, so that the receiver's own push reads the gated ready as well.
+# The reset reaches the gates from its register through a buffer of its
+# own, because the tree that brings it to the receivers arrives about 2 ns
+# later at the slow corner, and the port's hold cells follow the gate.
+set west [register {reset_west_n$_DFF_P_}]
+set west_gate [new_gate eco_link_reset sky130_fd_sc_hd__buf_8]
+set west_net [new_net link_reset_n]
+[pin $west_gate A] connect [[pin $west Q] getNet]
+[pin $west_gate X] connect $west_net
+
+set link_anchors [dict create $west_gate [$west getLocation]]
+foreach link {0 1 2} {
+  lassign [source_of [[$block findBTerm link${link}_ready] getNet]] driver_gate parity
+  if {$driver_gate eq "NULL" || $parity != 0} {
+    utl::error FLW 807 "ECO: link${link}_ready has no gate behind its buffers"
+  }
+  set driver_out NULL
+  foreach iterm [$driver_gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_out $iterm
+    }
+  }
+  set driver_net [$driver_out getNet]
+  set link_gate [new_gate eco_link${link}_ready sky130_fd_sc_hd__and2_1]
+  set ungated_net [new_net u_receiver${link}.link_ready_ungated]
+  $driver_out disconnect
+  $driver_out connect $ungated_net
+  [pin $link_gate A] connect $ungated_net
+  [pin $link_gate B] connect $west_net
+  [pin $link_gate X] connect $driver_net
+  dict set link_anchors $link_gate [$driver_gate getLocation]
+  puts "ECO: [$link_gate getName] after [$driver_gate getName] ([master_of $driver_gate]), reset from [$west_net getName]"
+}
+
 # NAMES
 # Names of the new RTL
 $request rename {u_registers.commit_request$_SDFF_PP0_}
@@ -221,12 +257,12 @@ global_connect
 
 # PLACEMENT
 # New gates beside their cells
-set new_gates [list $hold_gate $request_gate $ready_gate $status_gate]
-set anchors [dict create \
+set anchors [dict merge [dict create \
   $hold_gate [$request getLocation] \
   $request_gate [$request getLocation] \
   $ready_gate [$ready getLocation] \
-  $status_gate [[$status_pin getInst] getLocation]]
+  $status_gate [[$status_pin getInst] getLocation]] $link_anchors]
+set new_gates [dict keys $anchors]
 dict for {gate place} $anchors {
   $gate setLocation {*}$place
   $gate setPlacementStatus PLACED
