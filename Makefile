@@ -38,7 +38,10 @@ floorplan: quadrant-floorplan top-floorplan
 
 place: quadrant-place top-place
 
-bench: sim
+bench: sim sim-eco
+
+# ECO 1's patched sources come first
+sim-eco: eco-sources
 
 # The project's own checks
 check: quadrant-check top-check
@@ -71,6 +74,7 @@ SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/sign
 	"signoff run signoff/vsf_top_eco1.toml --record --out build/signoff/vsf_top_eco1" \
 	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
 	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" \
+	"$(MAKE) sim" "$(MAKE) sim-eco" \
 	"$(MAKE) route-drc" "python3 flow/route_gate.py"
 
 signoff: all
@@ -156,6 +160,8 @@ ci-function: eco-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	$(MAKE) formal
 	$(MAKE) assertion-faults
+	$(MAKE) sim
+	$(MAKE) sim-eco
 	$(MAKE) cases-check
 	$(MAKE) cases-check-fault
 
