@@ -125,8 +125,6 @@ proc new_gate {name master_name} {
   return $inst
 }
 
-source $::env(PROJECT_ROOT)/flow/quadrant_padding.tcl
-
 # ROUTING STATE
 # Incremental global routing
 source $::env(PLATFORM_DIR)/setRC.tcl

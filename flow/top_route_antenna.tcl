@@ -1,5 +1,3 @@
-source $::env(PROJECT_ROOT)/flow/quadrant_padding.tcl
-
 proc pin_path {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

@@ -46,7 +46,6 @@ export SCAN_OUTPUT_BUFFER = sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.68
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # CLOCK TREE
 # The constraints are read again after the tree, where the repair runs,

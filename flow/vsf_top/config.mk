@@ -69,7 +69,6 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_place.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/quadrant_padding.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts_tap.tcl
