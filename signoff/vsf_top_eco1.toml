@@ -38,7 +38,7 @@ fails = "bench:run/test=core_reset"
 patch = "tests/faults/eco1_status_core_reset_from_port.patch"
 fails = "bench:run/test=core_reset"
 
-# Link ready at the edge where the receivers' reset takes effect
+# R7, link ready at the edge where the receivers' reset takes effect
 [[fault]]
 patch = "tests/faults/eco1_link_ready_in_reset.patch"
 fails = "bench:run/test=core_reset"
