@@ -97,7 +97,9 @@ A neighbour clocked more than these offsets outside its window misses hold at ou
 Resets
 ------
 
-Both resets are synchronous and active low. The core reset acts one edge late, since it is registered once in each region of the die. ``link*_ready`` and ``vertex_valid`` are low from the second edge that samples ``rst_n`` low.
+Both resets are synchronous and active low. The core reset acts one edge late, since it is registered once in each region of the die. ``vertex_valid`` is low from the second edge that samples ``rst_n`` low. In ECO 1 each ``link*_ready`` is gated by the receivers' registered reset and is low from just after the first such edge, so the link receivers never take a word at an edge where their logic is in reset. A word taken at the first edge is lost with the event, like every word of an event that a core reset cuts. The frozen top's ``link*_ready`` fell only after the second edge, so a word could be taken at that edge and then dropped by the reset.
+
+The AXI reset is not registered, and a transfer whose handshake falls on the first edge that samples ``axi_rst_n`` low is dropped without a response. The AXI master must therefore be reset together with the slave (interface note, AXI4-Lite slave).
 
 A core reset clears the working configuration and any commit that the core has already taken, which is every commit accepted before the edge that first samples ``rst_n`` low. Software therefore commits again after a core reset. A ``COMMIT`` written during the reset is applied after it. One accepted at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low waits, and is taken at the first ``clk`` edge at which the core logic is out of reset. One offered later in the reset is held until the core logic has left reset, and is then accepted. This is the behaviour of ECO 1, whose top is the one handed off (interface note, Configuration and commit).
 

@@ -35,7 +35,7 @@ The two clocks are synchronous, so signals pass between them without synchronize
 - A core reset (``rst_n`` low) clears the link receivers, the ingest, the map controllers, the partitions, the merge, the status counters and the working configuration. While it is asserted every ``link*_ready`` and ``vertex_valid`` is low. A vertex packet in flight is cut short, and the next word with ``vertex_bop`` always opens a new packet. The contents of the memories are not cleared, but every fill count is.
 - An AXI reset (``axi_rst_n`` low) returns the shadow registers to their defaults and idles the AXI handshakes. Event processing goes on with the working configuration, and a commit already written (see `Configuration and commit`_) is still applied.
 
-The core reset reaches the logic through one register stage in each region of the die, so the logic is reset one edge late, at every ``clk`` edge from the second at which ``rst_n`` is sampled low up to the first at which it is sampled high again. ``link*_ready`` and ``vertex_valid`` are low after that second edge, and rise no earlier than after the second edge at which ``rst_n`` is sampled high. ``STATUS.core_reset``, the counters and the commit rule below follow the reset as the logic sees it. A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle. An input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
+The core reset reaches the logic through one register stage in each region of the die, so the logic is reset one edge late, at every ``clk`` edge from the second at which ``rst_n`` is sampled low up to the first at which it is sampled high again. Each ``link*_ready`` is also gated by the link receivers' registered reset, so it is low from just after the first edge that samples ``rst_n`` low, and no link takes a word at an edge where the core logic is in reset. A word taken at that first edge is taken while the receivers are still out of reset, and the reset then clears it with the rest of the event. ``vertex_valid`` is low after the second edge. Both rise no earlier than after the second edge at which ``rst_n`` is sampled high. The link gating is the behaviour of ECO 1. In the frozen top ``link*_ready`` fell only after the second edge, so a word handshaken there was taken and then dropped by the receivers' reset. ``STATUS.core_reset``, the counters and the commit rule below follow the reset as the logic sees it. A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle. An input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
 
 Links
 -----
@@ -92,7 +92,7 @@ A word is transferred in a cycle where valid and ready are both high. The framin
      - [31:24]
      - ``charge``, unsigned
 
-``ready`` is low while ``rst_n`` is low and while ``scan_en`` is high. Otherwise a link's receiver holds ``ready`` low only when its two-word buffer is full, which happens while the ingest waits to open an event (see `Event flow`_).
+``ready`` is low through a core reset, as given in `Clocks and resets`_, and while ``scan_en`` is high. Otherwise a link's receiver holds ``ready`` low only when its two-word buffer is full, which happens while the ingest waits to open an event (see `Event flow`_).
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
 - A read is accepted when ``arvalid`` is high and no read data is waiting. ``rvalid`` follows in the next cycle with the data and stays high until ``rready``.
 - Responses are always OKAY. Unmapped addresses read 0, and writes to them or to read-only registers are ignored. ``wstrb`` selects the bytes written. ``awprot`` and ``arprot`` are ignored.
 - A read and a write accepted in the same cycle are independent. If they address the same register, the read returns the value from before the write.
-- Every ready and valid output is low from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until ``axi_rst_n`` is high again, and while ``scan_en`` is high. A transfer whose handshake falls on that first edge is dropped without a response, so the master must be reset with the slave.
+- Every ready and valid output is low from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until ``axi_rst_n`` is high again, and while ``scan_en`` is high. A transfer whose handshake falls on that first edge is dropped without a response, so the master must be reset with the slave. The slave's reset is not registered, so it takes effect at that edge, while the ready outputs are registers that were set before it. They are not gated by ``axi_rst_n``, because that would make a path from the ``axi_rst_n`` port to the ready outputs, and the budgets leave no time for it (``axi_rst_n`` arrives 9.6 ns after the clock, and the outputs must leave 10.6 ns of the 19.23 ns period to the master).
 - The address bits [1:0] are ignored.
 
 .. list-table:: Registers
@@ -402,8 +402,8 @@ Outcomes where requests meet
      - the commit is dropped
    * - core reset in mid-event
      - the event is lost. Receivers drop words up to each link's next ``bop``, and the first packet accepted after the reset opens a new event.
-   * - a link word handshaken at the first edge at which the core logic is in reset
-     - the word belongs to the lost event
+   * - a link word offered at the first two edges that sample ``rst_n`` low
+     - at the first edge the receivers are still out of reset, so the word is taken and belongs to the lost event. At the second edge, the first at which the core logic is in reset, ``link*_ready`` is low and no word is taken (ECO 1). The frozen top took the word there and its reset dropped it.
    * - AXI reset in mid-event
      - event processing goes on unchanged
    * - headers with different event numbers

@@ -111,7 +111,7 @@ The RTL is frozen at commit b4b2156. The partition is sized from its scan-mapped
 ECO 1
 ~~~~~
 
-The AXI slave's ready outputs are registers set one AXI cycle ahead of the handshake, so the frozen RTL still accepted a ``COMMIT`` at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, and the core logic, already in reset, lost it. In ECO 1 the commit strobe becomes a request that waits in the AXI domain until the core takes it, every later write is held meanwhile, and ``STATUS.commit_pending`` shows the waiting request (eco/1_commit_hand_over.patch, with the testbench cases in eco/2_commit_hand_over_bench.patch). Four gates carry it: an AND and an OR ahead of the request register, an AND at the D pin of the write-ready register, and an OR on the STATUS read. The script flow/eco_commit.tcl finds their places by query on the frozen top's database after global routing, since on the routed database the router could not reconnect the changed nets in the crowded north channel. The variant ``eco1`` of the top's flow then routes the whole top again with its own detailed routing stage. Partitions, memories, pins, outline and clock tree are unchanged, and sign-off holds them with its frozen check (signoff/vsf_top_eco1.toml). The routed top of ECO 1 is the one handed off (run 010).
+The AXI slave's ready outputs are registers set one AXI cycle ahead of the handshake, so the frozen RTL still accepted a ``COMMIT`` at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, and the core logic, already in reset, lost it. In ECO 1 the commit strobe becomes a request that waits in the AXI domain until the core takes it, every later write is held meanwhile, and ``STATUS.commit_pending`` shows the waiting request (eco/1_commit_hand_over.patch, with the testbench cases in eco/2_commit_hand_over_bench.patch). Four gates carry it: an AND and an OR ahead of the request register, an AND at the D pin of the write-ready register, and an OR on the STATUS read. The script flow/eco_commit.tcl finds their places by query on the frozen top's database after global routing, since on the routed database the router could not reconnect the changed nets in the crowded north channel. The variant ``eco1`` of the top's flow then routes the whole top again with its own detailed routing stage. ECO 1 also gates each ``link*_ready`` with the receivers' registered reset (eco/3_link_ready_in_reset.patch, with the bench monitor in eco/4_link_ready_in_reset_bench.patch), because the ready register could still be set at the edge where the receivers' reset clears their buffers (review case R7). The same script puts an and2 after each ready driver and a buffer beside the west reset register to drive the three, so the ECO adds eight cells in all. Partitions, memories, pins, outline and clock tree are unchanged, and sign-off holds them with its frozen check (signoff/vsf_top_eco1.toml). The routed top of ECO 1 is the one handed off (run 010).
 
 Channels
 ~~~~~~~~
@@ -144,7 +144,7 @@ The split follows from where the current flows. We estimate both drops at 1.80 V
 - At the top, each net has 87 met5 straps of 1.6 by 2,759 um, which at 0.0285 ohm/sq is 49 ohm each, and each strap carries about 1.5 mA. Fed at both ends, a strap drops I R / 8 = 9 mV (0.5%) with its current spread along it, and I R / 4 = 18 mV (1.0%) with all of it drawn in the middle, where the cluster sits.
 - In a partition, a met1 rail between two met4 straps 55.2 um apart has 14 ohm (0.48 um wide at 0.125 ohm/sq) and carries about 5 uA, and a met5 strap crosses each met4 strap every 27.2 um. The drop inside a partition is therefore well under 1 mV, or 0.06% of the rail.
 
-The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. Sign-off measured 0.470% at the top (run 010) and 0.021% in a partition (run 008).
+The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. The partition's drop is taken from its real feed points, the 250 VPWR and 275 VGND vias where the top's met5 straps cross its met4 straps, which ``make quadrant-power-sources`` reads from the routed top. On the layout of run 014 sign-off measured 0.470% at the top and 0.021% in a partition.
 
 Scan
 ----
