@@ -3,7 +3,7 @@ SIM_DIR := build/sim
 SIM_JOBS := 2
 SIM_TOP := vsf_tb
 SIM_PERIOD_NS := 9.615
-SIM_RUNS := workload random_1 random_2 framing overflow core_reset axi_reset axi config halves scan
+SIM_RUNS := workload random_1 random_2 random_3 framing overflow core_reset axi_reset axi config halves scan
 
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vsf_top.json"))["files"]))')
 SIM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
