@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=framing",
       "+test=overflow",
       "+test=core_reset",

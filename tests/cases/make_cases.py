@@ -632,6 +632,31 @@ def random_run(index):
     return case
 
 
+def random_long():
+    # radii 1, 1.625 and 2.5: extrapolation 1.4, back 1.6
+    config = Config(beam_z=0x7A4, ratio1=0x1A0, ratio2=0x280, extrap=0x166, back=0x19A,
+                    tol_z=34, tol_phi=20, min_charge=52)
+    case = Case("random3", [DEFAULT_CONFIG, config], seed=203)
+    rng = case.rng
+    geometry = Geometry(config)
+    gaps = gaps_of(rng, 0.5, 12)
+    start = case.mark()
+
+    # event numbers cross 65535 to 0 once, a few events in
+    events = 28
+    number = 65536 - rng.randint(4, events - 4)
+    for _ in range(events):
+        tracks = (rng.randint(0, 8), rng.randint(8, 36))
+        noise = (rng.randint(0, 6), rng.randint(6, 28))
+        quadrants = sorted(rng.sample(range(4), rng.choice((1, 2, 3, 4, 4, 4))))
+        layers = random_event(rng, geometry, config.beam_z, tracks, noise, quadrants,
+                              pileup=rng.random() < 0.7, charges=(0, 255), spread=rng.choice((40, 120, 360)))
+        case.event(number, layers, gaps, header_high=lambda: rng.randint(0, 0xFFFF))
+        number = (number + 1) & 0xFFFF
+    case.checkpoint(case.expect(start, case.mark(), every(1)))
+    return case
+
+
 def framing():
     case = Case("framing", [DEFAULT_CONFIG], seed=301)
     rng = case.rng
@@ -1029,7 +1054,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for old in CASES.glob("*.hex"):
         old.unlink()
-    cases = [workload(), random_run(1), random_run(2), framing(), overflow(), core_reset(),
+    cases = [workload(), random_run(1), random_run(2), random_long(), framing(), overflow(), core_reset(),
              axi_reset(), axi(), config_run(), halves(), scan()]
     for case in cases:
         case.write()
