@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious, and a later review of the reset rules against the requirements found R7. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names. A testbench run marked as passing passes as sign-off runs it, and also in the simulator, where ``make ci`` and ``make signoff`` run all 11 runs on the frozen sources (``make sim``) and on ECO 1's patched sources (``make sim-eco``). There a run passes only when it exits 0 and its last line is ``BENCH PASS``.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious, and a later review of the reset rules against the requirements found R7. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names. A testbench run marked as passing passes as sign-off runs it, and also in the simulator, where ``make ci`` and ``make signoff`` run all 12 runs on the frozen sources (``make sim``) and on ECO 1's patched sources (``make sim-eco``). There a run passes only when it exits 0 and its last line is ``BENCH PASS``.
 
-Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. The M2 fault is caught only by an assertion, the half check in the map controller (rtl/map_controller.sv), which requires that a write never goes to the half being read. Every run that fails on the fault stops on that assertion, the named ``test=halves`` and both random runs included, so no run shows the fault in its comparison with the model.
+Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. The M2 fault is caught only by an assertion, the half check in the map controller (rtl/map_controller.sv), which requires that a write never goes to the half being read. Every run that fails on the fault stops on that assertion, the named ``test=halves`` and the first two random runs included, so no run shows the fault in its comparison with the model.
 
 Serious findings
 ----------------
@@ -177,6 +177,6 @@ Later cases
      - A link offers a word at the second edge that samples ``rst_n`` low, the first at which the receivers are in reset. Their ready output comes from a register that the first edge has not yet cleared, so the word is taken at the second edge and then dropped by the reset. The port has accepted a transfer while the logic behind it is in reset.
      - Each ``link*_ready`` is gated by the receivers' registered reset, so it is low from just after the first edge that samples ``rst_n`` low. A word taken at the first edge is taken while the receivers are out of reset and is lost with the event (ECO 1).
      - Testbench run ``test=core_reset`` with the bench patch of ECO 1. A port monitor fails on any ``link*_ready`` high at an edge where the core logic is in reset, and every link that waits at a sync point offers a word at the first such edge of each reset. The fault R7 of ECO 1's sign-off puts the frozen ready back and fails that run.
-     - passes on ECO 1 in the simulator
+     - passes on ECO 1 (run 015)
 
 The same review found that the AXI4-Lite slave drops a transfer whose handshake falls on the first ``axi_clk`` edge that samples ``axi_rst_n`` low, since its reset is not registered and takes effect at that edge. We left it as specified, with the master reset together with the slave. Gating the slave's ready outputs by ``axi_rst_n`` would make a path from that port to the ready outputs, and their budgets leave no time for it. ``axi_rst_n`` arrives 9.6 ns after the clock and the outputs leave 10.6 ns of the 19.23 ns period to the master, so the two budgets alone take 20.2 ns.

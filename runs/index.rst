@@ -246,3 +246,33 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
      - SIGNOFF PASS at every level, in 46 minutes from empty, the top of ECO 1 handed off
+   * - 015, run 1
+     - ``vsf_top``, ``vsf_top_eco1``
+     - GDS, timing and electrical sign-off
+     - +0.275 / -0.309 (extracted)
+     - 
+     - +0.084 / +0.038 at ff
+     - 0
+     - 0
+     - 6.724 mm2
+     - ties padded in every legalization, slew over 0.5 ns on nets across the cluster, padding dropped
+   * - 015, run 2
+     - ``vsf_top``, ``vsf_top_eco1``
+     - GDS, timing and electrical sign-off
+     - -1.565 / -2.062 (extracted)
+     - 
+     - +0.090 / +0.090 at ff
+     - 3,034
+     - 
+     - 6.724 mm2
+     - met5 over the partitions closed to global routing, dropped
+   * - 015, run 4
+     - all three
+     - ``make signoff``
+     - +0.199 / +0.817 / +0.016 (extracted)
+     - 0
+     - +0.098 / +0.073 / +0.087 at ff
+     - 0
+     - 0
+     - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
+     - SIGNOFF PASS at every level with ECO 1 gating the link ready outputs (R7)
