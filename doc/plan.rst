@@ -144,7 +144,7 @@ The split follows from where the current flows. We estimate both drops at 1.80 V
 - At the top, each net has 87 met5 straps of 1.6 by 2,759 um, which at 0.0285 ohm/sq is 49 ohm each, and each strap carries about 1.5 mA. Fed at both ends, a strap drops I R / 8 = 9 mV (0.5%) with its current spread along it, and I R / 4 = 18 mV (1.0%) with all of it drawn in the middle, where the cluster sits.
 - In a partition, a met1 rail between two met4 straps 55.2 um apart has 14 ohm (0.48 um wide at 0.125 ohm/sq) and carries about 5 uA, and a met5 strap crosses each met4 strap every 27.2 um. The drop inside a partition is therefore well under 1 mV, or 0.06% of the rail.
 
-The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. The partition's drop is taken from its real feed points, the 250 VPWR and 275 VGND vias where the top's met5 straps cross its met4 straps, which ``make quadrant-power-sources`` reads from the routed top. On the layout of run 014 sign-off measured 0.470% at the top and 0.021% in a partition.
+The top's drop is the larger by far and grows as the load gathers at the centre, so the top takes twice its worst estimate, for the vias and the top's met4 that the estimate leaves out, and a partition keeps the remaining 1%. The partition's drop is taken from its real feed points, the 250 VPWR and 275 VGND vias where the top's met5 straps cross its met4 straps, which ``make quadrant-power-sources`` reads from the routed top. On the layout of run 014 sign-off measured 0.470% at the top and 0.021% in a partition. The workload run that sets these currents fills quadrant 0 alone. Sign-off counts each partition at the power of its own busy run and each macro at its stated figure, so only the top's own cells for quadrants 1 to 3 run near idle there. All of the top's own cells draw 24 mW of the 229.8 mW.
 
 Scan
 ----
