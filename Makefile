@@ -4,12 +4,12 @@ SHELL := /bin/bash
 
 LEVELS := vsf_quadrant vsf_top
 
-# RTL of a level, in the order that its design file gives
+# RTL files of a level
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # CONTENT STAMPS
-# A stamp is rewritten only when the checksums of its inputs change, so a stage is redone for new content and never for a new date.
-# A set names its files in STAMP_FILES_name and may add a command's output, such as a tool version, in STAMP_COMMAND_name.
+# A stamp is rewritten only when the checksums of its inputs change.
+# A stage then reruns for new content and never for a new date.
 build/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ $(or $(STAMP_COMMAND_$*),true); sha256sum $(STAMP_FILES_$*) /dev/null; } > $@.next
@@ -24,14 +24,14 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/equiv.mk
-# flow/eco.mk and flow/handoff.mk name the levels' results, so they are read after the levels' make files
+# Read eco.mk and handoff.mk last because they use the levels' result names
 -include $(filter-out flow/eco.mk flow/handoff.mk,$(wildcard flow/*.mk))
 include flow/eco.mk
 -include tests/formal/formal.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
 
-# The top is laid out around the placed partition's abstract and timing view
+# Top needs the partition abstract
 top-floorplan top-place top-cts top-grt top-route top-final: build/synth/vsf_top/synth.v quadrant-abstract
 
 floorplan: quadrant-floorplan top-floorplan
@@ -40,14 +40,14 @@ place: quadrant-place top-place
 
 bench: sim sim-eco
 
-# ECO 1's patched sources come first
+# Patched ECO sources first
 sim-eco: eco-sources
 
-# The project's own checks
+# Floorplan checks at both levels
 check: quadrant-check top-check
 
 # SIGN-OFF
-# Early sign-off reads each level's placed DEF
+# Early sign-off on placed DEF
 EARLY_INPUT_vsf_quadrant = $(QUADRANT_RESULTS)/placed.def
 EARLY_INPUT_vsf_top = $(TOP_PLACED_DEF)
 
@@ -60,15 +60,14 @@ signoff-early-vsf_top: top-place
 signoff-early-%:
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff_early/$*
 
-# The same on the synthesized netlists, before any layout
+# Early sign-off on netlists
 signoff-early-synth: $(foreach level,$(LEVELS),signoff-early-synth-$(level))
 
 signoff-early-synth-%: build/synth/%/synth.v
 	signoff run signoff/$*.toml --early $< --out build/signoff_early/$*_synth
 
-# The partition signs off first, since the top reads its views, then the frozen top and the top of
-# ECO 1, which is the one handed off. Every step runs, and the target fails at the end if one failed.
-# The runs write their figures to runs/signoff.csv, which the release runs then compare.
+# Every step runs even after a failure and the target fails at the end,
+# to list all failed steps in one pass.
 SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/signoff/vsf_quadrant" \
 	"signoff run signoff/vsf_top.toml --record --out build/signoff/vsf_top" \
 	"signoff run signoff/vsf_top_eco1.toml --record --out build/signoff/vsf_top_eco1" \
@@ -81,19 +80,17 @@ signoff: all
 	@failed=; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
 
-# The same two runs with the release bars, which compare the figures with runs/signoff.csv
-# and allow no open item
+# Release bars against runs/signoff.csv
 signoff-release: all
 	signoff run signoff/vsf_quadrant.toml --release --out build/signoff_release/vsf_quadrant
 	signoff run signoff/vsf_top.toml --release --out build/signoff_release/vsf_top
 	signoff run signoff/vsf_top_eco1.toml --release --out build/signoff_release/vsf_top_eco1
 
-# The top's supply feed points, at both ends of each met5 strap of the routed top
+# Top supply feed points
 power-sources: $(TOP_RESULTS)/6_final.def
 	python3 flow/power_sources.py $< signoff/vsf_top_common.toml
 
-# The partition's feed points, at the vias where the routed top's met5 straps
-# cross the met4 straps of its first copy
+# Partition supply feed points
 quadrant-power-sources: $(TOP_RESULTS)/6_final.def $(PARTITION_LEF)
 	python3 flow/quadrant_power_sources.py $< $(PARTITION_LEF) u_quadrant0 signoff/vsf_quadrant.toml
 
@@ -111,7 +108,7 @@ route: quadrant-final quadrant-views top-final eco
 include flow/handoff.mk
 
 # LAYOUT PICTURE
-# The README's picture of the routed top, drawn from its GDS
+# README picture from the GDS
 picture: doc/vsf_top_routed.png
 
 doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
@@ -120,9 +117,7 @@ doc/vsf_top_routed.png: $(ECO_RESULTS)/6_final.gds flow/layout_picture.py
 .PHONY: all synth floorplan place route handoff picture power-sources quadrant-power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
 # REFERENCE CASES
-# The model's cases stand committed beside their generator. The check makes them
-# again and compares them with a committed set, so a change to the model or the
-# generator without new cases fails. Its planted fault is one changed word.
+# Cases match their generator
 CASES_DIR := tests/cases
 CASES_REFERENCE ?= $(CASES_DIR)
 
@@ -147,15 +142,9 @@ cases-check-fault:
 .PHONY: cases cases-check cases-check-fault
 
 # CONTINUOUS INTEGRATION
-# Function checks at both levels; the layout through detailed routing at both levels;
-# the floorplan checks on the placed designs; the floorplan, routed and route gate checks
-# on damaged copies; router DRC and slack against signoff/pending; equivalence of the last
-# netlists; the scan and reset runs; early sign-off on the placed designs; the routed
-# checks at both levels; and ECO 1 with its own function checks and layout checks.
 ci: ci-function ci-layout
 
-# The three function runs are independent and run side by side. ECO 1's bench and RTL are
-# patched copies, made first.
+# Function runs side by side
 ci-function: eco-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	$(MAKE) formal
@@ -182,12 +171,12 @@ ci-layout: synth place route
 	$(MAKE) quadrant-check-routed
 	$(MAKE) eco-checks
 
-# Each check must fail on a copy with one planted fault, and in that item alone
+# One planted fault per check
 FAULTS := build/faults
 ROUTED_FAULT = FAULT_INPUT=$(TOP_RESULTS)/6_final.odb $(PNR_BATCH) tests/faults/odb_fault.tcl
 
-# The spliced partition brings its own order file, where the check finds it in another work folder.
-# The settings faults read copies of the placed designs, so that no layout is made again with them.
+# The spliced chain fault keeps its own order file in a separate work folder, where the check reads it.
+# Settings faults read copies of the placed designs to avoid a new layout under the changed settings.
 FAULT_CHAIN_WORK := $(FAULTS)/quadrant_chain
 FAULT_CHAIN_ORDER := $(FAULT_CHAIN_WORK)/results/sky130hd/vsf_quadrant/base/scan_chains.tsv
 
@@ -311,8 +300,7 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 .PHONY: ci ci-function ci-layout check-faults
 
 # ROUTER RULE LISTING
-# The route gate reads the router's listing of the violations that its count
-# leaves out, made beside the flow's reports of each routed level.
+# Violations outside the router count
 QUADRANT_ROUTE_LOGS := $(QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
 TOP_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/base
 ECO_ROUTE_LOGS := $(TOP_WORK)/logs/sky130hd/vsf_top/$(ECO_VARIANT)

@@ -1,9 +1,4 @@
-# ECO 1: COMMIT HAND-OVER AT THE START OF A CORE RESET
-# The frozen top's database after global routing gets the gates of the
-# patched RTL in eco/, as a variant of the top's flow, whose routing and
-# final stages write its database, netlist, parasitics and GDS. The patched
-# RTL and bench are copies in build/eco, synthesized for the equivalence
-# check. Each stage waits on a content stamp of its inputs.
+# ECO 1: HAND-OVER AT THE START OF A CORE RESET
 ECO_VARIANT := eco1
 ECO_WORK := build/eco
 ECO_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/$(ECO_VARIANT)
@@ -14,8 +9,7 @@ ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/vsf_
 .PHONY: eco eco-sources eco-synth eco-grt eco-route eco-final eco-checks
 
 # PATCHED SOURCES
-# The frozen RTL and bench are copied and patched, and a patch that does not
-# apply cleanly stops the build.
+# Fuzz is zero because a patch that does not apply exactly must stop the build.
 STAMP_FILES_eco_sources = $(ECO_SOURCES) $(ECO_PATCHES)
 
 $(ECO_WORK)/sources.done: build/stamps/eco_sources.sum
@@ -28,17 +22,14 @@ $(ECO_WORK)/sources.done: build/stamps/eco_sources.sum
 eco-sources: $(ECO_WORK)/sources.done
 
 # SYNTHESIS OF THE PATCHED RTL
-# The netlist that the ECO's gates are proved against, made by the rule for
-# build/eco/synth in the tools' make file
+# The tools' make file holds the rule that builds this netlist.
 ECO_NETLIST := build/eco/synth/vsf_top/synth.v
 
 eco-synth: $(ECO_NETLIST)
 
 # GATES ON THE GLOBAL ROUTES
-# The gates go onto the frozen top's database after global routing, and the
-# variant's detailed routing stage routes the whole top again. On the routed
-# database the router could not reconnect the changed nets in the crowded
-# north channel (runs/010).
+# The gates go onto the database after global routing and the whole top is routed again.
+# On the routed database the router could not reconnect the changed nets in the crowded north channel (runs/010).
 STAMP_FILES_eco_grt = flow/eco_commit.tcl
 
 $(ECO_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt.odb build/stamps/eco_grt.sum
@@ -52,8 +43,7 @@ $(ECO_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt.odb build/stamps/eco_grt.sum
 
 eco-grt: $(ECO_RESULTS)/5_1_grt.odb
 
-# The scan chains are those of the frozen top, with the two commit registers
-# under their new names
+# Scan chains with renamed registers
 $(ECO_RESULTS)/scan_chains.tsv: $(TOP_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/5_1_grt.odb
 	sed -e 's/u_registers\.commit_strobe\$$_SDFF_PP0_/u_registers.commit_request$$_SDFF_PP0_/' \
 		-e 's/u_registers\.commit_seen\$$_SDFF_PP0_/u_registers.commit_taken$$_SDFF_PP0_/' $< > $@
@@ -77,9 +67,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 eco: eco-final eco-synth $(ECO_RESULTS)/scan_chains.tsv
 
 # CHECKS OF THE ECO'S TOP
-# The project's own checks on the routed top of ECO 1, each in a folder of
-# its own: equivalence with the patched RTL, scan shift and four-state reset,
-# clock insertion, flat timing, the routed-design check and the route gate.
+# Checks in separate folders
 eco-checks: eco
 	$(MAKE) equiv-vsf_top EQUIV_DIR=$(ECO_WORK)/equiv EQUIV_SYNTH_DIR=$(ECO_WORK)/synth EQUIV_RTL_ROOT=$(ECO_WORK)/ \
 		EQUIV_NETLIST_vsf_top=$(ECO_RESULTS)/6_final.v

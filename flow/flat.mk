@@ -1,7 +1,4 @@
 # FLAT TIMING
-# Both levels' routed netlists and extracted parasitics, timed as one design:
-# setup at ss and hold at ff, each in a session of its own, with the
-# partition's port budgets held against the top's share of every crossing.
 FLAT_WORK ?= $(CURDIR)/build/flat
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/flow/vsf_top/results/sky130hd/vsf_top/base
 FLAT_PARTITION_RESULTS ?= $(CURDIR)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
@@ -10,9 +7,7 @@ FLAT_SRAM_LIBS ?= $(foreach name,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1
 FLAT_THREADS ?= 2
 
 
-# Each corner reads wires extracted with its own rules: maximum RC with the
-# slow cells and minimum RC with the fast ones. The partition's come from its
-# timing views, the top's from an extraction of its own.
+# Extraction rules by corner
 FLAT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FLAT_RC_ss := max
 FLAT_RC_ff := min
@@ -26,14 +21,14 @@ FLAT_COPIES := u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3
 .PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-fault flat-timing-neighbour-fault
 .SECONDARY: $(FLAT_WORK)/top/vsf_top_ss.spef $(FLAT_WORK)/top/vsf_top_ff.spef $(FLAT_WORK)/flat/vsf_top_ss.spef $(FLAT_WORK)/flat/vsf_top_ff.spef
 
-# The top's wires at each corner
+# Top extraction per corner
 $(FLAT_WORK)/top/vsf_top_%.spef: $(FLAT_TOP_RESULTS)/6_final.odb flow/flat_extract.tcl
 	mkdir -p $(@D)
 	EXTRACT_DATABASE=$< EXTRACT_RC_RULES=$(FLAT_RC_RULES).$(FLAT_RC_$*).calibre EXTRACT_SPEF=$@ \
 		$(PNR_BATCH) -threads $(FLAT_THREADS) flow/flat_extract.tcl > $(@D)/extract_$*.log 2>&1
 	test -s $@
 
-# Each copy's parasitics under its path, joined to the top's at its pins
+# Join partition and top parasitics
 $(FLAT_WORK)/flat/vsf_top_%.spef: $(FLAT_WORK)/top/vsf_top_%.spef $(FLAT_PARTITION_RESULTS)/views/vsf_quadrant_slow.lib \
 	$(FLAT_PARTITION_RESULTS)/views/vsf_quadrant_fast.lib flow/flat_spef.py
 	mkdir -p $(@D)
@@ -41,8 +36,7 @@ $(FLAT_WORK)/flat/vsf_top_%.spef: $(FLAT_WORK)/top/vsf_top_%.spef $(FLAT_PARTITI
 
 flat-timing: flat-timing-ss flat-timing-ff
 
-# A session that stops on an error still exits with zero, so only its PASS
-# line passes.
+# The timing session exits with zero even when it stops on an error, so only its PASS line counts.
 flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
 	$(FLAT_WORK)/flat/vsf_top_%.spef $(FLAT_SRAM_LIBS)
 	mkdir -p $(FLAT_WORK)
@@ -53,8 +47,7 @@ flat-timing-ss flat-timing-ff: flat-timing-%: $(FLAT_TOP_RESULTS)/6_final.v $(FL
 	grep -q '^PASS' $(FLAT_WORK)/flat_$*.log
 
 # FAULT
-# A copy of the fast corner's extraction without the wires of the net to the
-# vertex_valid port must fail the annotation check, and nothing else.
+# Missing wires on vertex_valid
 flat-timing-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
 	$(FLAT_WORK)/flat/vsf_top_ff.spef $(FLAT_SRAM_LIBS)
 	mkdir -p $(FLAT_WORK)/fault
@@ -67,10 +60,8 @@ flat-timing-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_fin
 	grep 'FAIL: driver .* has 1 loads and no extracted wires' $(FLAT_WORK)/fault/flat_ff.log
 	test "$$(grep -c '^FAIL' $(FLAT_WORK)/fault/flat_ff.log)" = 2
 
-# A copy of the constraints with the fast corner's neighbour clock cap
-# 0.5 ns later takes 0.5 ns from the hold of every output to the link and
-# vertex neighbours, more than any of them keeps. They must fail hold at ff,
-# and nothing else.
+# Move the fast neighbour clock cap 0.5 ns later, which is more than the hold slack of any output to the neighbours.
+# Only those outputs may fail.
 flat-timing-neighbour-fault: $(FLAT_TOP_RESULTS)/6_final.v $(FLAT_PARTITION_RESULTS)/6_final.v \
 	$(FLAT_WORK)/flat/vsf_top_ff.spef $(FLAT_SRAM_LIBS)
 	mkdir -p $(FLAT_WORK)/neighbour

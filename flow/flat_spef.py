@@ -1,9 +1,7 @@
 import sys
 
-# The timer keeps a read_spef -path network apart from the top's on every net
-# that crosses a partition pin, and times each side's loads with only its own
-# half, so the top's wire behind a partition output goes unseen. Both halves
-# of such a net are joined here at the partition pin into one net of the top.
+# The timer gives each half of a net through a partition pin only its own wire, and misses the top's wire behind a partition output.
+# Both halves are joined here into one net of the top to avoid it.
 
 
 # READING
@@ -54,8 +52,7 @@ def resolve(token, names):
 
 
 # NAMING
-# Inside a copy, a node on a port keeps the name that the top gives the
-# partition's pin, so that the two halves meet there.
+# Port nodes take pin names
 def copy_node(node, instance, port_names):
     if node in port_names:
         return instance + ":" + node
@@ -100,7 +97,7 @@ def main():
     for net in partition_nets:
         port_names.update(net["ports"])
 
-    # The top's net at each partition pin
+    # Top net per partition pin
     at_pin = {}
     for index, net in enumerate(top_nets):
         for words in net["conn"]:

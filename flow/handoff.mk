@@ -1,19 +1,12 @@
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, abstract, and Liberty, parasitics and
-# constraints of each mode by corner in build/handoff/LEVEL, and the
-# partition's pin order.
-# This file names the levels' results, so the Makefile reads it after their
-# own make files.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff pin-order top-views
 
 # TOP VIEWS
-# The top's abstract, timing views and extracted wires, one corner a session
-# as for the partition. The memories have a typical view only, which every
-# corner reads with the derate that the constraints give them.
-# The top handed off is that of ECO 1
+# The memories have only a typical view, so every corner reads it with the derate from the constraints.
+# Hand off the ECO top
 HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
 TOP_VIEWS := $(HANDOFF_TOP_RESULTS)/views
 TOP_SRAM_LIBS := $(filter %.lib,$(TOP_SRAM_VIEWS))
@@ -21,11 +14,10 @@ TOP_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 TOP_VIEW = VIEW_DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_VIEWS) \
 	$(PNR_BATCH) -threads $(TOP_CORES) flow/views.tcl
 
-# The libraries of one corner: cells, memories and the partition
+# Libraries of one corner
 top_view_liberty = $(TOP_CELL_LIBS)/$(1).lib $(TOP_SRAM_LIBS) $(PARTITION_VIEWS)/vsf_quadrant_$(2).lib
 
-# A view is redone for a new routed top, or for new constraints, script or
-# libraries of its corner. The files that a stamp reads are made first.
+# Stamp inputs made first
 $(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_top_view_$(corner) = $(TOP_SDC) flow/views.tcl $(TOP_SRAM_LIBS) $(PARTITION_VIEWS)/vsf_quadrant_$(corner).lib))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(TOP_STAMPS)_view_$(corner).sum: $(TOP_SRAM_LIBS) $(PARTITION_VIEWS)/vsf_quadrant_$(corner).lib))
 
@@ -47,17 +39,15 @@ $(TOP_VIEWS)/vsf_top_fast.lib $(TOP_VIEWS)/vsf_top_fast.spef &: $(HANDOFF_TOP_RE
 top-views: $(TOP_VIEWS)/vsf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/vsf_top_$(corner).lib)
 
 # PIN ORDER
-# The partition's signal pins edge by edge, from its routed DEF, for the
-# hand-off and for the page in doc/ that keeps them.
+# Pin table and doc page
 $(HANDOFF)/vsf_quadrant/vsf_quadrant_pins.csv doc/pin_order.rst: $(QUADRANT_RESULTS)/6_final.def flow/pin_order.py | $(HANDOFF)/vsf_quadrant
 	$(PYTHON_EXE) flow/pin_order.py $< $@
 
 pin-order: doc/pin_order.rst
 
 # COPIES
-# A file is copied again only when its source changes. The netlist is written
-# with the final DEF, and a corner's SPEF with its Liberty.
-# handoff_level: level, its results folder, its views folder
+# The netlist depends on the final DEF and a SPEF on its Liberty, because each is written alongside that file.
+# Level, results and views folders
 define handoff_level
 $(HANDOFF)/$(1):
 	mkdir -p $$@
@@ -83,16 +73,15 @@ $(eval $(call handoff_level,vsf_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_VIEWS)))
 $(eval $(call handoff_level,vsf_top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEWS)))
 
 # CONSTRAINTS BY MODE AND CORNER
-# The project's constraints measure the clock tree for the port budgets and
-# the neighbours' gap. The hand-off has them written out at each corner
-# against the routed tree and that corner's wires, so they read alone.
+# The constraints measure the routed clock tree for the port budgets and the neighbours' gap.
+# They are written out per corner against that tree and its wires so that the hand-off reads them alone.
 HANDOFF_CELL_slow := sky130_fd_sc_hd__ss_100C_1v60
 HANDOFF_CELL_typical := sky130_fd_sc_hd__tt_025C_1v80
 HANDOFF_CELL_fast := sky130_fd_sc_hd__ff_n40C_1v95
 handoff_liberty_vsf_quadrant = $(TOP_CELL_LIBS)/$(HANDOFF_CELL_$(1)).lib
 handoff_liberty_vsf_top = $(call top_view_liberty,$(HANDOFF_CELL_$(1)),$(1))
 
-# handoff_sdc: level, results folder, views folder, mode, corner
+# Level, results, views, mode, corner
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(4)_$(5).sdc: constraints/$(1)_$(4).sdc $(3)/$(1)_$(5).lib flow/handoff_sdc.tcl | $(HANDOFF)/$(1)
 	HANDOFF_LIBERTY="$(call handoff_liberty_$(1),$(5))" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(3)/$(1)_$(5).spef \

@@ -10,8 +10,7 @@ view.load_layout(gds_path, True)
 view.load_layer_props(layer_properties)
 
 
-# Cell contents below the partitions and memories are left out, so that the
-# picture shows the floorplan and the top's own routing.
+# Show top-level routing only
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -5,9 +5,7 @@ EDGES = ("north", "east", "south", "west")
 
 
 # PINS
-# Each signal pin's layer and its shape's box in database units. The
-# supply pins are straps across the partition, not edge pins, and are left
-# out.
+# Supply pins are straps across the partition rather than edge pins, so they are left out.
 def read_pins(def_path):
     pins = []
     die = None
@@ -40,9 +38,7 @@ def read_pins(def_path):
 
 
 # EDGES
-# A pin belongs to the die edge that its shape touches. Its position runs
-# from the west end of the north and south edges and from the south end of
-# the east and west edges.
+# Edge touched by each pin
 def place(pin, die):
     if len(pin["shapes"]) != 1 or "origin" not in pin:
         sys.exit(f"pin {pin['name']} has {len(pin['shapes'])} shapes or no placement")
@@ -79,8 +75,7 @@ def rows(def_path):
 
 
 # OUTPUT
-# A .csv target gets the rows alone, any other target a page of the
-# documents with the same rows in a table.
+# CSV rows or doc page
 def write(lines, target):
     header = "pin,edge,layer,position_um"
     with open(target, "w") as output:

@@ -2,8 +2,7 @@ import re
 import sys
 
 # STRAPS
-# Every met5 stripe of a supply that spans the die is fed at both ends,
-# 0.8 um inside the die edge, where the chip's grid meets it.
+# Each met5 strap that spans the die is fed at both ends 0.8 um inside the die edge, where the chip's grid meets it.
 def straps(def_path):
     found = {}
     net = None

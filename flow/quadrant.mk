@@ -9,8 +9,7 @@ QUADRANT_NETLIST ?= build/synth/vsf_quadrant/synth.v
 QUADRANT_SDC ?= constraints/vsf_quadrant_func.sdc
 PYTHON_EXE ?= python3
 
-# The netlist and constraints are copied in as the flow's synthesis results,
-# and -o keeps the flow from running synthesis again on every call.
+# The -o options stop the flow from running synthesis again, because the netlist is copied in as its synthesis result.
 QUADRANT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(QUADRANT_CONFIG) WORK_HOME=$(QUADRANT_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(QUADRANT_NETLIST) SDC_FILE=$(CURDIR)/$(QUADRANT_SDC) \
 	-o $(QUADRANT_RESULTS)/1_2_yosys.v -o $(QUADRANT_RESULTS)/1_2_yosys.sdc
@@ -19,8 +18,7 @@ QUADRANT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(QUADRANT_CONFIG) WORK_HOME=$(QUADRA
 	quadrant-views quadrant-abstract quadrant-check quadrant-check-routed quadrant-clean
 
 # STAGE INPUTS
-# Each stage waits on a stamp of its scripts and settings, which changes only
-# when their content does.
+# Stamp inputs by stage
 STAMP_FILES_quadrant_netlist = $(QUADRANT_NETLIST) $(QUADRANT_SDC)
 STAMP_FILES_quadrant_floorplan = $(QUADRANT_CONFIG) flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
 STAMP_FILES_quadrant_place = $(QUADRANT_CONFIG) flow/scan_stitch.tcl
@@ -31,11 +29,11 @@ STAMP_FILES_quadrant_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
 STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/views.tcl
 QUADRANT_STAMPS := build/stamps/quadrant
 
-# The netlist is read for its checksum, so it is made first
+# Netlist before its checksum
 $(QUADRANT_STAMPS)_netlist.sum: $(QUADRANT_NETLIST)
 
 # SYNTHESIS RESULTS
-# A new netlist or new constraints start the layout afresh.
+# Fresh layout on new netlist
 $(QUADRANT_RESULTS)/1_2_yosys.v: $(QUADRANT_STAMPS)_netlist.sum
 	rm -rf $(QUADRANT_RESULTS) $(QUADRANT_WORK)/logs $(QUADRANT_WORK)/reports $(QUADRANT_WORK)/objects
 	mkdir -p $(QUADRANT_RESULTS)
@@ -59,31 +57,28 @@ $(QUADRANT_RESULTS)/placed.def: $(QUADRANT_RESULTS)/3_place.odb
 quadrant-place: $(QUADRANT_RESULTS)/placed.def
 
 # CLOCK TREE
-# The tree, the constraints read again against it, and the setup and hold
-# repair in the hook after it.
+# Tree and timing repair
 $(QUADRANT_RESULTS)/4_cts.odb: $(QUADRANT_RESULTS)/3_place.odb $(QUADRANT_STAMPS)_cts.sum
 	$(QUADRANT_FLOW) do-cts
 
 quadrant-cts: $(QUADRANT_RESULTS)/4_cts.odb
 
 # ROUTING
-# Global routing with its repair and the antenna diodes is a stage of its
-# own, so that overflow and timing can be judged before detailed routing.
+# Global routing and repair
 $(QUADRANT_RESULTS)/5_1_grt.odb: $(QUADRANT_RESULTS)/4_cts.odb $(QUADRANT_STAMPS)_grt.sum
 	$(QUADRANT_FLOW) do-5_1_grt
 
 quadrant-grt: $(QUADRANT_RESULTS)/5_1_grt.odb
 
-# Detailed routing, the antenna repair after it, and filler cells
+# Detailed routing and fill
 $(QUADRANT_RESULTS)/5_route.odb: $(QUADRANT_RESULTS)/5_1_grt.odb $(QUADRANT_STAMPS)_route.sum
 	$(QUADRANT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 quadrant-route: $(QUADRANT_RESULTS)/5_route.odb
 
 # FINAL
-# The final database, DEF, netlist and report, then the GDS. The streamed
-# GDS has its pin shapes on the pin datatype alone, so they are copied to
-# the drawing datatype for the top's wires and the kit's rule deck.
+# The streamed GDS has its pins on the pin datatype only.
+# They are copied to the drawing datatype for the top's wires and the rule deck.
 $(QUADRANT_RESULTS)/6_final.def: $(QUADRANT_RESULTS)/5_route.odb $(QUADRANT_STAMPS)_final.sum
 	$(QUADRANT_FLOW) do-finish
 
@@ -94,9 +89,7 @@ $(QUADRANT_RESULTS)/6_final.gds: $(QUADRANT_RESULTS)/6_final.def
 quadrant-final: $(QUADRANT_RESULTS)/6_final.gds
 
 # VIEWS FOR THE TOP
-# The abstract and the timing views of the routed partition. One corner a
-# session, because with several loaded every view gets the slow corner's
-# clock-to-output. The slow session also writes the abstract.
+# Each corner runs in a session of its own, because with several corners loaded every view gets the slow clock-to-output.
 QUADRANT_VIEWS := $(QUADRANT_RESULTS)/views
 QUADRANT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 QUADRANT_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -121,22 +114,18 @@ $(QUADRANT_VIEWS)/vsf_quadrant_fast.lib: $(QUADRANT_VIEW_INPUTS)
 
 quadrant-views: $(QUADRANT_VIEWS)/vsf_quadrant.lef $(foreach corner,slow typical fast,$(QUADRANT_VIEWS)/vsf_quadrant_$(corner).lib)
 
-# The top reads the routed partition's views
+# Alias read by the top
 quadrant-abstract: quadrant-views
 
 # CHECK
-# QUADRANT_CHECK_LAYOUT names another DEF or database than the placed one.
+# Layout to check
 QUADRANT_CHECK_LAYOUT ?= $(QUADRANT_RESULTS)/placed.def
 quadrant-check: $(QUADRANT_CHECK_LAYOUT)
 	CHECK_LAYOUT=$< CHECK_CONFIG=$(QUADRANT_CONFIG) CHECK_CHAINS=$(QUADRANT_RESULTS)/scan_chains.tsv \
 		$(PNR_BATCH) flow/check_quadrant.tcl
 
 # ROUTED CHECK
-# Placement, macros, routing, supply pins and the grid of the routed
-# partition. Its utilization is reported without a bound: the specification
-# sets only the 60% start, which the floorplan check holds, and routability
-# is judged by the router's DRC count. QUADRANT_CHECK_ROUTED names another
-# database than the final one.
+# Utilization is reported without a bound. The floorplan check holds the 60% start and the router's DRC count judges routability.
 QUADRANT_CHECK_ROUTED ?= $(QUADRANT_RESULTS)/6_final.odb
 QUADRANT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 

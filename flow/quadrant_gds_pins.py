@@ -3,7 +3,7 @@ import sys
 import klayout.db as db
 
 # LAYERS
-# Metal layers of the kit as GDS layer numbers, li1 to met5
+# GDS numbers, li1 to met5
 METAL_LAYERS = (67, 68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
@@ -14,9 +14,8 @@ def main(source, target):
     layout.read(source)
     top = layout.top_cell()
 
-    # The streamed pins sit on the pin datatype alone. A parent's wire that
-    # ends on such a pin would touch no drawn metal, so each pin shape of the
-    # block's own cell is copied to the drawing datatype of its metal.
+    # The streamed pins sit on the pin datatype alone, where a parent's wire touches no drawn metal.
+    # Each pin shape of the top cell is copied to the drawing datatype.
     copied = 0
     for number in METAL_LAYERS:
         pin_layer = layout.find_layer(number, PIN_DATATYPE)
@@ -32,7 +31,7 @@ def main(source, target):
     if copied == 0:
         sys.exit(f"{source}: no pin shapes on datatype {PIN_DATATYPE} in cell {top.name}")
 
-    # No time stamps, so that the same layout always gives the same file
+    # No time stamps
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     layout.write(target, options)

@@ -15,7 +15,7 @@ def outline(lef_path):
 
 
 # TOP DATABASE
-# The top's met4 to met5 vias inside the partition copy, by supply net
+# Supply vias inside the copy
 def feed_vias(def_path, instance):
     units = 1000
     place = None

@@ -4,8 +4,7 @@ import pathlib
 import sys
 
 # LEVELS AND REPORTS
-# With no argument both levels are read from the flow's report folders.
-# LEVEL FOLDER reads one level from another folder, such as a damaged copy.
+# Flow report folders by default
 FLOW = pathlib.Path('build/flow')
 LEVELS = ['vsf_quadrant', 'vsf_top']
 
@@ -30,10 +29,8 @@ def metrics(level, folder, stage):
     return json.loads(path.read_text())
 
 
-# The router leaves out of its count the violations that its own wiring
-# cannot mend. Each one must be a supply strap under one of the routing
-# obstructions that close parts of the top's channels to signal wires: the
-# obstructions are no drawn shapes, and the straps stay under them by design.
+# The router's count leaves out violations that it cannot mend.
+# Each one must be a supply strap under a channel's routing obstruction, which is no drawn shape and covers the straps by design.
 SUPPLIES = {'net:VDD', 'net:VSS', 'net:VPWR', 'net:VGND'}
 
 

@@ -20,8 +20,7 @@ TOP_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/base
 TOP_PLACED_DEF := $(TOP_WORK)/vsf_top_placed.def
 TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_pdn.tcl top_channels.tcl top_place.tcl scan_swap.tcl scan_stitch.tcl)
 
-# The netlist and constraints are copied in as the flow's synthesis results,
-# and -o keeps the flow from running synthesis again on every call.
+# The -o options stop the flow from running synthesis again, because the netlist is copied in as its synthesis result.
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_WORK=$(TOP_WORK) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PARTITION_LEF=$(PARTITION_LEF) \
 	PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) PARTITION_GDS=$(PARTITION_GDS) \
@@ -31,9 +30,8 @@ TOP_CORES ?= 8
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-check top-check-routed top-clock-insertion
 
 # SRAM VIEWS
-# Run-time copies: the Liberty loses the 0.04 ns slew limit on the address and
-# mask pins, which no cell meets, and each LEF input pin gets a gate area so
-# that the router protects the nets into it against antenna faults.
+# The Liberty copy drops the 0.04 ns slew limit on the address and mask pins, which no cell meets.
+# Each LEF input pin gets a gate area so that the router guards its nets against antenna faults.
 SRAM_ROOT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 TOP_SRAM_VIEWS = $(foreach name,$(SRAM_NAMES),$(TOP_WORK)/macros/$(name).lef $(TOP_WORK)/macros/$(name)_TT_1p8V_25C.lib)
@@ -47,9 +45,7 @@ $(TOP_WORK)/macros/%.lef: $(SRAM_ROOT)/lef/%.lef
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # STAGE INPUTS
-# Each stage waits on a stamp of its scripts, settings and views, which
-# changes only when their content does. The files that a stamp reads are
-# made first.
+# Stamp inputs by stage
 TOP_STAMPS := build/stamps/top
 STAMP_FILES_top_netlist = $(TOP_NETLIST) $(TOP_SDC)
 STAMP_FILES_top_floorplan = $(TOP_SCRIPTS) $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
@@ -65,7 +61,7 @@ $(TOP_STAMPS)_cts.sum: $(PARTITION_FAST_LIB)
 $(TOP_STAMPS)_gds.sum: $(PARTITION_GDS)
 
 # SYNTHESIS RESULTS
-# A new netlist or new constraints start the layout afresh.
+# Fresh layout on new netlist
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)_netlist.sum
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
@@ -89,15 +85,13 @@ $(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
 top-place: $(TOP_PLACED_DEF)
 
 # CHECK
-# TOP_CHECK_LAYOUT names another DEF than the placed one.
+# Layout to check
 TOP_CHECK_LAYOUT ?= $(TOP_PLACED_DEF)
 top-check: $(TOP_CHECK_LAYOUT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW_DIR)/check_top.tcl CHECK_LAYOUT=$<
 
 # ROUTED CHECK
-# Placement, macros, routing, supply pins and the grid of the routed top.
-# The plan gives the top no utilization bound, so its figures are reported
-# alone. TOP_CHECK_ROUTED names another database than the final one.
+# Utilization is reported without a bound. The router's DRC count judges routability.
 TOP_CHECK_ROUTED ?= $(TOP_RESULTS)/6_final.odb
 TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	$(filter %.lef,$(TOP_SRAM_VIEWS)) $(PARTITION_LEF)
@@ -106,32 +100,27 @@ top-check-routed: $(TOP_CHECK_ROUTED)
 	CHECK_LAYOUT=$< CHECK_LEFS="$(TOP_LEFS)" $(PNR_BATCH) $(TOP_FLOW_DIR)/check_routed.tcl
 
 # CLOCK TREE
-# The tree with the centre tap, the SRAM clock pins on the register tree,
-# the constraints read again against it, and setup and hold repair.
+# Tree with centre tap
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)_cts.sum
 	$(TOP_FLOW) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
-# Global routing with its repair and the antenna diodes is a stage of its
-# own, so that overflow and timing can be judged before detailed routing.
+# Global routing and repair
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)_grt.sum
 	$(TOP_FLOW) do-5_1_grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed routing, the antenna repair after it, and filler cells
+# Detailed routing and fill
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)_route.sum
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
 # FINAL
-# The final database, DEF, netlist, SPEF and report, then the GDS with the
-# SRAMs' and the partition's GDS merged in. The streamed GDS has the top's
-# own pin shapes on the pin datatype alone, so they are copied to the drawing
-# datatype as in the partition's.
+# The top's own pins are copied to the drawing datatype, as for the partition.
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)_final.sum
 	$(TOP_FLOW) do-finish
 
@@ -142,13 +131,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_STAMPS)_gds.sum
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # CLOCK INSERTION
-# Insertion delay at ss from the clk pin to every flop and SRAM through both
-# levels, on the routed netlists and their extracted parasitics, with the
-# specification's limit for the report.
+# Insertion delay at ss
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PARTITION_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vsf_quadrant/base
 
-# TOP_INSERTION_RESULTS names another routed top, such as an ECO's.
+# Routed top to measure
 TOP_INSERTION_RESULTS ?= $(TOP_RESULTS)
 TOP_INSERTION_LOG ?= $(TOP_WORK)/clock_insertion.log
 TOP_INSERTION_FAULT_WORK = $(dir $(TOP_INSERTION_LOG))clock_insertion_fault
@@ -165,9 +152,7 @@ top-clock-insertion: $(TOP_INSERTION_RESULTS)/6_final.def
 	grep -q '^PASS' $(TOP_INSERTION_LOG)
 
 # FAULT
-# A limit below the measured insertion delay must fail on the delay alone,
-# and a top netlist with one flop's clock pin tied low on the top's sink
-# count alone, one sink short.
+# Low limit, tied clock pin
 .PHONY: top-clock-insertion-fault
 top-clock-insertion-fault: $(TOP_INSERTION_RESULTS)/6_final.def
 	mkdir -p $(TOP_INSERTION_FAULT_WORK)

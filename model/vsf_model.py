@@ -367,7 +367,7 @@ def run(words_per_link, config_for_event, bop_base=(0, 0, 0)):
         counters.seeds_dropped += seeds
         counters.clusters_dropped += clusters
         if not all(packet_.ended for packet_ in packets):
-            # opened but never closed: counted as opened and as filled, nothing else
+            # Skip the event of an unclosed packet, which counts only as opened and filled.
             continue
         counters.triplets_dropped += triplets
         results.append(EventResult(
@@ -385,18 +385,18 @@ def self_check():
     """Results worked out by hand; raises AssertionError on a difference."""
     config = DEFAULT_CONFIG
 
-    # seed z0 = 2100: zc = 2048 + (52 * 512 >> 8) = 2152, bit 7 clear, start cell 8 - 1
+    # Seed z0 = 2100 projects to zc = 2152 with bit 7 clear, which starts the window at cell 7.
     assert window_bins(2100, 300, config.ratio1, config.beam_z) == [7 << 2 | 0, 7 << 2 | 1, 8 << 2 | 0, 8 << 2 | 1]
-    # layer 2: zc = 2048 + (52 * 768 >> 8) = 2204 = 0x89C, bit 7 set, start cell 8
+    # Layer 2 window start
     assert window_bins(2100, 300, config.ratio2, config.beam_z)[0] == 8 << 2 | 0
-    # phi 0x3FF: cell 3, bit 7 set, start 3 clamped to 2
+    # Phi start clamped high
     assert window_bins(2100, 0x3FF, config.ratio1, config.beam_z)[3] == 8 << 2 | 3
-    # z0 = 0: zc = 2048 - 4096 = -2048, start -9 clamped to 0
+    # Z start clamped low
     assert window_bins(0, 0, config.ratio1, config.beam_z)[0] == 0
-    # z0 = 4095: zc = 6142, start 23 clamped to 14
+    # Z start clamped high
     assert window_bins(4095, 0, config.ratio1, config.beam_z)[2] == 15 << 2
 
-    # dz = 50, dphi = 10: z2p = 2200, phi2p = 320, zb = 2050, bin (2050 - 2048 + 512) >> 4 = 32
+    # With dz = 50 and dphi = 10 the prediction is z2p = 2200 and phi2p = 320, and zb = 2050 falls in bin 32.
     seed, first = (2100, 300), (2150, 310)
     assert accepted(seed, first, (2210, 330), config)
     assert accepted(seed, first, (2184, 304), config)
@@ -404,20 +404,20 @@ def self_check():
     assert not accepted(seed, first, (2200, 337), config)
     assert histogram_bin(seed, first, config) == 32
 
-    # dz = -63 with extrap 1.5: -63 * 384 = -24192, >>> 8 gives -95, z2p = 1842
+    # Extrapolation 1.5 turns dz = -63 into -95 after the arithmetic shift, which gives z2p = 1842.
     steep = replace(config, extrap=0x180, back=0x0C0)
     seed, first = (2000, 500), (1937, 500)
     assert accepted(seed, first, (1842 + 16, 500), steep)
     assert not accepted(seed, first, (1842 - 17, 500), steep)
-    # back 0.75: -63 * 192 = -12096, >>> 8 gives -48, zb = 2048, bin 32
+    # Back projection at 0.75
     assert histogram_bin(seed, first, steep) == 32
-    # zb = 1535 gives bin -1 and zb = 2560 bin 64, both out of range
+    # Bins just out of range
     assert histogram_bin((1535, 0), (1535, 0), config) == -1
     assert histogram_bin((2560, 0), (2560, 0), config) == 64
     assert histogram_bin((2559, 0), (2559, 0), config) == 63
     assert histogram_bin((1536, 0), (1536, 0), config) == 0
 
-    # peaks: ties go to the lower bin
+    # Peak ties to lower bin
     merged = [0] * BINS
     merged[9] = 7
     merged[5] = 7
@@ -426,7 +426,7 @@ def self_check():
     assert peaks(merged) == [(40, 9), (2, 7), (5, 7), (9, 7)]
     assert peaks([0] * BINS) == [(0, 0), (1, 0), (2, 0), (3, 0)]
 
-    # 16-bit saturation, and an 18-bit merged count
+    # Saturation and merged width
     value = 0
     for _ in range(70000):
         value = saturating_add(value)
@@ -436,7 +436,7 @@ def self_check():
     assert packet[0] == Word(0x2345, bop=1)
     assert packet[1].data == 0x3F0_3FFFC and packet[4].eop == 1
 
-    # framing: junk outside, a cut packet and a one-word packet
+    # Packet framing errors
     words = [Word(5), Word(7, bop=1), Word(1), Word(9, bop=1, eop=1), Word(3, eop=1), Word(8, bop=1), Word(2, eop=1)]
     packets, errors = receive(words)
     assert errors == 3
@@ -445,13 +445,13 @@ def self_check():
     packets, errors = receive(words)
     assert errors == 1 and packets[0].cut and packets[0].clusters == [1]
 
-    # alignment across the wrap: 65535 is older than 0
+    # Alignment across the wrap
     assert older(65535, 0) and not older(0, 65535)
     link = lambda *numbers: [Packet(number, ended=True) for number in numbers]
     events, mismatches = align([link(0, 1), link(65535, 0, 1), link(65535, 0, 1)])
     assert [event[0].number for event in events] == [0, 1] and mismatches == 2
 
-    # bin and seed list overflow, charge cut
+    # Overflow and charge cut
     packets = [Packet(1, [cluster_word(100, 0, 50)] * 130 + [cluster_word(100, 0, 3)]),
                Packet(1, [cluster_word(300, 0, 50)] * 6),
                Packet(1, [cluster_word(300, 0x400, 50)] * 4)]

@@ -3,7 +3,7 @@ import re
 import sys
 
 
-# The netlist is copied with the clock pin of its first flop tied low
+# Tie first clock pin low
 def main():
     if len(sys.argv) != 3:
         raise SystemExit('usage: clock_pin_fault.py SOURCE TARGET')

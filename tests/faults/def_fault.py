@@ -60,8 +60,7 @@ def turn_macro(lines, master):
     raise SystemExit(f'no placed instance of {master}')
 
 
-# The orientation is given in DEF terms (N, S, FN, FS). The location is
-# the corner of the placed outline, so the outline itself stays.
+# Orientation in DEF terms
 def set_orient(lines, name, orient):
     index = component(lines, name)
     match = PLACEMENT.search(lines[index])
@@ -75,7 +74,7 @@ def move_east(lines, name, distance):
     lines[index] = lines[index][:match.start(2)] + str(new_x) + lines[index][match.end(2):]
 
 
-# The first logic cell goes to the middle of the macro's west halo
+# Logic cell in west halo
 def cell_in_halo(lines, macro):
     index = component(lines, macro)
     match = PLACEMENT.search(lines[index])
@@ -94,7 +93,7 @@ def cell_in_halo(lines, macro):
     raise SystemExit('no placed logic cell')
 
 
-# Every matching cell gets an unconnected twin at its own place
+# Unconnected twin of each cell
 def copy_cells(lines, pattern):
     start, end = section(lines, 'COMPONENTS')
     copies = []
@@ -110,9 +109,8 @@ def copy_cells(lines, pattern):
     print(f'{len(copies)} cells copied')
 
 
-# Everything east of the die's centre line moves east, the east edge with
-# it, so the layout stays whole and only the middle widens. Pin shapes are
-# relative to the pin and stay.
+# Everything east of the die's centre line moves east with the east edge, so only the
+# middle widens. Pin shapes are relative to the pin and stay as they are.
 def split_east(lines, distance):
     x_low, y_low, x_high, y_high = die_area(lines)
     centre = (x_low + x_high) / 2
@@ -139,7 +137,7 @@ def split_east(lines, distance):
                 lines[index] = point.sub(shift, lines[index])
 
 
-# A horizontal strap across the middle of the die
+# Strap across die middle
 def add_strap(lines, net, layer):
     x_low, y_low, x_high, y_high = die_area(lines)
     y = (y_low + y_high) // 20 * 10
@@ -149,7 +147,7 @@ def add_strap(lines, net, layer):
     lines.insert(routed + 1, f'      NEW {layer} 1600 + SHAPE STRIPE ( {x_low + 5000} {y} ) ( {x_high - 5000} {y} )')
 
 
-# Every stripe of the net on the layer that spans the die ends 5 um short of its east edge
+# Die-wide stripes cut short
 def trim_straps(lines, net, layer):
     x_low, y_low, x_high, y_high = die_area(lines)
     start, end = section(lines, 'SPECIALNETS')
@@ -165,7 +163,7 @@ def trim_straps(lines, net, layer):
     print(f'{trimmed} {layer} stripes of {net} trimmed')
 
 
-# The first register clock pin found leaves its net for the named one
+# Clock pin to another net
 def move_clock(lines, target):
     start, end = section(lines, 'NETS')
     head = next(index for index in range(start + 1, end) if re.match(rf'\s*- {re.escape(target)} ', lines[index]))
@@ -181,7 +179,7 @@ def move_clock(lines, target):
     raise SystemExit('no register clock pin')
 
 
-# Start and end line of every net, by name
+# Line span of each net
 def net_spans(lines):
     start, end = section(lines, 'NETS')
     spans = {}
@@ -230,7 +228,7 @@ def pin_net(lines, pin, net):
     raise SystemExit(f'no pin {pin}')
 
 
-# The first scan data pin that a scan input reaches through repeaters
+# Head of a scan chain
 def chain_head(lines, spans, scan_input):
     start, end = section(lines, 'COMPONENTS')
     masters = {}
@@ -255,9 +253,8 @@ def chain_head(lines, spans, scan_input):
     raise SystemExit(f'{scan_input} runs through too many repeaters')
 
 
-# The registers of the second chain join the end of the first, whose scan
-# output then follows them, and the second scan input runs straight to its
-# output. Given an order file, its copy is written to match the new chains.
+# The second chain's registers join the end of the first, whose scan output follows them,
+# and the second scan input runs straight to its output. A given order file is copied to match.
 def splice_chains(lines, first, second, order=None, order_out=None):
     spans = net_spans(lines)
     first_out = f'scan_out[{first}]'
@@ -289,7 +286,7 @@ def splice_chains(lines, first, second, order=None, order_out=None):
         print(f'chain {first} now lists {length + len(joined)} registers')
 
 
-# The pins of two groups trade places, in order along their edge
+# Swap two pin groups
 def swap_pins(lines, first, second):
     start, end = section(lines, 'PINS')
     places = {first: [], second: []}

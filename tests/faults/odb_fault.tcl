@@ -4,8 +4,7 @@ set fault $::env(FAULT)
 set target $::env(FAULT_TARGET)
 
 # TARGET
-# A port stands for the first cell on its net, so that no generated
-# instance name is needed.
+# A port stands for the first cell on its net, so no generated instance name is needed.
 set port [$block findBTerm $target]
 if {$port ne "NULL"} {
   set net [$port getNet]
@@ -26,7 +25,7 @@ switch $fault {
     puts "wire of [$net getName] removed"
   }
   shift {
-    # A fixed macro must be released to move, and is fixed again after.
+    # Unfix while moving
     set status [$inst getPlacementStatus]
     set distance [ord::microns_to_dbu $::env(FAULT_VALUE)]
     lassign [$inst getLocation] x y
@@ -41,8 +40,7 @@ switch $fault {
     puts "[$inst getName]/$::env(FAULT_VALUE) disconnected"
   }
   float-rail {
-    # The rail of the named supply under the cell loses the vias that join
-    # it to the grid above.
+    # Strip vias above the rail
     set supply [$block findNet $::env(FAULT_VALUE)]
     set cell [$inst getBBox]
     set rail ""

@@ -5,12 +5,7 @@ import shutil
 import sys
 
 
-# The route and final reports and the router's listing of the violations
-# it left out of its count are copied. The route report then counts the
-# given number of router DRC violations. With a net name the first listed
-# violation becomes a short of that signal net. With 'slew' the final
-# report counts one pin over the slew limit, and with 'setup' its worst
-# setup slack is -0.1 ns.
+# Copied reports with planted faults
 def main():
     if len(sys.argv) not in (4, 5):
         raise SystemExit('usage: report_fault.py SOURCE_FOLDER TARGET_FOLDER DRC_ERRORS [NET | slew | setup]')

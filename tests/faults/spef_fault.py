@@ -3,7 +3,7 @@ import re
 import sys
 
 
-# The extraction is copied without the wires of the named net
+# Drop one net's wires
 def main():
     if len(sys.argv) != 4:
         raise SystemExit('usage: spef_fault.py SOURCE TARGET NET')

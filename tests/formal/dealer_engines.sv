@@ -30,7 +30,7 @@ module dealer_engines
 );
 
   // RESET
-  // Reset in the first cycle, free afterwards
+  // Reset in first cycle
   logic first = 1'b1;
 
   always_ff @(posedge clk)

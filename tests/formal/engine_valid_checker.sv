@@ -10,11 +10,13 @@ module engine_valid_checker (
   input logic residual_valid
 );
 
+  // RESET SEEN
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk)
     reset_seen <= reset_seen | !rst_n;
 
+  // CHECKS
   // A unit never sits alone in the partial stage, so that term of the datapath clock enable
   // never decides the gate.
   always_comb begin

@@ -1,7 +1,6 @@
 # FORMAL PROOFS
-# Each job under tests/formal runs its tasks into build/formal. A task passes only with its
-# expected outcome: a proof or a cover passes, and a failing variant fails, which shows that
-# its check can fail. A task that times out or stops with an error fails the target.
+# A task passes only with its expected outcome, and a failing variant must fail to show that
+# its check can fail. A timeout or an error fails the target.
 FORMAL_DIR := build/formal
 FORMAL_SBY ?= sby
 FORMAL_JOBS := engine_valids window_fill scan_gate
@@ -10,7 +9,7 @@ FORMAL_EXPECT_engine_valids := lone_partial=PASS free_valid=FAIL partial_reach=P
 FORMAL_EXPECT_window_fill := seed_write=PASS early_write=FAIL
 FORMAL_EXPECT_scan_gate := gated=PASS map2_ungated=FAIL
 
-# A failing variant named here must fail on this assertion and no other
+# Expected failing assertion
 FORMAL_FAILS_scan_gate := map2_ungated=map2_read_low
 
 formal: $(foreach job,$(FORMAL_JOBS),formal-$(job))
@@ -40,7 +39,7 @@ formal-%: tests/formal/%.sby
 	[ $$failed = 0 ]
 
 # SCAN GATE VARIANT
-# The partition without the scan gate on map2_read
+# Partition without map2_read gate
 FORMAL_UNGATED := $(FORMAL_DIR)/ungated_rtl/vsf_quadrant.sv
 
 formal-scan_gate: $(FORMAL_UNGATED)

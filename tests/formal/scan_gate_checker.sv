@@ -8,7 +8,8 @@ module scan_gate_checker (
   input logic event_done
 );
 
-  // No reset is assumed, so the proof holds from any state and whatever the clock gates do
+  // OUTPUTS IN SHIFT
+  // No reset is assumed, so the proof holds from any state and any clock gate setting.
   always_comb begin
     if (scan_en) begin
       seed_read_low: assert (!seed_read);

@@ -8,7 +8,7 @@ module window_fill_checker #(
   input logic seed_write
 );
 
-  // Reset in the first cycle, free afterwards
+  // Reset in first cycle
   logic first = 1'b1;
 
   always_ff @(posedge clk)
@@ -18,7 +18,7 @@ module window_fill_checker #(
     if (first)
       assume (!rst_n);
 
-  // Cycles since the last fill start, held at 31
+  // Cycles since fill start
   logic [4:0] since_start = 5'd31;
 
   always_ff @(posedge clk) begin
@@ -28,8 +28,7 @@ module window_fill_checker #(
       since_start <= since_start + 5'd1;
   end
 
-  // The seed of a window is loaded at the fill's start and written to the store exactly
-  // DISTANCE cycles later, with no other start between.
+  // Seed write DISTANCE after start
   always_comb
     if (!first & seed_write)
       assert (since_start == 5'(DISTANCE));

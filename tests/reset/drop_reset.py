@@ -1,14 +1,10 @@
 import re
 import sys
 
-# A copy of a netlist in which one register loses its reset: the flop's D
-# pin takes its own Q, so the flop keeps its start value through reset as a
-# register without a reset term does while its inputs are idle.
 source, target, register = sys.argv[1:4]
 text = open(source).read()
 
-# The flop is the instance named after the register, with or without the
-# suffix that synthesis adds.
+# Flop named after register
 pattern = re.compile(r"^\s*(sky130_fd_sc_hd__s?e?df\w+)\s+\\?" + re.escape(register)
                      + r"(\$\S*)?\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 found = list(pattern.finditer(text))
@@ -21,6 +17,9 @@ output = re.search(r"\.Q\((.*?)\)", connections)
 data = re.search(r"\.D\((.*?)\)", connections)
 if output is None or data is None:
     sys.exit(f"{register}: no D or Q connection")
+
+# Feed the flop's Q back to D. It then keeps its start value through reset, as a register
+# without a reset term does while its inputs are idle.
 rewired = connections[:data.start(1)] + output.group(1) + connections[data.end(1):]
 
 with open(target, "w") as netlist:

@@ -6,8 +6,8 @@ module quadrant_reset_tb;
   localparam int RESET_EDGES = 4;                // edges of clk at which rst_n is sampled low
   localparam int LAST_EDGE = 200;
 
-  // The partition's registers take the synchronous reset at the first edge
-  // at which rst_n is sampled low.
+  // The partition's registers take the synchronous reset at the first edge at which rst_n is
+  // sampled low.
   localparam int DEFINED_EDGE = 1;
 
   // OUTPUTS
@@ -28,7 +28,7 @@ module quadrant_reset_tb;
 
   assign outputs = {event_done, hist_last, hist_valid, map2_read, map1_read, seed_read};
 
-  // Every input is known from time 0; the netlist starts unknown
+  // Known inputs, unknown netlist
   vsf_quadrant dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -64,8 +64,8 @@ module quadrant_reset_tb;
   );
 
   // CLOCK AND RESET
-  // rst_n changes a quarter period after a rising edge, and the outputs are
-  // sampled at the falling edge.
+  // rst_n changes a quarter period after a rising edge, and the outputs are sampled at the
+  // falling edge.
   initial begin
     clk = 1'b0;
     edges = 0;
@@ -107,7 +107,7 @@ module quadrant_reset_tb;
       end
   endtask
 
-  // The first sample, ahead of the first edge, shows the start state
+  // Start state, then each edge
   initial begin
     int passed;
     int failed;

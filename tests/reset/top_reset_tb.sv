@@ -6,16 +6,14 @@ module top_reset_tb;
   localparam int RESET_EDGES = 8;                // edges of clk at which both resets are sampled low, four of axi_clk
   localparam int LAST_EDGE = 200;
 
-  // The core reset reaches the logic through one register stage, so the core
-  // outputs are defined from the second edge at which rst_n is sampled low.
-  // The AXI registers take axi_rst_n at the first edge of axi_clk, which is
-  // the first edge of clk.
+  // The core reset reaches the logic through one register stage, so the core outputs are
+  // defined from the second low edge of rst_n. The AXI registers reset at the first edge of
+  // axi_clk, which is also the first edge of clk.
   localparam int CORE_DEFINED = 2;
   localparam int AXI_DEFINED = 1;
 
   // OUTPUTS
-  // One bit each. Ready and valid outputs are low while the logic behind them
-  // is in reset, and the responses are always OKAY.
+  // One bit per output
   localparam int OUTPUTS = 15;
 
   string names [OUTPUTS] = '{
@@ -30,8 +28,8 @@ module top_reset_tb;
     AXI_DEFINED, AXI_DEFINED, AXI_DEFINED, AXI_DEFINED
   };
 
-  // Edges after which the output must be 0; the core outputs rise no earlier
-  // than after the second edge at which rst_n is sampled high.
+  // Ready and valid outputs stay low while the logic behind them is in reset, and the responses
+  // are always OKAY. The core outputs rise no earlier than the second edge with rst_n sampled high.
   int low_from [OUTPUTS] = '{
     CORE_DEFINED, CORE_DEFINED, CORE_DEFINED, CORE_DEFINED, 0, 0,
     AXI_DEFINED, AXI_DEFINED, AXI_DEFINED, AXI_DEFINED, AXI_DEFINED,
@@ -67,7 +65,7 @@ module top_reset_tb;
   assign outputs = {s_axi_rresp, s_axi_bresp, s_axi_rvalid, s_axi_arready, s_axi_bvalid, s_axi_wready,
                     s_axi_awready, vertex_eop, vertex_bop, vertex_valid, link2_ready, link1_ready, link0_ready};
 
-  // Every input is known from time 0; the netlist starts unknown
+  // Known inputs, unknown netlist
   vsf_top dut (
     .clk          (clk),
     .axi_clk      (axi_clk),
@@ -118,8 +116,8 @@ module top_reset_tb;
   );
 
   // CLOCKS AND RESETS
-  // axi_clk rises with the odd edges of clk. Resets change a quarter period
-  // after a rising edge, and the outputs are sampled at the falling edge.
+  // axi_clk rises with the odd edges of clk. Resets change a quarter period after a rising
+  // edge, and the outputs are sampled at the falling edge.
   initial begin
     clk = 1'b0;
     axi_clk = 1'b0;
@@ -169,7 +167,7 @@ module top_reset_tb;
     end
   endtask
 
-  // The first sample, ahead of the first edge, shows the start state
+  // Start state, then each edge
   initial begin
     int passed;
     int failed;

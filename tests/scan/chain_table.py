@@ -19,8 +19,7 @@ def read_chains(path, offsets):
     return positions, clocks
 
 
-# Each argument is a chain file, optionally with the chain offsets of its
-# instances: quadrant.tsv@0,6,12,18 takes one partition's file four times.
+# Chain files and offsets
 output = sys.argv[1]
 positions = defaultdict(list)
 clocks = defaultdict(set)
@@ -41,8 +40,7 @@ with open(output, "w") as table:
         if sorted(positions[chain]) != list(range(length)):
             print(f"FAIL chain {chain}: the chain file's positions are not 0 to {length - 1}")
             failed = True
-        # A chain with more than one clock in its file is written as mixed,
-        # which the bench never accepts.
+        # A chain with more than one clock is written as mixed, which the bench rejects.
         clock = next(iter(clocks[chain])) if len(clocks[chain]) == 1 else "mixed"
         table.write(f"{chain} {length} {clock.replace(' ', '_')}\n")
 

@@ -2,8 +2,7 @@ import re
 import sys
 
 
-# Every pin on one port bit is left floating, so the chain behind it has no
-# scan input.
+# Open one scan input
 def open_input(text, port):
     name, _, bit = port.partition("[")
     use = re.compile(r"(?<![\w\\$])" + re.escape(name) + r"\[" + re.escape(bit.rstrip("]")) + r"\](?!\w)")
@@ -20,7 +19,7 @@ def open_input(text, port):
     return "".join(lines)
 
 
-# One flop takes its clock from another net, so its chain mixes clocks.
+# Flop on another clock
 def move_clock(text, register, net):
     pattern = re.compile(r"^\s*(sky130_fd_sc_hd__s?e?df\w+)\s+\\?" + re.escape(register)
                          + r"(\$\S*)?\s*\((.*?)\);", re.MULTILINE | re.DOTALL)

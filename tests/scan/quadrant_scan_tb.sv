@@ -18,7 +18,7 @@ module quadrant_scan_tb;
     .scan_out(scan_out)
   );
 
-  // Functional inputs are held at 0, since scan_en selects the chains
+  // Functional inputs held at 0
   vsf_quadrant dut (
     .clk        (clk),
     .rst_n      (1'b1),

@@ -32,8 +32,8 @@ module scan_checker #(
   int       measured_length [CHAINS];
   bit [1:0] shifts_alone [CHAINS];               // the chain shifts with this clock alone running
 
-  // A walking one and a walking zero across the chains, so that crossed
-  // chains show, then random bits.
+  // A walking one and then a walking zero cross the chains so that crossed chains show,
+  // and random bits follow.
   function automatic void fill_pattern();
     for (int cycle = 0; cycle < CYCLES; cycle++)
       for (int chain = 0; chain < CHAINS; chain++)
@@ -45,9 +45,8 @@ module scan_checker #(
           pattern[cycle][chain] = 1'($urandom);
   endfunction
 
-  // Each cycle samples scan_out a quarter period after the rising edge and
-  // drives scan_in at the falling edge, so a bit driven in cycle t leaves a
-  // chain of L flops in cycle t + L.
+  // Each cycle samples scan_out a quarter period after the rising edge and drives scan_in at
+  // the falling edge. A bit driven in cycle t then leaves a chain of L flops in cycle t + L.
   task automatic shift(input bit [1:0] running);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       clk = running[0];
@@ -64,7 +63,7 @@ module scan_checker #(
     end
   endtask
 
-  // Four-state compare: an unknown bit at scan_out never matches.
+  // Four-state compare
   function automatic bit shows_pattern(int chain, int source, int delay);
     for (int cycle = delay; cycle < CYCLES; cycle++)
       if (observed[cycle][chain] !== pattern[cycle - delay][source])

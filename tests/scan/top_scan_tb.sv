@@ -19,7 +19,7 @@ module top_scan_tb;
     .scan_out(scan_out)
   );
 
-  // Functional inputs are held at 0, since scan_en selects the chains
+  // Functional inputs held at 0
   vsf_top dut (
     .clk          (clk),
     .axi_clk      (axi_clk),
