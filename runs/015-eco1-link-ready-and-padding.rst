@@ -159,7 +159,7 @@ The release runs followed at commit ad0d5c7 in the same clone, each with four th
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS vsf_top_eco1: 33 passed; not applicable: rebuilt
 
-CI on a clean clone of commit ad0d5c7, with an empty HOME, passed in 1,018 s.
+CI on a clean clone of commit ad0d5c7, with an empty HOME, passed in 1,018 s, and again at commit f220605, which changed only comments and documents, in 919 s.
 
 Open
 ----
