@@ -306,3 +306,13 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
      - SIGNOFF PASS at every level; hand-off constraints agree with the project's; the stage's three guards seen failing
+   * - 018
+     - all three
+     - ``make signoff`` on an empty build folder, with the hand-off checks
+     - +0.199 / +0.817 / +0.209 (extracted)
+     - 0
+     - +0.098 / +0.073 / +0.087 at ff
+     - 0
+     - 0
+     - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
+     - SIGNOFF PASS at every level; same layouts as record 016; hand-off timing and the fault runs as expected
