@@ -9,7 +9,10 @@ SYNTH_THREADS := 4
 FLOW_CORES := 4
 
 # Layout flow, for the flow's own make files
-ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES)
+# A call that names several of its stages runs them in order with -j1,
+# because the flow's fill stage does not wait for detailed routing, and
+# under make -j it ran beside it.
+ORFS_MAKE = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES)
 
 # LAYOUT OPTIONS OF LAYPNR
 # The top's settings and scripts take these through the environment. Its tree
