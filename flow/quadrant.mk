@@ -2,7 +2,7 @@ ifndef ORFS_MAKE
 include tools/tools.mk
 endif
 
-QUADRANT_CONFIG := $(CURDIR)/flow/vsf_quadrant/config.mk
+QUADRANT_CONFIG ?= $(CURDIR)/flow/vsf_quadrant/config.mk
 QUADRANT_WORK ?= $(CURDIR)/build/flow/vsf_quadrant
 QUADRANT_RESULTS := $(QUADRANT_WORK)/results/sky130hd/vsf_quadrant/base
 QUADRANT_NETLIST ?= build/synth/vsf_quadrant/synth.v
@@ -20,14 +20,19 @@ QUADRANT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(QUADRANT_CONFIG) WORK_HOME=$(QUADRA
 # STAGE INPUTS
 # Stamp inputs by stage
 STAMP_FILES_quadrant_netlist = $(QUADRANT_NETLIST) $(QUADRANT_SDC)
-STAMP_FILES_quadrant_floorplan = $(QUADRANT_CONFIG) flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
-STAMP_FILES_quadrant_place = $(QUADRANT_CONFIG) flow/scan_stitch.tcl
-STAMP_FILES_quadrant_cts = $(QUADRANT_CONFIG) $(QUADRANT_SDC) flow/quadrant_padding.tcl flow/quadrant_cts.tcl
-STAMP_FILES_quadrant_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl flow/quadrant_diodes.tcl
-STAMP_FILES_quadrant_route = $(QUADRANT_CONFIG)
-STAMP_FILES_quadrant_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
-STAMP_FILES_quadrant_views = $(QUADRANT_SDC) flow/views.tcl
-QUADRANT_STAMPS := build/stamps/quadrant
+# Revision B0 sets its own stamp name and adds its placement scripts (flow/b0.mk).
+QUADRANT_STAMP_NAME ?= quadrant
+QUADRANT_PLACE_SCRIPTS ?= flow/scan_stitch.tcl
+QUADRANT_CTS_SCRIPTS ?= flow/quadrant_cts.tcl
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_netlist = $(QUADRANT_NETLIST) $(QUADRANT_SDC)
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_floorplan = $(QUADRANT_CONFIG) flow/quadrant_floorplan.tcl flow/quadrant_pdn.tcl flow/scan_swap.tcl
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_place = $(QUADRANT_CONFIG) $(QUADRANT_PLACE_SCRIPTS)
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_cts = $(QUADRANT_CONFIG) $(QUADRANT_SDC) flow/quadrant_padding.tcl $(QUADRANT_CTS_SCRIPTS)
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_grt = $(QUADRANT_CONFIG) flow/quadrant_padding.tcl flow/quadrant_route.tcl flow/quadrant_antenna.tcl flow/quadrant_diodes.tcl
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_route = $(QUADRANT_CONFIG)
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_final = $(QUADRANT_CONFIG) flow/quadrant_gds_pins.py
+STAMP_FILES_$(QUADRANT_STAMP_NAME)_views = $(QUADRANT_SDC) flow/views.tcl
+QUADRANT_STAMPS := build/stamps/$(QUADRANT_STAMP_NAME)
 
 # Netlist before its checksum
 $(QUADRANT_STAMPS)_netlist.sum: $(QUADRANT_NETLIST)

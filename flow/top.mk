@@ -6,7 +6,7 @@ include $(TOP_PROJECT_ROOT)/tools/tools.mk
 endif
 
 # INPUTS
-TOP_CONFIG := $(TOP_FLOW_DIR)/vsf_top/config.mk
+TOP_CONFIG ?= $(TOP_FLOW_DIR)/vsf_top/config.mk
 TOP_WORK ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_top
 TOP_NETLIST ?= $(TOP_PROJECT_ROOT)/build/synth/vsf_top/synth.v
 TOP_SDC ?= $(TOP_PROJECT_ROOT)/constraints/vsf_top_func.sdc
@@ -18,7 +18,7 @@ PARTITION_GDS ?= $(TOP_PROJECT_ROOT)/build/flow/vsf_quadrant/results/sky130hd/vs
 
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/base
 TOP_PLACED_DEF := $(TOP_WORK)/vsf_top_placed.def
-TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_pdn.tcl top_channels.tcl top_place.tcl scan_swap.tcl scan_stitch.tcl)
+TOP_SCRIPTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW_DIR)/,top_floorplan.tcl top_pdn.tcl top_channels.tcl top_place.tcl scan_swap.tcl scan_stitch.tcl) $(TOP_EXTRA_SCRIPTS)
 
 # The -o options stop the flow from running synthesis again, because the netlist is copied in as its synthesis result.
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_WORK=$(TOP_WORK) \
@@ -46,14 +46,17 @@ $(TOP_WORK)/macros/%.lef: $(SRAM_ROOT)/lef/%.lef
 
 # STAGE INPUTS
 # Stamp inputs by stage
-TOP_STAMPS := build/stamps/top
-STAMP_FILES_top_netlist = $(TOP_NETLIST) $(TOP_SDC)
-STAMP_FILES_top_floorplan = $(TOP_SCRIPTS) $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
-STAMP_FILES_top_cts = $(TOP_CONFIG) $(TOP_SDC) $(PARTITION_FAST_LIB) flow/quadrant_padding.tcl flow/top_cts_tap.tcl flow/top_cts.tcl
-STAMP_FILES_top_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
-STAMP_FILES_top_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
-STAMP_FILES_top_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
-STAMP_FILES_top_gds = $(PARTITION_GDS) flow/quadrant_gds_pins.py
+# Revision B0 sets its own stamp name and scripts (flow/b0.mk).
+TOP_STAMP_NAME ?= top
+TOP_CTS_SCRIPTS ?= flow/top_cts_tap.tcl flow/top_cts.tcl
+TOP_STAMPS := build/stamps/$(TOP_STAMP_NAME)
+STAMP_FILES_$(TOP_STAMP_NAME)_netlist = $(TOP_NETLIST) $(TOP_SDC)
+STAMP_FILES_$(TOP_STAMP_NAME)_floorplan = $(TOP_SCRIPTS) $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+STAMP_FILES_$(TOP_STAMP_NAME)_cts = $(TOP_CONFIG) $(TOP_SDC) $(PARTITION_FAST_LIB) flow/quadrant_padding.tcl $(TOP_CTS_SCRIPTS)
+STAMP_FILES_$(TOP_STAMP_NAME)_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
+STAMP_FILES_$(TOP_STAMP_NAME)_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
+STAMP_FILES_$(TOP_STAMP_NAME)_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
+STAMP_FILES_$(TOP_STAMP_NAME)_gds = $(PARTITION_GDS) flow/quadrant_gds_pins.py
 
 $(TOP_STAMPS)_netlist.sum: $(patsubst $(TOP_PROJECT_ROOT)/%,%,$(TOP_NETLIST))
 $(TOP_STAMPS)_floorplan.sum: $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
