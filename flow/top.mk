@@ -49,12 +49,14 @@ $(TOP_WORK)/macros/%.lef: $(SRAM_ROOT)/lef/%.lef
 # Revision B0 sets its own stamp name and scripts (flow/b0.mk).
 TOP_STAMP_NAME ?= top
 TOP_CTS_SCRIPTS ?= flow/top_cts_tap.tcl flow/top_cts.tcl
+TOP_GRT_SCRIPTS ?= flow/top_route.tcl flow/top_antenna.tcl
+TOP_ROUTE_SCRIPTS ?= flow/top_route_antenna.tcl flow/top_antenna_check.tcl
 TOP_STAMPS := build/stamps/$(TOP_STAMP_NAME)
 STAMP_FILES_$(TOP_STAMP_NAME)_netlist = $(TOP_NETLIST) $(TOP_SDC)
 STAMP_FILES_$(TOP_STAMP_NAME)_floorplan = $(TOP_SCRIPTS) $(TOP_SRAM_VIEWS) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 STAMP_FILES_$(TOP_STAMP_NAME)_cts = $(TOP_CONFIG) $(TOP_SDC) $(PARTITION_FAST_LIB) flow/quadrant_padding.tcl $(TOP_CTS_SCRIPTS)
-STAMP_FILES_$(TOP_STAMP_NAME)_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl flow/top_route.tcl flow/top_antenna.tcl
-STAMP_FILES_$(TOP_STAMP_NAME)_route = $(TOP_CONFIG) flow/top_route_antenna.tcl flow/top_antenna_check.tcl
+STAMP_FILES_$(TOP_STAMP_NAME)_grt = $(TOP_CONFIG) flow/quadrant_padding.tcl $(TOP_GRT_SCRIPTS)
+STAMP_FILES_$(TOP_STAMP_NAME)_route = $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS)
 STAMP_FILES_$(TOP_STAMP_NAME)_final = $(TOP_CONFIG) flow/quadrant_gds_pins.py
 STAMP_FILES_$(TOP_STAMP_NAME)_gds = $(PARTITION_GDS) flow/quadrant_gds_pins.py
 

@@ -1,0 +1,100 @@
+{
+  "top": "vsf_top",
+  "files": [
+    "build/eco/rtl/vsf_pkg.sv",
+    "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/partial_products.sv",
+    "build/eco/rtl/quadrant_control.sv",
+    "build/eco/rtl/window.sv",
+    "build/eco/rtl/candidate_store.sv",
+    "build/eco/rtl/dealer.sv",
+    "build/eco/rtl/triplet_engine.sv",
+    "build/eco/rtl/histogram.sv",
+    "build/eco/rtl/vsf_quadrant.sv",
+    "build/eco/rtl/pipeline.sv",
+    "build/eco/rtl/stream_register.sv",
+    "build/eco/rtl/link_receiver.sv",
+    "build/eco/rtl/ingest.sv",
+    "build/eco/rtl/sram_map.sv",
+    "build/eco/rtl/sram_seed.sv",
+    "build/eco/rtl/map_controller.sv",
+    "build/eco/rtl/quadrant_sequencer.sv",
+    "build/eco/rtl/merge_stage.sv",
+    "build/eco/rtl/histogram_merge.sv",
+    "build/eco/rtl/axi_registers.sv",
+    "build/eco/rtl/vsf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 19.23,
+      "target_ns": 19.23
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "vsf_tb",
+    "files": [
+      "build/eco/tb/vsf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=framing",
+      "+test=overflow",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=config",
+      "+test=halves",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vsf_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "vsf_quadrant"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/vsf_top_b0/config.mk",
+    "sdc": [
+      "constraints/vsf_top_func.sdc",
+      "constraints/vsf_top_axi_window.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,84 @@
+# REVISION B0
+# The same stages and checks as release 1.0, in folders of their own: any
+# target T of this make file runs for revision B0 as 'make b0-T'. The names
+# below take the place of release 1.0's paths, scripts and stamps on the
+# command line of a recursive make; release 1.0's stages never see them.
+B0_QUADRANT_WORK := $(CURDIR)/build/flow/vsf_quadrant_b0
+B0_QUADRANT_RESULTS := $(B0_QUADRANT_WORK)/results/sky130hd/vsf_quadrant/base
+B0_TOP_WORK := $(CURDIR)/build/flow/vsf_top_b0
+B0_TOP_RESULTS := $(B0_TOP_WORK)/results/sky130hd/vsf_top/base
+B0_WORK := build/b0
+
+# The top's constraints for the flow: the func mode's, then the AXI master's window of ECO 2
+B0_TOP_SDC := $(CURDIR)/$(B0_WORK)/vsf_top_func.sdc
+B0_TOP_NETLIST := $(CURDIR)/build/eco/synth/vsf_top/synth.v
+
+B0_VARS = QUADRANT_CONFIG=$(CURDIR)/flow/vsf_quadrant_b0/config.mk QUADRANT_WORK=$(B0_QUADRANT_WORK) \
+	QUADRANT_STAMP_NAME=quadrant_b0 QUADRANT_PLACE_SCRIPTS="flow/b0_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl" \
+	QUADRANT_CTS_SCRIPTS=flow/b0_quadrant_cts.tcl \
+	TOP_CONFIG=$(CURDIR)/flow/vsf_top_b0/config.mk TOP_WORK=$(B0_TOP_WORK) TOP_STAMP_NAME=top_b0 \
+	TOP_CTS_SCRIPTS="flow/top_cts_tap.tcl flow/b0_top_cts.tcl" TOP_GRT_SCRIPTS="flow/top_route.tcl flow/b0_top_antenna.tcl" \
+	TOP_NETLIST=$(B0_TOP_NETLIST) TOP_SDC=$(B0_TOP_SDC) \
+	TOP_EXTRA_SCRIPTS="$(CURDIR)/flow/b0_top_detail_place.tcl $(CURDIR)/flow/spares.tcl" \
+	PARTITION_VIEWS=$(B0_QUADRANT_RESULTS)/views PARTITION_RESULTS=$(B0_QUADRANT_RESULTS) \
+	PARTITION_GDS=$(B0_QUADRANT_RESULTS)/6_final.gds \
+	CHECKS_DIR=$(B0_WORK)/checks CHECKS_OUT=$(B0_WORK)/checks \
+	CHECKS_QUADRANT_RESULTS=$(B0_QUADRANT_RESULTS) CHECKS_TOP_RESULTS=$(B0_TOP_RESULTS) \
+	EQUIV_DIR=$(B0_WORK)/equiv EQUIV_QUADRANT_RESULTS=$(B0_QUADRANT_RESULTS) EQUIV_TOP_RESULTS=$(B0_TOP_RESULTS) \
+	FLAT_WORK=$(CURDIR)/$(B0_WORK)/flat FLAT_TOP_RESULTS=$(B0_TOP_RESULTS) FLAT_PARTITION_RESULTS=$(B0_QUADRANT_RESULTS) \
+	FLAT_SRAM_LIBS="$(foreach name,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(B0_TOP_WORK)/macros/$(name)_TT_1p8V_25C.lib)" \
+	FLAT_WINDOW_SDC=constraints/vsf_top_axi_window.sdc TOP_INSERTION_LOG=$(B0_WORK)/clock_insertion.log \
+	HANDOFF=$(B0_WORK)/handoff HANDOFF_CHECK=$(B0_WORK)/handoff_check HANDOFF_TOP_RESULTS=$(B0_TOP_RESULTS) \
+	METAL_DENSITY_GDS=$(B0_TOP_RESULTS)/6_final.gds METAL_DENSITY_OUT=$(B0_WORK)/density/vsf_top \
+	FAULTS=$(B0_WORK)/faults TOP_CHECK_ROUTED=$(B0_TOP_RESULTS)/6_final.odb TOP_INSERTION_RESULTS=$(B0_TOP_RESULTS) \
+	SPARE_TOP_RESULTS=$(B0_TOP_RESULTS) TRIAL_BASE_vsf_top=$(B0_TOP_RESULTS)
+
+$(B0_WORK)/vsf_top_func.sdc: constraints/vsf_top_func.sdc constraints/vsf_top_axi_window.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+build/stamps/top_b0_netlist.sum: $(B0_WORK)/vsf_top_func.sdc
+
+.PHONY: b0 b0-quadrant b0-top b0-all
+
+b0-quadrant:
+	$(MAKE) $(B0_VARS) quadrant-final quadrant-views
+
+b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc eco-sources
+	$(MAKE) $(B0_VARS) top-final
+
+b0: b0-top
+
+# Release 1.1's results: layouts, hand-off views, spare lists, picture and trial
+b0-all: b0 b0-handoff b0-spare-list b0-trial doc/vsf_top_b0_routed.png
+
+# The top's GDS is known here only by name, so the picture follows its checksum
+STAMP_FILES_b0_picture = $(B0_TOP_RESULTS)/6_final.gds flow/layout_picture.py
+build/stamps/b0_picture.sum: b0
+
+doc/vsf_top_b0_routed.png: build/stamps/b0_picture.sum
+	$(PYTHON_EXE) flow/layout_picture.py $(B0_TOP_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
+
+# CHECKS
+# Release 1.0's project checks on both B0 levels. The top's equivalence reads
+# the copy of ECO 1's RTL, and its flat timing the AXI master's window.
+B0_ROUTE_LOGS_QUADRANT := $(B0_QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
+B0_ROUTE_LOGS_TOP := $(B0_TOP_WORK)/logs/sky130hd/vsf_top/base
+
+.PHONY: b0-checks
+b0-checks: b0 eco-synth
+	$(MAKE) $(B0_VARS) check quadrant-check-routed top-check-routed
+	$(MAKE) $(B0_VARS) own-checks
+	$(MAKE) $(B0_VARS) equiv-vsf_quadrant
+	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
+	$(MAKE) $(B0_VARS) top-clock-insertion
+	$(MAKE) $(B0_VARS) flat-timing
+	$(MAKE) $(B0_VARS) route-drc
+	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
+	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
+	$(MAKE) $(B0_VARS) handoff-timing
+	$(MAKE) $(B0_VARS) metal-density
+
+# Any other target for B0
+b0-%: $(B0_WORK)/vsf_top_func.sdc
+	$(MAKE) $(B0_VARS) $*
