@@ -7,22 +7,24 @@ SPARE_REACH_UM := 150
 SPARE_LIST_DIR ?= doc/spares
 SPARE_LIST_QUADRANT ?= $(SPARE_LIST_DIR)/$(notdir $(QUADRANT_WORK)).csv
 SPARE_LIST_TOP ?= $(SPARE_LIST_DIR)/$(notdir $(TOP_WORK)).csv
+# The top's final layout, which an ECO stage may follow
+SPARE_TOP_RESULTS ?= $(TOP_RESULTS)
 SPARE_CHECK = $(PYTHON_EXE) flow/spare_check.py --contents flow/spares.tcl
 SPARE_CHECK_QUADRANT = $(SPARE_CHECK) --clocks clk -- $(1) $(SPARE_REACH_UM) $(QUADRANT_LEFS)
 SPARE_CHECK_TOP = $(SPARE_CHECK) --clocks clk axi_clk -- $(1) $(SPARE_REACH_UM) $(TOP_LEFS)
 
 # HAND-OFF LIST
-spare-list: quadrant-final top-final
+spare-list: quadrant-final $(SPARE_TOP_RESULTS)/6_final.def
 	mkdir -p $(sort $(dir $(SPARE_LIST_QUADRANT) $(SPARE_LIST_TOP)))
 	$(PYTHON_EXE) flow/spare_list.py $(QUADRANT_RESULTS)/6_final.def $(SPARE_LIST_QUADRANT)
-	$(PYTHON_EXE) flow/spare_list.py $(TOP_RESULTS)/6_final.def $(SPARE_LIST_TOP)
+	$(PYTHON_EXE) flow/spare_list.py $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_LIST_TOP)
 
 # CHECK
 # Both levels run, and the target fails at the end.
-spare-check: quadrant-final top-final
+spare-check: quadrant-final $(SPARE_TOP_RESULTS)/6_final.def
 	@failed=; \
 	$(call SPARE_CHECK_QUADRANT,$(QUADRANT_RESULTS)/6_final.def) || failed="$$failed $(notdir $(QUADRANT_WORK))"; \
-	$(call SPARE_CHECK_TOP,$(TOP_RESULTS)/6_final.def) || failed="$$failed $(notdir $(TOP_WORK))"; \
+	$(call SPARE_CHECK_TOP,$(SPARE_TOP_RESULTS)/6_final.def) || failed="$$failed $(notdir $(TOP_WORK))"; \
 	if [ -n "$$failed" ]; then echo "spare check failed at:$$failed"; exit 1; fi
 
 # FAULTS
