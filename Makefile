@@ -78,18 +78,36 @@ SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/sign
 	"$(MAKE) sim" "$(MAKE) sim-eco" \
 	"$(MAKE) route-drc" "python3 flow/route_gate.py" \
 	"$(MAKE) handoff-timing" "$(MAKE) handoff-timing-fault" "$(MAKE) eco-timing-fault" "$(MAKE) eco2-stage-fault" \
-	"$(MAKE) metal-density" "$(MAKE) metal-density-fault"
+	"$(MAKE) metal-density" "$(MAKE) metal-density-fault" \
+	"signoff run signoff/vsf_quadrant_b0.toml --record --out build/signoff/vsf_quadrant_b0" \
+	"signoff run signoff/vsf_top_b0.toml --record --out build/signoff/vsf_top_b0" \
+	"signoff run signoff/vsf_quadrant_b0_trial.toml --record --out build/signoff/vsf_quadrant_b0_trial" \
+	"signoff run signoff/vsf_top_b0_trial.toml --record --out build/signoff/vsf_top_b0_trial" \
+	"$(MAKE) b0-checks" "$(MAKE) b0-spare-check" "$(MAKE) b0-spare-check-fault" "$(MAKE) b0-trial-fault"
 
+# Each step prints its time
 signoff: all
-	@failed=; for step in $(SIGNOFF_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
+	@failed=; for step in $(SIGNOFF_STEPS); do echo "== $$step"; start=$$(date +%s); \
+	$$step || failed="$$failed; $$step"; echo "== $$(( $$(date +%s) - start )) s: $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
 
+# Layout time of each level from its flow logs
+level-times:
+	python3 flow/level_times.py vsf_quadrant=$(QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base \
+		vsf_top=$(TOP_WORK)/logs/sky130hd/vsf_top/base vsf_top_eco1=$(TOP_WORK)/logs/sky130hd/vsf_top/eco1 \
+		vsf_top_eco2=$(TOP_WORK)/logs/sky130hd/vsf_top/eco2 \
+		vsf_quadrant_b0=$(B0_QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base vsf_top_b0=$(B0_TOP_WORK)/logs/sky130hd/vsf_top/base \
+		vsf_quadrant_b0_trial=build/trial/vsf_quadrant/logs/sky130hd/vsf_quadrant/trial \
+		vsf_top_b0_trial=build/trial/vsf_top/logs/sky130hd/vsf_top/trial
+
 # Release bars against runs/signoff.csv
+SIGNOFF_LEVELS := vsf_quadrant vsf_top vsf_top_eco1 vsf_top_eco2 vsf_quadrant_b0 vsf_top_b0 vsf_quadrant_b0_trial vsf_top_b0_trial
+
 signoff-release: all
-	signoff run signoff/vsf_quadrant.toml --release --out build/signoff_release/vsf_quadrant
-	signoff run signoff/vsf_top.toml --release --out build/signoff_release/vsf_top
-	signoff run signoff/vsf_top_eco1.toml --release --out build/signoff_release/vsf_top_eco1
-	signoff run signoff/vsf_top_eco2.toml --release --out build/signoff_release/vsf_top_eco2
+	@failed=; for level in $(SIGNOFF_LEVELS); do start=$$(date +%s); \
+	signoff run signoff/$$level.toml --release --out build/signoff_release/$$level || failed="$$failed $$level"; \
+	echo "== $$(( $$(date +%s) - start )) s: $$level"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 # Top supply feed points
 power-sources: $(TOP_RESULTS)/6_final.def
@@ -105,7 +123,7 @@ signoff-config-%:
 	signoff validate signoff/$*.toml
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_cfg/$*
 
-all: synth place route handoff picture
+all: synth place route handoff picture b0-all
 
 route: quadrant-final quadrant-views top-final eco eco2
 
@@ -119,7 +137,7 @@ picture: doc/vsf_top_routed.png
 doc/vsf_top_routed.png: $(ECO2_RESULTS)/6_final.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@ 900
 
-.PHONY: all synth floorplan place route handoff picture power-sources quadrant-power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
+.PHONY: level-times all synth floorplan place route handoff picture power-sources quadrant-power-sources bench check signoff-early signoff signoff-release signoff-config FORCE
 
 # REFERENCE CASES
 # Cases match their generator
@@ -153,6 +171,8 @@ ci: ci-function ci-layout
 ci-function: eco-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	signoff run signoff/vsf_top_eco2.toml --only lock,design --out build/ci/vsf_top_eco2_function
+	signoff run signoff/vsf_quadrant_b0.toml --only lock,design --out build/ci/vsf_quadrant_b0_function
+	signoff run signoff/vsf_top_b0.toml --only lock,design --out build/ci/vsf_top_b0_function
 	$(MAKE) formal
 	$(MAKE) assertion-faults
 	$(MAKE) sim
@@ -177,6 +197,16 @@ ci-layout: synth place route
 	$(MAKE) quadrant-check-routed
 	$(MAKE) eco-checks
 	$(MAKE) eco2-checks
+	$(MAKE) b0-ci
+
+# Revision B0 through detailed routing and its checks
+b0-ci: b0
+	$(MAKE) $(B0_VARS) check route-drc own-checks quadrant-check-routed top-check-routed
+	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
+	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
+	$(MAKE) $(B0_VARS) equiv-vsf_quadrant
+	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
+	$(MAKE) b0-spare-check
 
 # One planted fault per check
 FAULTS := build/faults
@@ -304,7 +334,7 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	grep 'FAIL vsf_top setup WNS (ns): -0.1' $(FAULTS)/route_setup.log
 	grep -x 'route gate: 1 failed' $(FAULTS)/route_setup.log
 
-.PHONY: ci ci-function ci-layout check-faults
+.PHONY: ci ci-function ci-layout check-faults b0-ci
 
 # ROUTER RULE LISTING
 # Violations outside the router count

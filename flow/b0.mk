@@ -65,19 +65,19 @@ doc/vsf_top_b0_routed.png: build/stamps/b0_picture.sum
 B0_ROUTE_LOGS_QUADRANT := $(B0_QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
 B0_ROUTE_LOGS_TOP := $(B0_TOP_WORK)/logs/sky130hd/vsf_top/base
 
+# Every step runs, and the target fails at the end if one failed
+B0_CHECK_STEPS = "$(MAKE) $(B0_VARS) check quadrant-check-routed top-check-routed" "$(MAKE) $(B0_VARS) own-checks" \
+	"$(MAKE) $(B0_VARS) equiv-vsf_quadrant" \
+	"$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/" \
+	"$(MAKE) $(B0_VARS) top-clock-insertion" "$(MAKE) $(B0_VARS) flat-timing-ss" "$(MAKE) $(B0_VARS) flat-timing-ff" \
+	"$(MAKE) $(B0_VARS) route-drc" "python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)" \
+	"python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)" "$(MAKE) $(B0_VARS) handoff-timing" \
+	"$(MAKE) $(B0_VARS) metal-density"
+
 .PHONY: b0-checks
 b0-checks: b0 eco-synth
-	$(MAKE) $(B0_VARS) check quadrant-check-routed top-check-routed
-	$(MAKE) $(B0_VARS) own-checks
-	$(MAKE) $(B0_VARS) equiv-vsf_quadrant
-	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
-	$(MAKE) $(B0_VARS) top-clock-insertion
-	$(MAKE) $(B0_VARS) flat-timing
-	$(MAKE) $(B0_VARS) route-drc
-	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
-	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
-	$(MAKE) $(B0_VARS) handoff-timing
-	$(MAKE) $(B0_VARS) metal-density
+	@failed=; for step in $(B0_CHECK_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
 
 # Any other target for B0
 b0-%: $(B0_WORK)/vsf_top_func.sdc

@@ -47,10 +47,12 @@ spare-check-fault: quadrant-final
 	grep -x '    spare_000_nand_0 A is unconnected' $(SPARE_FAULTS)/float_input.log
 	grep -x 'spare check: FAIL, 1 of 5 checks failed' $(SPARE_FAULTS)/float_input.log
 
-# Groups removed from the middle of the partition
+# Groups removed from the middle of the partition, with the share's floor
+# taken off so that reach alone fails
 	$(PYTHON_EXE) tests/faults/spare_fault.py $(QUADRANT_RESULTS)/6_final.def $(SPARE_FAULTS)/drop_region.def \
 		drop-region $(SPARE_FAULT_BOX)
-	! $(call SPARE_CHECK_QUADRANT,$(SPARE_FAULTS)/drop_region.def) > $(SPARE_FAULTS)/drop_region.log 2>&1
+	! $(SPARE_CHECK) --clocks clk --area 0.0 3.0 -- $(SPARE_FAULTS)/drop_region.def $(SPARE_REACH_UM) $(QUADRANT_LEFS) \
+		> $(SPARE_FAULTS)/drop_region.log 2>&1
 	grep 'FAIL reach: [1-9][0-9]* of [0-9]* cells beyond $(SPARE_REACH_UM) um' $(SPARE_FAULTS)/drop_region.log
 	grep -x 'spare check: FAIL, 1 of 5 checks failed' $(SPARE_FAULTS)/drop_region.log
 
