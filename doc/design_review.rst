@@ -180,3 +180,44 @@ Later cases
      - passes on ECO 1 (runs 015 and 016)
 
 The same review found that the AXI4-Lite slave drops a transfer whose handshake falls on the first ``axi_clk`` edge that samples ``axi_rst_n`` low, since its reset is not registered and takes effect at that edge. We left it as specified, with the master reset together with the slave. Gating the slave's ready outputs by ``axi_rst_n`` would make a path from that port to the ready outputs, and their budgets leave no time for it. ``axi_rst_n`` arrives 9.6 ns after the clock and the outputs leave 10.6 ns of the 19.23 ns period to the master, so the two budgets alone take 20.2 ns.
+
+
+Revision B0
+-----------
+
+A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faults before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 28 24 20 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - B1
+     - serious
+     - Spare flops outside the chains fail the scan check, and spares inserted after the chains are stitched miss them.
+     - The groups go in before the chains are stitched, in the same placement step, so the stitch script takes the spare flops with the rest of their clock domain.
+     - ``make b0-check`` (every flop scanned, chains of 1,000 flops or fewer) and the scan shift simulation of ``make b0-own-checks``.
+     - passes on B0: every flop of both levels scanned, chains of at most 834 flops, scan shift simulation passing (run 023)
+   * - B2
+     - serious
+     - An earlier mean arrival of ``clk`` takes the same amount off the AXI inputs' setup, because the master may be clocked up to the 6.8 ns cap, and adds hold delay at the link and vertex ports.
+     - Delay cells under the ``clk`` port hold the mean arrival near release 1.0's.
+     - B0's sign-off and flat timing with the gap to the cap.
+     - passes: the root delay holds sign-off's mean arrival of ``clk`` at 5.384 ns, against 5.693 ns in release 1.0, and at that gap flat timing leaves the AXI inputs 0.077 ns of setup at ss and the link and vertex ports at least 0.039 ns of hold at ff (run 023)
+   * - B3
+     - serious
+     - B0 changes made in release 1.0's hooks or default constraints would change release 1.0's layouts.
+     - B0 has its own configurations, hooks and constraint lists, and shared make files take B0's names only from variables that release 1.0's stages do not set.
+     - The release run rebuilds release 1.0 and compares its DEF checksums with record 022.
+     - @B3@
+   * - B4
+     - minor
+     - ``make signoff`` must keep every level, which doubles its time unless independent levels build side by side.
+     - The flow's own make runs the stages of one call in order, so ``make -j`` builds the levels side by side.
+     - Each level's time in the release record.
+     - @B4@

@@ -120,6 +120,57 @@ The AXI4-Lite master is far from the block, and the chip's tree can hold it no c
 
 ECO 1's routed top missed that window by 0.277 ns of hold at the AXI inputs and 0.568 ns at the outputs. The script flow/eco_axi_hold.tcl repairs hold on ECO 1's routed database with the AXI output buffers held, places the new and resized cells with every other cell locked, and routes only the nets that they touch. It adds 208 delay cells and resizes 42 cells. Some of the delay cells went onto 18 vertex outputs, which met hold before the stage, and they widen those outputs' hold margin to the serializer. The frozen check of signoff/vsf_top_eco2.toml holds ports, pins, pin order, outline, clock tree and placement to ECO 1's, apart from the resized and moved cells that it lists. The routed top of ECO 2 is the one handed off (run 020).
 
+Revision B0
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so a logic fix after tape-out would need every mask again. Revision B0 is the next base-layer revision. It builds ECO 1's function from its sources (review cases R6 and R7), reads the AXI master's window of ECO 2 in its constraints from the first run, and adds spare cells at both levels, so that a later fix can be made in metal and vias alone. It keeps release 1.0's partition outline (596.16 by 685.44 um), die, ports, pins and pin order, so the chip's floorplan and the partition's abstract stay as they are. Placement and clock tree are new. B0 has its own flow configurations (flow/vsf_quadrant_b0, flow/vsf_top_b0), hook scripts and constraint lists, and ``make b0-TARGET`` runs release 1.0's stages and checks on B0's folders, scripts and stamps. No input of a release 1.0 stage changes.
+
+Each group of spares holds the cells below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - inversions, or an inverter pair as a delay or a buffer
+   * - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - 1 each
+     - gating, enables and resets
+   * - ``xor2_1``
+     - 1
+     - parity and compare bits
+   * - ``mux2_1``
+     - 1
+     - a select, or the hold path of a register with enable
+   * - ``buf_4``
+     - 1
+     - a long or heavily loaded net
+   * - ``sdfxtp_1``
+     - 2
+     - registers
+   * - ``conb_1``
+     - 1
+     - ties the group's inputs low
+
+The design's resets are synchronous, so its flops are ``sdfxtp`` and, with an enable, ``sedfxtp``. A spare register with reset is an ``sdfxtp_1`` with the group's AND gate at its D input, and one with an enable takes the group's mux, as synthesis builds them. A second ``sdfxtp_1`` costs 26.3 um2 against 36.3 um2 for a ``sedfxtp_1``, and the top can afford only the smaller group, whose 12 cells take 111.4 um2 (see below).
+
+- Every functional input is tied low through the group's own ``conb_1``, and every gate output is left open. Gates and ties are ``dont_touch``, but not the tie nets, where the router may add diodes.
+- The flops are scan flops and stay free for the tree builder. Each is clocked from the root of the clock domain that serves most flops around the group, takes ``scan_en``, and joins that domain's chains, because the groups go in before the chains are stitched, in the same placement step (flow/spares.tcl, called with the stitch script).
+- Groups are seated by a greedy cover of the placed cells. The next seat is the point among placed cells that serves the most cells not yet served within the cover radius, and the group's cells stand in rows around it.
+- In the partition the groups go in straight after global placement, with a radius of 80 um. Buffers, inverters and ties stay out of the cover there, because global placement strews synthesis buffers along long nets and the repair after it removes them. This gives 42 groups, 1.9% of the standard-cell area at insertion and 1.6% routed, with every cell within 119 um of a group. A radius of 150 um would need only 15 groups, but closer groups keep a metal-only fix's wires short and the share above 1.5%.
+- The top's own logic lies along the channels and the ring (ingest in the west, merge in the east, the AXI registers in the north), so the top's groups go in after detailed placement, where the repair buffers stand where they stay, and the cover takes every cell. With a radius of 140 um it takes 70 groups. Legalising moves some groups off their seats, so the cover is judged again from the legal groups and more groups go where cells lost theirs (4 at the released top, 74 in all, 2.9% at insertion and 2.6% routed). The chains are stitched after them, and the scan inputs, which the placement repair had buffered before the chains existed, get their buffers there.
+- The 150 um reach leaves 10 um for cells that later stages add beside the logic. A cover of the whole free area of the top, which would hold for any later cell, needs about 146 groups, and the macros' pins in the cover 121, both above the 3% ceiling.
+- The spare list of each level (doc/spares/) is a hand-off view made from the routed DEF by flow/spare_list.py. flow/spare_check.py checks that every spare input is tied, every spare output is unloaded apart from a flop's scan connections, every group is complete, every standard cell lies within 150 um of a group's centre and the spares take 1.5% to 3% of the standard-cell area.
+
+B0's partition repairs setup to a margin of 0.15 ns in the flow, against 0.05 ns in release 1.0, because the project's own extraction reads the partition's paths about 0.2 ns slower than sign-off does (run 019) and B0 keeps at least 0.10 ns there in flat timing. The setup repair gets 6% of the core above the tree's utilization and the hold repair 2% above that, since at 3% the setup repair took its whole room and the hold repair could insert nothing.
+
+Release 1.0's top tree was built under the tree builder's fallback to 1.6 times its slew and load limits and never rebuilt. Leaf clusters of 150 um cannot keep the builder's own slew aim of 162.8 ps at the registers, which it takes from the library, and it then relaxes the whole tree. With 100 um clusters release 1.0's placement gets its tree without the fallback, and the same insertion of 3.27 to 5.50 ns, so the fallback did not make that tree long (run 023). B0 keeps the 150 um clusters and gives the builder an aim of 0.25 ns at ss, which keeps the registers' clock slew under 0.15 ns at tt. Its tree reaches the registers 1.4 to 2.4 ns sooner than release 1.0's.
+
+The link and vertex budgets follow the tree, but the neighbours and the AXI master may be clocked up to the 6.8 ns cap, so an earlier mean arrival of ``clk`` takes the same amount off the AXI inputs' setup and adds hold delay at the link and vertex ports (review case B2). Without more, the AXI inputs missed setup by 0.309 ns at ss. Delay cells under the ``clk`` port therefore bring the flow's mean arrival to release 1.0's 5.69 ns at ss (flow/b0_top_cts.tcl), and the constraints are read again before repair. Trunk inverters of the largest size that drive several loads over more than 1 mm get a copy of themselves for each far load, because branches that the builder runs across the partition cluster reached 0.54 ns of slew at ss. After the antenna repair of global routing the slew is repaired again 20% under the limit, and hold after it.
+
 Channels
 ~~~~~~~~
 
