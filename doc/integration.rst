@@ -288,3 +288,157 @@ We measured the routed top of ECO 2 with ``make metal-density``. It counts the d
      - 0
 
 The PDK's own density checks were not run on the block, and no fill was inserted to test that these ranges can be reached inside it.
+
+Release 1.1 (revision B0)
+-------------------------
+
+Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_top_b0``, with ECO 1's function, the AXI master's window of ECO 2 in the constraints and spare cells at both levels (plan, Revision B0). The partition's outline, the die, the ports, the pins and the pin order are release 1.0's, so the sections above on clocks, resets, edges, pins, scan and the hand-off file set hold for it unchanged. The figures that differ follow, from B0's runs in record 023. ``make b0-handoff`` builds B0's hand-off files into ``build/b0/handoff``, with the same names as release 1.0's, and ``make b0-spare-list`` writes the spare lists in doc/spares/ (group, instance, cell, origin and orientation of every spare cell).
+
+.. list-table:: Neighbours' clock cap and our mean arrival in release 1.1 (sign-off of ``vsf_top_b0``)
+   :header-rows: 1
+
+   * - 
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - cap of the link receivers and the vertex serializer
+     - 6.80
+     - 3.88
+     - 2.67
+   * - mean arrival of ``clk`` at our registers
+     - 5.384
+     - 3.031
+     - 2.054
+   * - gap timed at the link and vertex ports
+     - 1.416
+     - 0.849
+     - 0.616
+
+Flat timing of B0 gives the margin that each group of ports keeps beyond its window: setup at ss against a neighbour clocked at the late end, and hold at ff against one clocked at the early end for inputs and at the late end for outputs. The link outputs' hold, 39 ps at ff, and the AXI inputs' setup, 77 ps at ss, are the thinnest.
+
+.. list-table:: Margin beyond the window in release 1.1 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Inputs' setup at ss
+     - Outputs' setup at ss
+     - Inputs' hold at ff
+     - Outputs' hold at ff
+   * - links
+     - 0.119
+     - 0.143
+     - 0.130
+     - 0.039
+   * - vertex
+     - 0.600
+     - 1.762
+     - 0.180
+     - 0.073
+   * - AXI4-Lite
+     - 0.077
+     - 1.760
+     - 0.172
+     - 0.380
+
+.. list-table:: Partition budget left in each copy of release 1.1, setup at ss / hold at ff (ns)
+   :header-rows: 1
+
+   * - Group
+     - Top's share (ns)
+     - ``u_quadrant0``
+     - ``u_quadrant1``
+     - ``u_quadrant2``
+     - ``u_quadrant3``
+   * - memory data and valid, ``event_start``, ``seed_count``, ``hist_ready``, configuration (inputs)
+     - 4.808
+     - 2.801 / 0.001
+     - 2.881 / 0.024
+     - 2.796 / 0.155
+     - 2.865 / 0.194
+   * - memory reads and addresses, ``event_done`` (outputs)
+     - 4.808
+     - 2.749 / 0.183
+     - 2.597 / 0.160
+     - 2.535 / 0.204
+     - 2.530 / 0.270
+   * - ``hist_valid``, ``hist_last``, ``hist_data``
+     - 7.3
+     - -0.066 / 0.168
+     - 0.970 / 0.130
+     - -0.072 / 0.169
+     - 0.979 / 0.130
+   * - ``rst_n``
+     - 3.0
+     - 1.711 / 0.237
+     - 1.709 / 0.238
+     - 1.710 / 0.237
+     - 1.708 / 0.238
+   * - ``scan_in``
+     - 6.5
+     - 4.604 / 0.068
+     - 4.874 / 0.075
+     - 2.664 / 0.665
+     - 2.925 / 0.737
+   * - ``scan_out``
+     - 6.5
+     - 4.716 / 0.264
+     - 4.880 / 0.234
+     - 3.056 / 0.744
+     - 3.244 / 0.728
+
+The west merge stage takes 66 and 72 ps more than its 7.3 ns share of the histogram outputs of ``u_quadrant0`` and ``u_quadrant2``. The path itself keeps 0.695 ns, because the partition uses 1.2 ns of its 2.3 ns, so a partition that used its whole share on these outputs would miss setup there (signoff/pending). The seed inputs of ``u_quadrant0`` keep 1 ps of hold against their budget at ff.
+
+.. list-table:: Metal density of the routed B0 top without fill (``make b0-metal-density``)
+   :header-rows: 1
+
+   * - Layer
+     - Whole die (%)
+     - Window minimum (%)
+     - Window maximum (%)
+     - PDK range (%)
+     - Windows below minimum
+     - Windows above maximum
+   * - li1
+     - 20.58
+     - 11.11
+     - 35.19
+     - 35 to 60
+     - 798 of 806
+     - 0
+   * - met1
+     - 22.63
+     - 17.52
+     - 30.86
+     - 35 to 60
+     - 806 of 806
+     - 0
+   * - met2
+     - 13.95
+     - 2.90
+     - 27.01
+     - 35 to 60
+     - 806 of 806
+     - 0
+   * - met3
+     - 8.30
+     - 4.50
+     - 14.90
+     - 35 to 60
+     - 806 of 806
+     - 0
+   * - met4
+     - 7.65
+     - 2.32
+     - 13.84
+     - 35 to 60
+     - 806 of 806
+     - 0
+   * - met5
+     - 13.44
+     - 11.20
+     - 23.48
+     - 45 to 76
+     - 806 of 806
+     - 0
+
+A metal-only fix on release 1.1 uses the spare groups of the spare lists and changes only metal and via layers. Its trial (record 023) routed the changed nets on met1 to met3 with every other wire held, and left the base layers and the layers above met3 as they were.
