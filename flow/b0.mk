@@ -79,6 +79,10 @@ b0-checks: b0 eco-synth
 	@failed=; for step in $(B0_CHECK_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
 
+# B0's other results wait for its layouts, so that under make -j no two
+# recursive makes build them side by side in the same folders
+b0-handoff b0-spare-list b0-trial b0-trial-fault b0-spare-check b0-spare-check-fault: b0
+
 # Any other target for B0
 b0-%: $(B0_WORK)/vsf_top_func.sdc
 	$(MAKE) $(B0_VARS) $*
