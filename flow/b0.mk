@@ -41,10 +41,12 @@ build/stamps/top_b0_netlist.sum: $(B0_WORK)/vsf_top_func.sdc
 
 .PHONY: b0 b0-quadrant b0-top b0-all
 
-b0-quadrant:
+# The netlists are release 1.0's partition and ECO 1's top, made by this make
+# alone, so that no recursive make builds them beside it
+b0-quadrant: build/synth/vsf_quadrant/synth.v
 	$(MAKE) $(B0_VARS) quadrant-final quadrant-views
 
-b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc eco-sources
+b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc build/eco/synth/vsf_top/synth.v
 	$(MAKE) $(B0_VARS) top-final
 
 b0: b0-top
@@ -81,7 +83,10 @@ b0-checks: b0 eco-synth
 
 # B0's other results wait for its layouts, so that under make -j no two
 # recursive makes build them side by side in the same folders
-b0-handoff b0-spare-list b0-trial b0-trial-fault b0-spare-check b0-spare-check-fault: b0
+b0-spare-list b0-trial b0-trial-fault b0-spare-check b0-spare-check-fault: b0
+
+# Both hand-offs write doc/pin_order.rst
+b0-handoff: b0 handoff
 
 # Any other target for B0
 b0-%: $(B0_WORK)/vsf_top_func.sdc
