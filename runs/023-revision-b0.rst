@@ -58,7 +58,7 @@ Judging the cover again from the legal groups closed the last gap. A cover of th
 Partition
 ---------
 
-The partition repairs setup to 0.15 ns in the flow, with 6% of the core for setup repair and 2% more for hold. At 3% the setup repair took its whole room, and the hold repair inside it then stopped with nothing inserted. Sign-off of ``vsf_quadrant_b0`` passes with setup +0.449 ns at ss and hold +0.132 ns at ff, against +0.199 and +0.098 ns in release 1.0, at 75.4% utilization with taps (74.3% in release 1.0).
+The partition repairs setup to 0.15 ns in the flow, with 6% of the core for setup repair and 2% more for hold. At 3% the setup repair took its whole room, and the hold repair inside it then stopped with nothing inserted. Sign-off of ``vsf_quadrant_b0`` passes with setup +0.449 ns at ss and hold +0.132 ns at ff, against +0.199 and +0.098 ns in release 1.0, at 75.4% utilization with taps (74.3% in release 1.0). Under our own extraction, with the PDK's via resistances, the worst register-to-register path inside each of the four copies keeps +0.301 ns at ss in flat timing, where release 1.0 kept 4 ps (run 019). That figure comes from one session on the flat netlists and parasitics of ``make b0-checks``, which timed the paths between each copy's own registers; ``make b0-checks`` itself reports the whole design's flat setup at ss, +0.077 ns at the AXI inputs.
 
 Top clock tree
 --------------

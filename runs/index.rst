@@ -356,3 +356,33 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - 596.16 x 685.44 um, 74.3% with taps / 6.724 mm2
      - SIGNOFF PASS at every level with and without the release bars; every own check and fault run as expected; CI passed on a clean clone
+   * - 023, top from global placement
+     - ``vsf_top_b0``
+     - routed
+     - -0.309 (AXI inputs)
+     - 
+     - 
+     - 
+     - 0
+     - 77 spare groups
+     - tree 1.4 ns earlier than release 1.0's; root delay added; 147 cells beyond the spares' reach
+   * - 023, top variants
+     - ``vsf_top_b0``
+     - routed
+     - -0.861 to +0.561
+     - 
+     - -0.091 to +0.111
+     - 
+     - 0
+     - 70 to 137 spare groups
+     - spares after detailed placement; tree aim 0.25 ns; trunk split; slew repair after the antenna repair
+   * - 023
+     - ``vsf_quadrant_b0`` / ``vsf_top_b0`` / trials
+     - signed off
+     - +0.449 / +0.223 (extracted)
+     - 0
+     - +0.132 / +0.110 at ff
+     - 0
+     - 0
+     - 596.16 x 685.44 um, 75.4% with taps / 6.724 mm2; spares 1.58% / 2.57%
+     - SIGNOFF PASS at both B0 levels and both trial levels; flat budget of the west histogram outputs missed by 72 ps
