@@ -67,19 +67,23 @@ doc/vsf_top_b0_routed.png: build/stamps/b0_picture.sum
 B0_ROUTE_LOGS_QUADRANT := $(B0_QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
 B0_ROUTE_LOGS_TOP := $(B0_TOP_WORK)/logs/sky130hd/vsf_top/base
 
-# Every step runs, and the target fails at the end if one failed
-B0_CHECK_STEPS = "$(MAKE) $(B0_VARS) check quadrant-check-routed top-check-routed" "$(MAKE) $(B0_VARS) own-checks" \
-	"$(MAKE) $(B0_VARS) equiv-vsf_quadrant" \
-	"$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/" \
-	"$(MAKE) $(B0_VARS) top-clock-insertion" "$(MAKE) $(B0_VARS) flat-timing-ss" "$(MAKE) $(B0_VARS) flat-timing-ff" \
-	"$(MAKE) $(B0_VARS) route-drc" "python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)" \
-	"python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)" "$(MAKE) $(B0_VARS) handoff-timing" \
-	"$(MAKE) $(B0_VARS) metal-density"
+# Every step runs, and the target fails at the end if one failed. Each step
+# is a b0- target, because B0's names hold quotes that a quoted list would split.
+B0_CHECK_STEPS = check quadrant-check-routed top-check-routed own-checks equiv-vsf_quadrant equiv-eco-top \
+	top-clock-insertion flat-timing-ss flat-timing-ff route-drc route-gates handoff-timing metal-density
+
+.PHONY: b0-equiv-eco-top b0-route-gates
+b0-equiv-eco-top: $(B0_WORK)/vsf_top_func.sdc
+	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
+
+b0-route-gates:
+	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
+	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
 
 .PHONY: b0-checks
 b0-checks: b0 eco-synth
-	@failed=; for step in $(B0_CHECK_STEPS); do echo "== $$step"; $$step || failed="$$failed; $$step"; done; \
-	if [ -n "$$failed" ]; then echo "FAILED$$failed"; exit 1; fi
+	@failed=; for step in $(B0_CHECK_STEPS); do echo "== b0-$$step"; $(MAKE) b0-$$step || failed="$$failed b0-$$step"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 # B0's other results wait for its layouts, so that under make -j no two
 # recursive makes build them side by side in the same folders
