@@ -386,3 +386,13 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - 596.16 x 685.44 um, 75.4% with taps / 6.724 mm2; spares 1.58% / 2.57%
      - SIGNOFF PASS at both B0 levels and both trial levels; flat budget of the west histogram outputs missed by 72 ps
+   * - 024
+     - all eight
+     - ``make -j4 all``, ``make signoff`` and ``make signoff-release`` on empty build folders at commit a3179d2, and ``make b0-checks`` at fba449e, release 1.1
+     - as records 022 and 023
+     - 0
+     - as records 022 and 023
+     - 0
+     - 0
+     - release 1.0's DEF checksums unchanged
+     - SIGNOFF PASS at all eight levels with and without the release bars; CI passed in 1,553 s; B0's flat budget miss as in record 023
