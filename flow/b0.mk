@@ -18,6 +18,7 @@ B0_VARS = QUADRANT_CONFIG=$(CURDIR)/flow/vsf_quadrant_b0/config.mk QUADRANT_WORK
 	QUADRANT_CTS_SCRIPTS=flow/b0_quadrant_cts.tcl \
 	TOP_CONFIG=$(CURDIR)/flow/vsf_top_b0/config.mk TOP_WORK=$(B0_TOP_WORK) TOP_STAMP_NAME=top_b0 \
 	TOP_CTS_SCRIPTS="flow/top_cts_tap.tcl flow/b0_top_cts.tcl" TOP_GRT_SCRIPTS="flow/top_route.tcl flow/b0_top_antenna.tcl" \
+	TOP_ROUTE_SCRIPTS="flow/b0_top_route.tcl flow/top_route_antenna.tcl flow/top_antenna_check.tcl" \
 	TOP_NETLIST=$(B0_TOP_NETLIST) TOP_SDC=$(B0_TOP_SDC) \
 	TOP_EXTRA_SCRIPTS="$(CURDIR)/flow/b0_top_detail_place.tcl $(CURDIR)/flow/spares.tcl" \
 	PARTITION_VIEWS=$(B0_QUADRANT_RESULTS)/views PARTITION_RESULTS=$(B0_QUADRANT_RESULTS) \

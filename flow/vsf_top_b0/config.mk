@@ -120,8 +120,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_route.tcl
 # Own global route repair
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/b0_top_antenna.tcl
-# Sign-off's check after routing
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_route_antenna.tcl
+# Sign-off's check after routing, then delay cells ahead of the clock
+# gates of the histogram capture registers wherever the top uses more than
+# 7.15 ns of its 7.3 ns share on a histogram output, judged on the
+# extracted layout. Flat timing read the share 37 ps fuller than this
+# extraction (runs/023, runs/025).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/b0_top_route.tcl
+export HIST_AIM = 7.15
+export HIST_VIEW = $(PARTITION_SLOW_LIB)
 export ANTENNA_CHECK_EXE ?= openroad
 
 # FINAL
