@@ -208,7 +208,7 @@ A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faul
      - An earlier mean arrival of ``clk`` takes the same amount off the AXI inputs' setup, because the master may be clocked up to the 6.8 ns cap, and adds hold delay at the link and vertex ports.
      - Delay cells under the ``clk`` port hold the mean arrival near release 1.0's.
      - B0's sign-off and flat timing with the gap to the cap.
-     - passes: the root delay holds sign-off's mean arrival of ``clk`` at 5.384 ns, against 5.693 ns in release 1.0, and at that gap flat timing leaves the AXI inputs 0.077 ns of setup at ss and the link and vertex ports at least 0.039 ns of hold at ff (run 023)
+     - passes: the root delay holds sign-off's mean arrival of ``clk`` at 5.387 ns, against 5.693 ns in release 1.0, and at that gap flat timing leaves the AXI inputs 0.078 ns of setup at ss and the link and vertex ports at least 0.039 ns of hold at ff (runs 023 and 025)
    * - B3
      - serious
      - B0 changes made in release 1.0's hooks or default constraints would change release 1.0's layouts.

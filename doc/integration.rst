@@ -292,7 +292,7 @@ The PDK's own density checks were not run on the block, and no fill was inserted
 Release 1.1 (revision B0)
 -------------------------
 
-Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_top_b0``, with ECO 1's function, the AXI master's window of ECO 2 in the constraints and spare cells at both levels (plan, Revision B0). The partition's outline, the die, the ports, the pins and the pin order are release 1.0's, so the sections above on clocks, resets, edges, pins, scan and the hand-off file set hold for it unchanged. The figures that differ follow, from B0's runs in record 023. ``make b0-handoff`` builds B0's hand-off files into ``build/b0/handoff``, with the same names as release 1.0's, and ``make b0-spare-list`` writes the spare lists in doc/spares/ (group, instance, cell, origin and orientation of every spare cell).
+Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_top_b0``, with ECO 1's function, the AXI master's window of ECO 2 in the constraints and spare cells at both levels (plan, Revision B0). The partition's outline, the die, the ports, the pins and the pin order are release 1.0's, so the sections above on clocks, resets, edges, pins, scan and the hand-off file set hold for it unchanged. The figures that differ follow, from B0's runs in records 023 and 025 (the top as released, with the histogram capture step of record 025). ``make b0-handoff`` builds B0's hand-off files into ``build/b0/handoff``, with the same names as release 1.0's, and ``make b0-spare-list`` writes the spare lists in doc/spares/ (group, instance, cell, origin and orientation of every spare cell).
 
 .. list-table:: Neighbours' clock cap and our mean arrival in release 1.1 (sign-off of ``vsf_top_b0``)
    :header-rows: 1
@@ -306,15 +306,15 @@ Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_
      - 3.88
      - 2.67
    * - mean arrival of ``clk`` at our registers
-     - 5.384
-     - 3.031
-     - 2.054
+     - 5.387
+     - 3.032
+     - 2.055
    * - gap timed at the link and vertex ports
-     - 1.416
-     - 0.849
-     - 0.616
+     - 1.413
+     - 0.848
+     - 0.615
 
-Flat timing of B0 gives the margin that each group of ports keeps beyond its window: setup at ss against a neighbour clocked at the late end, and hold at ff against one clocked at the early end for inputs and at the late end for outputs. The link outputs' hold, 39 ps at ff, and the AXI inputs' setup, 77 ps at ss, are the thinnest.
+Flat timing of B0 gives the margin that each group of ports keeps beyond its window: setup at ss against a neighbour clocked at the late end, and hold at ff against one clocked at the early end for inputs and at the late end for outputs. The link outputs' hold, 39 ps at ff, and the AXI inputs' setup, 78 ps at ss, are the thinnest.
 
 .. list-table:: Margin beyond the window in release 1.1 (ns)
    :header-rows: 1
@@ -325,7 +325,7 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - Inputs' hold at ff
      - Outputs' hold at ff
    * - links
-     - 0.119
+     - 0.118
      - 0.143
      - 0.130
      - 0.039
@@ -335,7 +335,7 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - 0.180
      - 0.073
    * - AXI4-Lite
-     - 0.077
+     - 0.078
      - 1.760
      - 0.172
      - 0.380
@@ -363,9 +363,9 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - 2.530 / 0.270
    * - ``hist_valid``, ``hist_last``, ``hist_data``
      - 7.3
-     - -0.066 / 0.168
+     - 0.146 / 0.086
      - 0.970 / 0.130
-     - -0.072 / 0.169
+     - 0.139 / 0.087
      - 0.979 / 0.130
    * - ``rst_n``
      - 3.0
@@ -375,18 +375,18 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - 1.708 / 0.238
    * - ``scan_in``
      - 6.5
-     - 4.604 / 0.068
-     - 4.874 / 0.075
-     - 2.664 / 0.665
-     - 2.925 / 0.737
+     - 4.604 / 0.069
+     - 4.873 / 0.075
+     - 2.663 / 0.666
+     - 2.924 / 0.737
    * - ``scan_out``
      - 6.5
-     - 4.716 / 0.264
-     - 4.880 / 0.234
-     - 3.056 / 0.744
-     - 3.244 / 0.728
+     - 4.716 / 0.235
+     - 4.880 / 0.262
+     - 2.946 / 0.744
+     - 3.354 / 0.728
 
-The west merge stage takes 66 and 72 ps more than its 7.3 ns share of the histogram outputs of ``u_quadrant0`` and ``u_quadrant2``. The path itself keeps 0.695 ns, because the partition uses 1.2 ns of its 2.3 ns, so a partition that used its whole share on these outputs would miss setup there (signoff/pending). The seed inputs of ``u_quadrant0`` keep 1 ps of hold against their budget at ff.
+The west merge stage keeps 0.146 and 0.139 ns of its 7.3 ns share of the histogram outputs of ``u_quadrant0`` and ``u_quadrant2``, because a delay cell ahead of its clock gate clocks its registers about 0.19 ns later at ss (record 025). Before that step it took 66 and 72 ps more than its share, although the path kept 0.695 ns of slack through the partition's timing view, since the partition uses 1.2 ns of its 2.3 ns. The same cell takes the west histogram outputs' hold at ff from 0.168 to 0.086 ns. The seed inputs of ``u_quadrant0`` keep 1 ps of hold against their budget at ff, the thinnest figure in the table.
 
 .. list-table:: Metal density of the routed B0 top without fill (``make b0-metal-density``)
    :header-rows: 1

@@ -171,6 +171,10 @@ Release 1.0's top tree was built under the tree builder's fallback to 1.6 times 
 
 The link and vertex budgets follow the tree, but the neighbours and the AXI master may be clocked up to the 6.8 ns cap, so an earlier mean arrival of ``clk`` takes the same amount off the AXI inputs' setup and adds hold delay at the link and vertex ports (review case B2). Without more, the AXI inputs missed setup by 0.309 ns at ss. Delay cells under the ``clk`` port therefore bring the flow's mean arrival to release 1.0's 5.69 ns at ss (flow/b0_top_cts.tcl), and the constraints are read again before repair. Trunk inverters of the largest size that drive several loads over more than 1 mm get a copy of themselves for each far load, because branches that the builder runs across the partition cluster reached 0.54 ns of slew at ss. After the antenna repair of global routing the slew is repaired again 20% under the limit, and hold after it.
 
+The partition's timing view gives each histogram output as the copy delivers it, about 1.1 ns inside the partition's 2.3 ns share, so the flow sees slack on the merge paths that the port budget does not grant the top. The tree reaches the west merge's clock gate early, and with those registers clocked 0.43 ns before the partitions' flops the west merge stage took 66 and 72 ps more than its 7.3 ns share in flat timing (run 023). After the routed repair rounds, a step on the extracted layout (flow/b0_top_route.tcl) measures each histogram output's use of the top's share, counting the copy's registers midway between the slow view's earliest and latest clock tree paths, and puts delay cells ahead of each clock gate whose registers use more than 7.15 ns, until they use no more. The aim leaves room for flat timing, which read the share 37 ps fuller than this extraction. The capture registers' own outputs keep more than 4.7 ns of setup, and the step stops with an error if their hold at ff falls under 0.05 ns. Only the new cells move, and only the clock nets that they split are routed again, so the rest of the routed top is that of run 023. On B0 one ``clkbuf_4`` ahead of the west gate took the share from 7.331 to 7.137 ns by this count (run 025).
+
+Moving the budgets into the tree stage instead failed in all eight runs that tried it (run 025). Each change there places and repairs the whole top again, and the same stage gave histogram shares from 7.01 to 7.50 ns, with other misses in between (a partition input's route, setup at a link output, slew at a partition output), because the flow's placement estimate of these paths came out up to 1.6 ns short of the routed one.
+
 Channels
 ~~~~~~~~
 
