@@ -214,10 +214,10 @@ A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faul
      - B0 changes made in release 1.0's hooks or default constraints would change release 1.0's layouts.
      - B0 has its own configurations, hooks and constraint lists, and shared make files take B0's names only from variables that release 1.0's stages do not set.
      - The release run rebuilds release 1.0 and compares its DEF checksums with record 022.
-     - passes: the release run of 1.1 rebuilt release 1.0's partition, top, ECO 1 and ECO 2 with record 022's DEF checksums (run 024)
+     - passes: both release runs of 1.1 rebuilt release 1.0's partition, top, ECO 1 and ECO 2 with record 022's DEF checksums (runs 024 and 025)
    * - B4
      - minor
      - ``make signoff`` must keep every level, which doubles its time unless independent levels build side by side.
      - The flow's own make runs the stages of one call in order, so ``make -j`` builds the levels side by side.
      - Each level's time in the release record.
-     - passes: ``make -j4 all`` built every level side by side from an empty build folder in 365 s, and the release record gives each level's sign-off time (run 024)
+     - passes: ``make -j4 all`` built every level side by side from an empty build folder in 365 s and 439 s, and the release records give each level's sign-off time (runs 024 and 025)

@@ -396,3 +396,23 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - release 1.0's DEF checksums unchanged
      - SIGNOFF PASS at all eight levels with and without the release bars; CI passed in 1,553 s; B0's flat budget miss as in record 023
+   * - 025, tree-stage variants
+     - ``vsf_top_b0``
+     - routed (two stopped at global routing)
+     - -3.23 to +0.10 (flat)
+     - 
+     - -0.34 to +0.06
+     - 127% in two
+     - 
+     - 
+     - budgets of the partition ports moved into the tree stage in eight variants; none kept
+   * - 025
+     - ``vsf_top_b0`` / trial
+     - signed off
+     - +0.226 (extracted)
+     - 0
+     - +0.110 at ff
+     - 0
+     - 0
+     - one ``clkbuf_4`` ahead of the west merge's clock gate
+     - SIGNOFF PASS at the top and its trial; flat timing and every B0 check pass, west histogram share +0.139 ns; release run at 6295f63: ``make signoff`` and ``make signoff-release`` exit 0 at all eight levels, release 1.0's DEF checksums unchanged, CI passed in 1,486 s
