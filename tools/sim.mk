@@ -36,7 +36,7 @@ define sim_summary
 	[ $$failed = 0 ]
 endef
 
-.PHONY: sim sim-runs sim-eco sim-eco-runs sim-verilator sim-verilator-runs sim-cases
+.PHONY: sim sim-runs sim-eco sim-eco-runs sim-b0 sim-b0-runs sim-b0-fault sim-verilator sim-verilator-runs sim-cases
 
 sim-cases:
 	python3 tests/cases/make_cases.py
@@ -87,6 +87,46 @@ sim-eco-runs: $(foreach run,$(SIM_RUNS),$(SIM_ECO_DIR)/poppy/$(run).log)
 sim-eco:
 	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) sim-eco-runs
 	$(call sim_summary,$(SIM_ECO_DIR)/poppy)
+
+# REVISION B0
+# The same runs on B0's RTL and bench in build/b0, which the main make file's b0-sources
+# target makes.
+SIM_B0_DIR := $(SIM_DIR)/b0
+SIM_B0_DESIGN := designs/vsf_top_b0.json
+SIM_B0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_B0_DESIGN)"))["files"]))')
+SIM_B0_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_B0_DESIGN)"))["bench"]["files"]))')
+SIM_B0_SOURCES := $(SIM_B0_RTL) $(SIM_MODELS) $(SIM_B0_BENCH)
+
+$(SIM_B0_DIR)/files.f: $(SIM_B0_DESIGN) tools/sim.mk build/b0/sources.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_B0_SOURCES) > $@
+
+$(SIM_B0_DIR)/poppy/%.log: $(SIM_B0_DIR)/files.f $(SIM_B0_SOURCES) $(SIM_CASES)
+	$(call poppy_run,$(SIM_B0_DIR)/files.f,$*)
+
+sim-b0-runs: $(foreach run,$(SIM_RUNS),$(SIM_B0_DIR)/poppy/$(run).log)
+
+sim-b0:
+	@$(MAKE) --no-print-directory -f tools/sim.mk -j $(SIM_JOBS) sim-b0-runs
+	$(call sim_summary,$(SIM_B0_DIR)/poppy)
+
+# B0's bench on release 1.1's RTL, ECO 1's copy in build/eco, whose AXI slave drops a COMMIT
+# handshaken at the first edge that samples axi_rst_n low: the axi_reset run must fail there.
+SIM_B0_FAULT_DIR := $(SIM_DIR)/b0_fault
+SIM_B0_FAULT_MESSAGE := STATUS after a COMMIT handshaken at the first edge of an AXI reset: register 04 reads 00000000
+
+$(SIM_B0_FAULT_DIR)/files.f: $(SIM_B0_DESIGN) $(SIM_ECO_DESIGN) tools/sim.mk build/b0/sources.done build/eco/sources.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_ECO_RTL) $(SIM_MODELS) $(SIM_B0_BENCH) > $@
+
+$(SIM_B0_FAULT_DIR)/poppy/axi_reset.log: $(SIM_B0_FAULT_DIR)/files.f $(SIM_ECO_RTL) $(SIM_B0_BENCH) $(SIM_CASES)
+	$(call poppy_run,$(SIM_B0_FAULT_DIR)/files.f,axi_reset)
+
+sim-b0-fault: $(SIM_B0_FAULT_DIR)/poppy/axi_reset.log
+	@log=$<; last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "FAIL sim-b0-fault: run axi_reset passed on release 1.1's RTL"; exit 1; fi; \
+	grep -F '$(SIM_B0_FAULT_MESSAGE)' $$log || { echo "FAIL sim-b0-fault: run axi_reset failed, but not at the AXI reset case"; exit 1; }; \
+	echo "sim-b0-fault: run axi_reset of B0's bench fails on release 1.1's RTL"
 
 # VERILATOR
 # Built with --binary --timing, warnings not fatal, and each run started from the

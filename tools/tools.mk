@@ -44,3 +44,10 @@ build/eco/synth/%/synth.v: build/eco/sources.done tools/synth.tcl constraints/%_
 	cp constraints/$*_func.sdc $(@D)/synth.sdc
 	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(addprefix build/eco/,$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep '^SUMMARY' $(@D)/synth.log
+
+# Revision B0's RTL, from its copy in build/b0
+build/b0/synth/%/synth.v: build/b0/sources.done tools/synth.tcl constraints/%_func.sdc
+	@mkdir -p $(@D)
+	cp constraints/$*_func.sdc $(@D)/synth.sdc
+	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(SYNTH_THREADS) $(addprefix build/b0/,$(call design_files,$*)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep '^SUMMARY' $(@D)/synth.log
