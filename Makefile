@@ -39,10 +39,12 @@ floorplan: quadrant-floorplan top-floorplan
 
 place: quadrant-place top-place
 
-bench: sim sim-eco
+bench: sim sim-eco sim-b0
 
-# Patched ECO sources first
+# Patched sources first
 sim-eco: eco-sources
+
+sim-b0 sim-b0-fault: b0-sources eco-sources
 
 # Floorplan checks at both levels
 check: quadrant-check top-check
@@ -61,6 +63,12 @@ signoff-early-vsf_top: top-place
 signoff-early-%:
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff_early/$*
 
+# Early sign-off of revision B0 with its own configurations on its placed DEFs
+b0-signoff-early: b0
+	$(MAKE) $(B0_VARS) quadrant-place top-place
+	signoff run signoff/vsf_quadrant_b0.toml --early $(B0_QUADRANT_RESULTS)/placed.def --out build/signoff_early/vsf_quadrant_b0
+	signoff run signoff/vsf_top_b0.toml --early $(B0_TOP_WORK)/vsf_top_placed.def --out build/signoff_early/vsf_top_b0
+
 # Early sign-off on netlists
 signoff-early-synth: $(foreach level,$(LEVELS),signoff-early-synth-$(level))
 
@@ -75,7 +83,7 @@ SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/sign
 	"signoff run signoff/vsf_top_eco2.toml --record --out build/signoff/vsf_top_eco2" \
 	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
 	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" "$(MAKE) eco2-checks" \
-	"$(MAKE) sim" "$(MAKE) sim-eco" \
+	"$(MAKE) sim" "$(MAKE) sim-eco" "$(MAKE) sim-b0" "$(MAKE) sim-b0-fault" \
 	"$(MAKE) route-drc" "python3 flow/route_gate.py" \
 	"$(MAKE) handoff-timing" "$(MAKE) handoff-timing-fault" "$(MAKE) eco-timing-fault" "$(MAKE) eco2-stage-fault" \
 	"$(MAKE) metal-density" "$(MAKE) metal-density-fault" \
@@ -168,7 +176,7 @@ cases-check-fault:
 ci: ci-function ci-layout
 
 # Function runs side by side
-ci-function: eco-sources
+ci-function: eco-sources b0-sources
 	$(MAKE) -j3 $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-vsf_top_eco1
 	signoff run signoff/vsf_top_eco2.toml --only lock,design --out build/ci/vsf_top_eco2_function
 	signoff run signoff/vsf_quadrant_b0.toml --only lock,design --out build/ci/vsf_quadrant_b0_function
@@ -177,6 +185,8 @@ ci-function: eco-sources
 	$(MAKE) assertion-faults
 	$(MAKE) sim
 	$(MAKE) sim-eco
+	$(MAKE) sim-b0
+	$(MAKE) sim-b0-fault
 	$(MAKE) cases-check
 	$(MAKE) cases-check-fault
 
@@ -204,8 +214,9 @@ b0-ci: b0
 	$(MAKE) $(B0_VARS) check route-drc own-checks quadrant-check-routed top-check-routed
 	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
 	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
+	$(MAKE) b0-signoff-early
 	$(MAKE) $(B0_VARS) equiv-vsf_quadrant
-	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
+	$(MAKE) b0-equiv-b0-top
 	$(MAKE) b0-spare-check
 
 # One planted fault per check
@@ -334,7 +345,7 @@ check-faults: quadrant-place top-place top-final $(TOP_WORK)/logs/sky130hd/vsf_t
 	grep 'FAIL vsf_top setup WNS (ns): -0.1' $(FAULTS)/route_setup.log
 	grep -x 'route gate: 1 failed' $(FAULTS)/route_setup.log
 
-.PHONY: ci ci-function ci-layout check-faults b0-ci
+.PHONY: ci ci-function ci-layout check-faults b0-ci b0-signoff-early
 
 # ROUTER RULE LISTING
 # Violations outside the router count

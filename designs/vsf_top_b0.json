@@ -1,28 +1,28 @@
 {
   "top": "vsf_top",
   "files": [
-    "build/eco/rtl/vsf_pkg.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/partial_products.sv",
-    "build/eco/rtl/quadrant_control.sv",
-    "build/eco/rtl/window.sv",
-    "build/eco/rtl/candidate_store.sv",
-    "build/eco/rtl/dealer.sv",
-    "build/eco/rtl/triplet_engine.sv",
-    "build/eco/rtl/histogram.sv",
-    "build/eco/rtl/vsf_quadrant.sv",
-    "build/eco/rtl/pipeline.sv",
-    "build/eco/rtl/stream_register.sv",
-    "build/eco/rtl/link_receiver.sv",
-    "build/eco/rtl/ingest.sv",
-    "build/eco/rtl/sram_map.sv",
-    "build/eco/rtl/sram_seed.sv",
-    "build/eco/rtl/map_controller.sv",
-    "build/eco/rtl/quadrant_sequencer.sv",
-    "build/eco/rtl/merge_stage.sv",
-    "build/eco/rtl/histogram_merge.sv",
-    "build/eco/rtl/axi_registers.sv",
-    "build/eco/rtl/vsf_top.sv"
+    "build/b0/rtl/vsf_pkg.sv",
+    "build/b0/rtl/clock_gate.sv",
+    "build/b0/rtl/partial_products.sv",
+    "build/b0/rtl/quadrant_control.sv",
+    "build/b0/rtl/window.sv",
+    "build/b0/rtl/candidate_store.sv",
+    "build/b0/rtl/dealer.sv",
+    "build/b0/rtl/triplet_engine.sv",
+    "build/b0/rtl/histogram.sv",
+    "build/b0/rtl/vsf_quadrant.sv",
+    "build/b0/rtl/pipeline.sv",
+    "build/b0/rtl/stream_register.sv",
+    "build/b0/rtl/link_receiver.sv",
+    "build/b0/rtl/ingest.sv",
+    "build/b0/rtl/sram_map.sv",
+    "build/b0/rtl/sram_seed.sv",
+    "build/b0/rtl/map_controller.sv",
+    "build/b0/rtl/quadrant_sequencer.sv",
+    "build/b0/rtl/merge_stage.sv",
+    "build/b0/rtl/histogram_merge.sv",
+    "build/b0/rtl/axi_registers.sv",
+    "build/b0/rtl/vsf_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,7 +52,7 @@
   "bench": {
     "top": "vsf_tb",
     "files": [
-      "build/eco/tb/vsf_tb.sv"
+      "build/b0/tb/vsf_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -86,7 +86,7 @@
     "config": "flow/vsf_top_b0/config.mk",
     "sdc": [
       "constraints/vsf_top_func.sdc",
-      "constraints/vsf_top_axi_window.sdc"
+      "constraints/vsf_top_b0_axi_window.sdc"
     ]
   },
   "goal": {

@@ -9,9 +9,28 @@ B0_TOP_WORK := $(CURDIR)/build/flow/vsf_top_b0
 B0_TOP_RESULTS := $(B0_TOP_WORK)/results/sky130hd/vsf_top/base
 B0_WORK := build/b0
 
-# The top's constraints for the flow: the func mode's, then the AXI master's window of ECO 2
+# The top's constraints for the flow: the func mode's, then the AXI master's window,
+# which B0 ends at the cap + 0.32 ns
+B0_WINDOW_SDC := constraints/vsf_top_b0_axi_window.sdc
 B0_TOP_SDC := $(CURDIR)/$(B0_WORK)/vsf_top_func.sdc
-B0_TOP_NETLIST := $(CURDIR)/build/eco/synth/vsf_top/synth.v
+B0_TOP_NETLIST := $(CURDIR)/$(B0_WORK)/synth/vsf_top/synth.v
+
+# B0's RTL and bench: ECO 1's patches, then B0's own, on a copy in build/b0.
+# Fuzz is zero because a patch that does not apply exactly must stop the build.
+B0_PATCHES := eco/5_axi_ready_in_reset.patch eco/6_axi_ready_in_reset_bench.patch
+STAMP_FILES_b0_sources = $(ECO_SOURCES) $(ECO_PATCHES) $(B0_PATCHES)
+
+$(B0_WORK)/sources.done: build/stamps/b0_sources.sum
+	rm -rf $(B0_WORK)/rtl $(B0_WORK)/tb
+	mkdir -p $(B0_WORK)
+	cp -r --parents $(ECO_SOURCES) $(B0_WORK)/
+	for patch in $(ECO_PATCHES) $(B0_PATCHES); do patch -d $(B0_WORK) -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: b0-sources b0-synth
+b0-sources: $(B0_WORK)/sources.done
+
+b0-synth: $(B0_WORK)/synth/vsf_top/synth.v
 
 B0_VARS = QUADRANT_CONFIG=$(CURDIR)/flow/vsf_quadrant_b0/config.mk QUADRANT_WORK=$(B0_QUADRANT_WORK) \
 	QUADRANT_STAMP_NAME=quadrant_b0 QUADRANT_PLACE_SCRIPTS="flow/b0_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl" \
@@ -28,13 +47,13 @@ B0_VARS = QUADRANT_CONFIG=$(CURDIR)/flow/vsf_quadrant_b0/config.mk QUADRANT_WORK
 	EQUIV_DIR=$(B0_WORK)/equiv EQUIV_QUADRANT_RESULTS=$(B0_QUADRANT_RESULTS) EQUIV_TOP_RESULTS=$(B0_TOP_RESULTS) \
 	FLAT_WORK=$(CURDIR)/$(B0_WORK)/flat FLAT_TOP_RESULTS=$(B0_TOP_RESULTS) FLAT_PARTITION_RESULTS=$(B0_QUADRANT_RESULTS) \
 	FLAT_SRAM_LIBS="$(foreach name,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(B0_TOP_WORK)/macros/$(name)_TT_1p8V_25C.lib)" \
-	FLAT_WINDOW_SDC=constraints/vsf_top_axi_window.sdc TOP_INSERTION_LOG=$(B0_WORK)/clock_insertion.log \
+	FLAT_WINDOW_SDC=$(B0_WINDOW_SDC) ECO2_WINDOW_SDC=$(B0_WINDOW_SDC) TOP_INSERTION_LOG=$(B0_WORK)/clock_insertion.log \
 	HANDOFF=$(B0_WORK)/handoff HANDOFF_CHECK=$(B0_WORK)/handoff_check HANDOFF_TOP_RESULTS=$(B0_TOP_RESULTS) \
 	METAL_DENSITY_GDS=$(B0_TOP_RESULTS)/6_final.gds METAL_DENSITY_OUT=$(B0_WORK)/density/vsf_top \
 	FAULTS=$(B0_WORK)/faults TOP_CHECK_ROUTED=$(B0_TOP_RESULTS)/6_final.odb TOP_INSERTION_RESULTS=$(B0_TOP_RESULTS) \
 	SPARE_TOP_RESULTS=$(B0_TOP_RESULTS) TRIAL_BASE_vsf_top=$(B0_TOP_RESULTS)
 
-$(B0_WORK)/vsf_top_func.sdc: constraints/vsf_top_func.sdc constraints/vsf_top_axi_window.sdc
+$(B0_WORK)/vsf_top_func.sdc: constraints/vsf_top_func.sdc $(B0_WINDOW_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@
 
@@ -42,12 +61,12 @@ build/stamps/top_b0_netlist.sum: $(B0_WORK)/vsf_top_func.sdc
 
 .PHONY: b0 b0-quadrant b0-top b0-all
 
-# The netlists are release 1.0's partition and ECO 1's top, made by this make
+# The netlists are release 1.0's partition and B0's top, made by this make
 # alone, so that no recursive make builds them beside it
 b0-quadrant: build/synth/vsf_quadrant/synth.v
 	$(MAKE) $(B0_VARS) quadrant-final quadrant-views
 
-b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc build/eco/synth/vsf_top/synth.v
+b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc $(B0_WORK)/synth/vsf_top/synth.v
 	$(MAKE) $(B0_VARS) top-final
 
 b0: b0-top
@@ -64,25 +83,25 @@ doc/vsf_top_b0_routed.png: build/stamps/b0_picture.sum
 
 # CHECKS
 # Release 1.0's project checks on both B0 levels. The top's equivalence reads
-# the copy of ECO 1's RTL, and its flat timing the AXI master's window.
+# B0's copy of the RTL, and its flat timing the AXI master's window.
 B0_ROUTE_LOGS_QUADRANT := $(B0_QUADRANT_WORK)/logs/sky130hd/vsf_quadrant/base
 B0_ROUTE_LOGS_TOP := $(B0_TOP_WORK)/logs/sky130hd/vsf_top/base
 
 # Every step runs, and the target fails at the end if one failed. Each step
 # is a b0- target, because B0's names hold quotes that a quoted list would split.
-B0_CHECK_STEPS = check quadrant-check-routed top-check-routed own-checks equiv-vsf_quadrant equiv-eco-top \
+B0_CHECK_STEPS = check quadrant-check-routed top-check-routed own-checks equiv-vsf_quadrant equiv-b0-top \
 	top-clock-insertion flat-timing-ss flat-timing-ff route-drc route-gates handoff-timing metal-density
 
-.PHONY: b0-equiv-eco-top b0-route-gates
-b0-equiv-eco-top: $(B0_WORK)/vsf_top_func.sdc
-	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=build/eco/synth EQUIV_RTL_ROOT=build/eco/
+.PHONY: b0-equiv-b0-top b0-route-gates
+b0-equiv-b0-top: $(B0_WORK)/vsf_top_func.sdc b0-sources b0-synth
+	$(MAKE) $(B0_VARS) equiv-vsf_top EQUIV_SYNTH_DIR=$(B0_WORK)/synth EQUIV_RTL_ROOT=$(B0_WORK)/
 
 b0-route-gates:
 	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
 	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
 
 .PHONY: b0-checks
-b0-checks: b0 eco-synth
+b0-checks: b0 b0-synth
 	@failed=; for step in $(B0_CHECK_STEPS); do echo "== b0-$$step"; $(MAKE) b0-$$step || failed="$$failed b0-$$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 

@@ -3,7 +3,8 @@ ECO_VARIANT := eco1
 ECO_WORK := build/eco
 ECO_RESULTS := $(TOP_WORK)/results/sky130hd/vsf_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/1_commit_hand_over.patch eco/2_commit_hand_over_bench.patch eco/3_link_ready_in_reset.patch \
+	eco/4_link_ready_in_reset_bench.patch
 ECO_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/vsf_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: eco eco-sources eco-synth eco-grt eco-route eco-final eco-checks

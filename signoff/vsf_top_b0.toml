@@ -6,17 +6,17 @@ design = "designs/vsf_top_b0.json"
 # The AXI master's window of ECO 2 follows each mode's own constraints, from the first run
 [[mode]]
 name = "func"
-sdc = ["constraints/vsf_top_func.sdc", "constraints/vsf_top_axi_window.sdc"]
+sdc = ["constraints/vsf_top_func.sdc", "constraints/vsf_top_b0_axi_window.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vsf_top_shift.sdc", "constraints/vsf_top_axi_window.sdc"]
+sdc = ["constraints/vsf_top_shift.sdc", "constraints/vsf_top_b0_axi_window.sdc"]
 
 # REVISION B0
 # ECO 1's function, the AXI master's window of ECO 2 and spare cells, placed
 # and routed anew in release 1.0's die with its ports, pins and pin order
 [files]
-synth = "build/eco/synth/vsf_top/synth.v"
+synth = "build/b0/synth/vsf_top/synth.v"
 def = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/base/6_final.def"
 gds = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/base/6_final.gds"
 
@@ -28,5 +28,15 @@ reason = "revision B0 keeps release 1.0's die, ports, pins and pin order, so tha
 # FAULTS
 # A master clocked earlier than the window misses hold at the AXI inputs
 [[fault]]
-patch = "tests/faults/eco2_axi_master_too_early.patch"
+patch = "tests/faults/b0_axi_master_too_early.patch"
 fails = "slack"
+
+# A master clocked after the window, which ends at the cap + 0.32 ns, misses a check at the AXI ports
+[[fault]]
+patch = "tests/faults/b0_axi_master_too_late.patch"
+fails = "slack"
+
+# A COMMIT handshaken at the first edge that samples axi_rst_n low is dropped, as in release 1.1
+[[fault]]
+patch = "tests/faults/b0_axi_reset_at_handshake.patch"
+fails = "bench:run/test=axi_reset"
