@@ -151,6 +151,97 @@ proc hist_gate_hold {gate} {
   return $worst
 }
 
+# SCAN PATHS BEHIND A DELAYED GATE
+# The registers behind a delayed gate capture later, and the scan paths
+# into them, which the func mode does not time, come from registers that
+# the tree clocks on time. With three delay cells flat timing found 0.163
+# ns of hold missing at ss on five scan inputs of the west merge. With
+# scan_en at 1 the same clocks time those paths, since hold does not
+# depend on the period. Each scan input under hist_scan_margin at ff or
+# ss gets delay cells beside its register, up to three, and the step
+# stops if hold or setup on a scan input stays short.
+set ::hist_scan_margin 0.1
+set ::hist_scan_cell sky130_fd_sc_hd__dlygate4sd1_1
+
+proc hist_gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_[0-9]+$} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc hist_scan_slack {inst type corner} {
+  set end [find_timing_paths -path_delay $type -corner $corner -to [get_pins [$inst getName]/SCD]]
+  if {[llength $end] == 0} {
+    return ""
+  }
+  return [get_property [lindex $end 0] slack]
+}
+
+proc hist_scan_hold {gate} {
+  set margin $::hist_scan_margin
+  set dbu [$::hist_block getDbUnitsPerMicron]
+  set_case_analysis 1 [get_ports scan_en]
+  set added {}
+  set nets {}
+  set worst ""
+  foreach inst [hist_gate_registers $gate] {
+    set count 0
+    while 1 {
+      set hold ""
+      foreach corner {fast slow} {
+        set slack [hist_scan_slack $inst min $corner]
+        if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+          set hold $slack
+        }
+      }
+      if {$hold eq "" || $hold >= $margin} {
+        break
+      }
+      if {$count == 3} {
+        utl::error FLW 731 [format "%s/SCD: hold %.3f ns after 3 delay cells" [$inst getName] $hold]
+      }
+      lassign [$inst getLocation] x y
+      lappend nets [[$inst findITerm SCD] getNet]
+      set delay [insert_buffer -buffer_cell $::hist_scan_cell -load_pins [get_pins [$inst getName]/SCD] \
+        -buffer_name hist_scan_delay -net_name hist_scan_delay \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+      set delay [$::hist_block findInst [get_full_name $delay]]
+      lappend added $delay
+      lappend nets [[$delay findITerm X] getNet]
+      incr count
+    }
+    set setup [hist_scan_slack $inst max slow]
+    if {$setup ne "" && $setup < 0} {
+      utl::error FLW 732 [format "%s/SCD: setup %.3f ns at ss with scan_en at 1" [$inst getName] $setup]
+    }
+    if {$hold ne "" && ($worst eq "" || $hold < $worst)} {
+      set worst $hold
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [list $added $worst $nets]
+}
+
 # Routed parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set hist_spef $::env(OBJECTS_DIR)/routed_hist.spef
@@ -202,6 +293,13 @@ foreach gate $hist_gates {
   }
   puts [format "%s: the top uses up to %.3f ns of its 7.3 ns (%.3f ns before), %d delay cells, hold %.3f ns at ff behind it" \
     [$gate getName] $worst $start $added $hold]
+  if {$added > 0} {
+    lassign [hist_scan_hold $gate] scan_delays scan_hold scan_nets
+    set hist_delays [concat $hist_delays $scan_delays]
+    set hist_nets [concat $hist_nets $scan_nets]
+    puts [format "%s: %d delay cells on scan inputs behind it, scan hold %s ns at ff and ss" \
+      [$gate getName] [llength $scan_delays] [expr {$scan_hold eq "" ? "-" : [format %.3f $scan_hold]}]]
+  }
   if {$worst > $hist_aim} {
     utl::error FLW 729 [format "%s: %.3f ns is still over the aim of %.3f ns" [$gate getName] $worst $hist_aim]
   }
@@ -235,4 +333,116 @@ if {[llength $hist_delays] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hist_drc.rpt -verbose 1
 }
-puts "[llength $hist_delays] delay cells ahead of the histogram capture gates"
+puts "[llength $hist_delays] delay cells ahead of the histogram capture gates and on the scan inputs behind them"
+
+# ANTENNAS AFTER THE CAPTURE STEP
+# OpenROAD's check, which sign-off runs, reads more nets over the rule
+# than the router's own check. In the first build of release 1.2 it named
+# the clk1 pin of a memory whose clock net ran 50 um of met4 beside the
+# memory to a met3 wire along its north edge (a side-area ratio of 1,370
+# against 400). The diode of the first pass stands 36 um away, the nearest
+# free site, and a second diode there did not change the check either.
+# Each net that the check still names is therefore routed again with the
+# named layer obstructed around it, except over its pins, so that its long
+# run takes another layer, and the step stops if the check still names a
+# pin.
+proc hist_antenna_check {name} {
+  set dir $::env(OBJECTS_DIR)/antenna_$name
+  file mkdir $dir
+  set ::env(ANTENNA_CHECK_DEF) $dir/routed.def
+  set ::env(ANTENNA_CHECK_REPORT) $dir/antenna.rpt
+  write_def $::env(ANTENNA_CHECK_DEF)
+  exec $::env(ANTENNA_CHECK_EXE) -exit -no_init -no_splash $::env(PROJECT_ROOT)/flow/top_antenna_check.tcl \
+    > $dir/check.log 2>@1
+  set found {}
+  set net ""
+  set layer ""
+  set channel [open $::env(ANTENNA_CHECK_REPORT)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+      lappend found [list $net $layer]
+    }
+  }
+  close $channel
+  return [lsort -unique $found]
+}
+
+# Rectangles of the box less a square of half-width clear around each point
+proc hist_box_around {box points clear} {
+  set boxes [list $box]
+  foreach point $points {
+    lassign $point px py
+    set next {}
+    foreach b $boxes {
+      lassign $b x1 y1 x2 y2
+      set cx1 [expr {$px - $clear}]
+      set cy1 [expr {$py - $clear}]
+      set cx2 [expr {$px + $clear}]
+      set cy2 [expr {$py + $clear}]
+      if {$cx2 <= $x1 || $cx1 >= $x2 || $cy2 <= $y1 || $cy1 >= $y2} {
+        lappend next $b
+        continue
+      }
+      if {$cx1 > $x1} { lappend next [list $x1 $y1 $cx1 $y2] }
+      if {$cx2 < $x2} { lappend next [list $cx2 $y1 $x2 $y2] }
+      set mx1 [expr {max($x1, $cx1)}]
+      set mx2 [expr {min($x2, $cx2)}]
+      if {$cy1 > $y1} { lappend next [list $mx1 $y1 $mx2 $cy1] }
+      if {$cy2 < $y2} { lappend next [list $mx1 $cy2 $mx2 $y2] }
+    }
+    set boxes $next
+  }
+  return $boxes
+}
+
+if {[llength $hist_delays] > 0} {
+  set hist_named [hist_antenna_check capture]
+  if {[llength $hist_named] > 0} {
+    set dbu [$::hist_block getDbUnitsPerMicron]
+    set margin [expr {20 * $dbu}]
+    set clear [expr {2 * $dbu}]
+    set hist_obstructions {}
+    set hist_rerouted {}
+    foreach entry $hist_named {
+      lassign $entry net_name layer_name
+      set net [$::hist_block findNet $net_name]
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set x1 ""
+      set points {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$x1 eq "" || [$box xMin] < $x1} { set x1 [$box xMin] }
+        if {![info exists y1] || [$box yMin] < $y1} { set y1 [$box yMin] }
+        if {![info exists x2] || [$box xMax] > $x2} { set x2 [$box xMax] }
+        if {![info exists y2] || [$box yMax] > $y2} { set y2 [$box yMax] }
+      }
+      set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+      foreach b [hist_box_around $box $points $clear] {
+        lappend hist_obstructions [odb::dbObstruction_create $::hist_block $layer {*}$b]
+      }
+      unset y1 x2 y2
+      lappend hist_rerouted $net
+      puts "$net_name routed again with $layer_name obstructed around it"
+    }
+    global_route -start_incremental
+    foreach net $hist_rerouted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hist_antenna_drc.rpt -verbose 1
+    foreach obstruction $hist_obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set hist_left [hist_antenna_check capture_rerouted]
+  if {[llength $hist_left] > 0} {
+    utl::error FLW 730 "OpenROAD's antenna check still names [llength $hist_left] nets after the capture step: $hist_left"
+  }
+  puts "[llength $hist_named] nets routed again for OpenROAD's antenna check, which then names no pin"
+}
