@@ -24,10 +24,11 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/equiv.mk
-# Read eco.mk and handoff.mk last because they use the levels' result names
--include $(filter-out flow/eco.mk flow/eco2.mk flow/handoff.mk,$(wildcard flow/*.mk))
+# Read eco.mk, eco2.mk, b0_eco.mk and handoff.mk last because they use the levels' result names
+-include $(filter-out flow/eco.mk flow/eco2.mk flow/handoff.mk flow/b0_eco.mk,$(wildcard flow/*.mk))
 include flow/eco.mk
 include flow/eco2.mk
+include flow/b0_eco.mk
 -include tests/formal/formal.mk
 
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
@@ -212,8 +213,7 @@ ci-layout: synth place route
 # Revision B0 through detailed routing and its checks
 b0-ci: b0
 	$(MAKE) $(B0_VARS) check route-drc own-checks quadrant-check-routed top-check-routed
-	python3 flow/route_gate.py vsf_quadrant $(B0_ROUTE_LOGS_QUADRANT)
-	python3 flow/route_gate.py vsf_top $(B0_ROUTE_LOGS_TOP)
+	$(MAKE) b0-route-gates
 	$(MAKE) b0-signoff-early
 	$(MAKE) $(B0_VARS) equiv-vsf_quadrant
 	$(MAKE) b0-equiv-b0-top

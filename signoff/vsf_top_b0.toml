@@ -17,8 +17,8 @@ sdc = ["constraints/vsf_top_shift.sdc", "constraints/vsf_top_b0_axi_window.sdc"]
 # and routed anew in release 1.0's die with its ports, pins and pin order
 [files]
 synth = "build/b0/synth/vsf_top/synth.v"
-def = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/base/6_final.def"
-gds = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/base/6_final.gds"
+def = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/axi_reset/6_final.def"
+gds = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/axi_reset/6_final.gds"
 
 [frozen]
 start = "build/flow/vsf_top/results/sky130hd/vsf_top/eco2/6_final.def"

@@ -22,7 +22,7 @@ gds = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/trial/6_final.gds"
 
 # Against B0's routed top
 [frozen]
-start = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/base/6_final.def"
+start = "build/flow/vsf_top_b0/results/sky130hd/vsf_top/axi_reset/6_final.def"
 keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
 reason = "the metal-only trial puts one spare inverter pair of revision B0's top in series on one net and routes only the nets whose pins changed, on met1 to met3; cells, fill, every other wire and the layers above met3 stay as in B0"
