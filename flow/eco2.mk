@@ -116,3 +116,15 @@ eco2-route-gate-fault: $(ECO2_ROUTE_LOGS)/5_2_route_drc.rpt
 	! python3 flow/route_gate.py vsf_top $(ECO2_WORK)/route_gate_fault --listing > $(ECO2_WORK)/route_gate_fault/gate.log 2>&1
 	grep 'FAIL vsf_top uncounted router violation: Short between net:s_axi_rdata\[0\] and net:s_axi_rdata\[1\]' \
 		$(ECO2_WORK)/route_gate_fault/gate.log
+
+# RELEASE 1.0 AGAINST THE WINDOW'S DOCUMENTED END
+# ECO 2's constraints add the gap from the mean arrival of clk to the cap to
+# a reference at the mean arrival of axi_clk, so they end the AXI master's
+# window before the cap + 0.32 ns wherever the two means differ. Flat timing
+# of ECO 2's routed top against revision B0's window constraints, which end
+# it at the cap + 0.32 ns, gives release 1.0's margins at the documented end.
+# It measures and changes no stage input.
+.PHONY: eco2-window-end
+eco2-window-end: eco2
+	$(MAKE) flat-timing FLAT_TOP_RESULTS=$(ECO2_RESULTS) FLAT_WORK=$(CURDIR)/$(ECO2_WORK)/flat_window_end \
+		FLAT_WINDOW_SDC=constraints/vsf_top_b0_axi_window.sdc
