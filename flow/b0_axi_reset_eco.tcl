@@ -188,6 +188,35 @@ close $channel
 puts "AXI reset ECO: [$reset_flop getName] joins chain 24 between $after and [$successor getName]"
 
 # THE HANDSHAKE GATES
+# A load is part of the scan path, and stays on the register, when it is a
+# scan input, or a buffer or delay cell whose output reaches only scan
+# inputs and scan_out ports (the stitch and hold repair put such cells
+# between a register and its successor, or ahead of scan_out).
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$out getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach load [$out getITerms] {
+    if {$load ne [$inst findITerm X] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set gates {}
 foreach register $handshake {
   set q [pin_net $register Q]
@@ -197,7 +226,7 @@ foreach register $handshake {
   set gated [odb::dbNet_create $block ${base}_gated]
   set keep {}
   foreach iterm [$q getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
+    if {![$iterm isOutputSignal] && [scan_only $iterm]} {
       lappend keep $iterm
     }
   }
@@ -206,7 +235,7 @@ foreach register $handshake {
   [$gate findITerm B] connect $reset_q
   [$gate findITerm X] connect $gated
   lappend gates $gate
-  puts "AXI reset ECO: $count loads of [$q getName] behind [$gate getName]"
+  puts "AXI reset ECO: $count loads of [$q getName] behind [$gate getName], [llength $keep] scan loads kept"
 }
 global_connect
 
