@@ -8,12 +8,13 @@ LEVELS := vsf_quadrant vsf_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # CONTENT STAMPS
-# A stamp is rewritten only when the checksums of its inputs change.
+# A stamp is rewritten only when the checksums of its inputs change. Each make
+# writes its own temporary file, since recursive makes may check one stamp at once.
 # A stage then reruns for new content and never for a new date.
 build/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ $(or $(STAMP_COMMAND_$*),true); sha256sum $(STAMP_FILES_$*) /dev/null; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; { $(or $(STAMP_COMMAND_$*),true); sha256sum $(STAMP_FILES_$*) /dev/null; } > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 
 FORCE:
 
@@ -83,7 +84,7 @@ SIGNOFF_STEPS = "signoff run signoff/vsf_quadrant.toml --record --out build/sign
 	"signoff run signoff/vsf_top_eco1.toml --record --out build/signoff/vsf_top_eco1" \
 	"signoff run signoff/vsf_top_eco2.toml --record --out build/signoff/vsf_top_eco2" \
 	"$(MAKE) check" "$(MAKE) quadrant-check-routed" "$(MAKE) top-check-routed" "$(MAKE) own-checks" \
-	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" "$(MAKE) eco2-checks" \
+	"$(MAKE) equiv" "$(MAKE) top-clock-insertion" "$(MAKE) flat-timing" "$(MAKE) formal" "$(MAKE) eco-checks" "$(MAKE) eco2-checks" "$(MAKE) eco2-window-end" \
 	"$(MAKE) sim" "$(MAKE) sim-eco" "$(MAKE) sim-b0" "$(MAKE) sim-b0-fault" \
 	"$(MAKE) route-drc" "python3 flow/route_gate.py" \
 	"$(MAKE) handoff-timing" "$(MAKE) handoff-timing-fault" "$(MAKE) eco-timing-fault" "$(MAKE) eco2-stage-fault" \
