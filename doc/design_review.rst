@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious, and a later review of the reset rules against the requirements found R7. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names. A testbench run marked as passing passes as sign-off runs it, and also in the simulator, where ``make ci`` and ``make signoff`` run all 12 runs on the frozen sources (``make sim``) and on ECO 1's patched sources (``make sim-eco``). There a run passes only when it exits 0 and its last line is ``BENCH PASS``.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan and the requirements found six more cases (R1 to R6), all serious, and a later review of the reset rules against the requirements found R7. This table keeps the result. The status column gives the outcome of the covering test or run at the commit that the README names. A testbench run marked as passing passes as sign-off runs it, and also in the simulator, where ``make ci`` and ``make signoff`` run all 12 runs on the frozen sources (``make sim``), on ECO 1's patched sources (``make sim-eco``) and on revision B0's (``make sim-b0``). There a run passes only when it exits 0 and its last line is ``BENCH PASS``.
 
 Where a testbench run covers a finding, the faulty design that the finding describes is also kept as a patch in tests/faults, and sign-off's faults check applies each patch to a copy of the RTL and requires the named run to fail on it. The M2 fault is caught only by an assertion, the half check in the map controller (rtl/map_controller.sv), which requires that a write never goes to the half being read. Every run that fails on the fault stops on that assertion, the named ``test=halves`` and the first two random runs included, so no run shows the fault in its comparison with the model.
 
@@ -179,13 +179,13 @@ Later cases
      - Testbench run ``test=core_reset`` with the bench patch of ECO 1. A port monitor fails on any ``link*_ready`` high at an edge where the core logic is in reset, and every link that waits at a sync point offers a word at the first such edge of each reset. The fault R7 of ECO 1's sign-off puts the frozen ready back and fails that run.
      - passes on ECO 1 (runs 015 and 016)
 
-The same review found that the AXI4-Lite slave drops a transfer whose handshake falls on the first ``axi_clk`` edge that samples ``axi_rst_n`` low, since its reset is not registered and takes effect at that edge. We left it as specified, with the master reset together with the slave. Gating the slave's ready outputs by ``axi_rst_n`` would make a path from that port to the ready outputs, and their budgets leave no time for it. ``axi_rst_n`` arrives 9.6 ns after the clock and the outputs leave 10.6 ns of the 19.23 ns period to the master, so the two budgets alone take 20.2 ns.
+The same review found that the AXI4-Lite slave took a transfer handshaken at the first ``axi_clk`` edge that samples ``axi_rst_n`` low at the very edge at which its logic was reset. Release 1.0 keeps that fault, and revision B0 mends it from release 1.2 (B5 below).
 
 
 Revision B0
 -----------
 
-A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faults before it was built.
+A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faults before it was built (B1 to B4). B5 and B6 were found in release 1.1 and are mended in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faul
      - An earlier mean arrival of ``clk`` takes the same amount off the AXI inputs' setup, because the master may be clocked up to the 6.8 ns cap, and adds hold delay at the link and vertex ports.
      - Delay cells under the ``clk`` port hold the mean arrival near release 1.0's.
      - B0's sign-off and flat timing with the gap to the cap.
-     - passes: the root delay holds sign-off's mean arrival of ``clk`` at 5.387 ns, against 5.693 ns in release 1.0, and at that gap flat timing leaves the AXI inputs 0.078 ns of setup at ss and the link and vertex ports at least 0.039 ns of hold at ff (runs 023 and 025)
+     - passes: the root delay holds sign-off's mean arrival of ``clk`` at 5.387 ns, against 5.693 ns in release 1.0, and at that gap flat timing of release 1.2 leaves the AXI inputs 0.140 ns of setup at ss against a master at the cap + 0.32 ns and the link and vertex ports at least 0.039 ns of hold at ff (runs 023, 025 and 026)
    * - B3
      - serious
      - B0 changes made in release 1.0's hooks or default constraints would change release 1.0's layouts.
@@ -221,3 +221,15 @@ A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faul
      - The flow's own make runs the stages of one call in order, so ``make -j`` builds the levels side by side.
      - Each level's time in the release record.
      - passes: ``make -j4 all`` built every level side by side from an empty build folder in 365 s and 439 s, and the release records give each level's sign-off time (runs 024 and 025)
+   * - B5
+     - serious
+     - A master offers a write and a read, and the slave's ready outputs are high at the first ``axi_clk`` edge that samples ``axi_rst_n`` low. The slave took ``axi_rst_n`` unregistered, so both handshakes completed at the edge at which its logic was reset: a ``COMMIT`` handshaken there was never applied, and no response came. The port accepted a transfer while the logic behind it was in reset, the fault of R7 on the AXI port (release 1.1 and release 1.0).
+     - ``axi_rst_n`` is registered once beside the slave, the slave's logic is reset from that register, and the register gates every AXI ready and valid output, which are then low from just after that edge. A transfer handshaken there is taken while the logic is out of reset (eco/5_axi_ready_in_reset.patch, release 1.2).
+     - Testbench run ``test=axi_reset`` with B0's bench patch: a ``COMMIT`` and a read are offered so that ready is high at that edge, both must be handshaken there, neither may get a response, and ``STATUS.commit_pending`` must then read 1. The fault of B0's sign-off puts release 1.1's slave back and fails that run, and ``make sim-b0-fault`` runs B0's bench on release 1.1's RTL, where it fails.
+     - passes on B0: run ``test=axi_reset`` passes in B0's sign-off and in ``make sim-b0``, and fails on release 1.1's slave both as B0's sign-off fault and in ``make sim-b0-fault`` (run 026)
+   * - B6
+     - serious
+     - The integration notes let the AXI master be clocked up to 0.32 ns after the cap, an absolute time. Release 1.0's window constraints set every AXI delay against our mean arrival of ``axi_clk`` but added the gap from the mean arrival of ``clk`` to the cap, so sign-off, flat timing, the flow and the hand-off constraints timed the late end that difference early: 26, 99 and 126 ps at ss, tt and ff with release 1.0's means.
+     - B0's window constraints take the gap from the mean arrival of ``axi_clk`` (constraints/vsf_top_b0_axi_window.sdc, release 1.2). Release 1.0's stages keep their file, so that their layouts do not change, and its margins at the documented end are measured by flat timing of ECO 2 (``make eco2-window-end``).
+     - B0's sign-off with the AXI master clocked 0.30 ns after the late end as a fault that must fail slack, beside the early one, and flat timing of B0 and of ECO 2 against the documented end.
+     - passes on B0: B0's sign-off passes with the window ending at the cap + 0.32 ns and its late-master fault fails slack; flat timing leaves the AXI inputs 0.140 ns of setup at ss and the outputs 0.398 ns of hold at ff beyond that end. Release 1.0 keeps the fault in its constraints; against the documented end its AXI outputs keep 0.542 ns of hold at ff and its inputs 0.918 ns of setup at ss (run 026)

@@ -56,11 +56,11 @@ Flat timing of ECO 2 (``make eco2-checks``, run 022) gives how far a neighbour's
      - vertex outputs' hold, ``vertex_ready`` hold
    * - AXI4-Lite
      - mean arrival - 0.30 to cap + 0.32
-     - 0.562
+     - 0.542
      - 0.091
      - AXI outputs' hold, AXI inputs' hold
 
-A neighbour clocked more than these offsets outside its window misses hold at our ports. Measured from our mean arrival and the cap, the AXI master may be clocked 0.391 ns earlier or 0.882 ns later, more than the links allow at either end. The next limit of the AXI master on the late side is the AXI inputs' setup at ss, which keeps 0.736 ns beyond the window. The chip's tree must keep each neighbour within its window at every corner.
+A neighbour clocked more than these offsets outside its window misses hold at our ports. Release 1.0's constraints end the AXI master's window not at the cap + 0.32 ns but at our mean arrival of ``axi_clk`` plus the gap from the mean arrival of ``clk`` to the cap, plus 0.32 ns, so the AXI figures here come from flat timing of ECO 2 against the window's documented end (``make eco2-window-end``, run 026); against release 1.0's own constraints they read 0.562 ns of hold at ff and 0.736 ns of setup at ss. Measured from our mean arrival and the cap, the AXI master may be clocked 0.391 ns earlier or 0.862 ns later, more than the links allow at either end. The next limit of the AXI master on the late side is the AXI inputs' setup at ss, which keeps 0.918 ns beyond the window. The chip's tree must keep each neighbour within its window at every corner.
 
 .. list-table:: Port budgets (the neighbour's share)
    :header-rows: 1
@@ -289,12 +289,12 @@ We measured the routed top of ECO 2 with ``make metal-density``. It counts the d
 
 The PDK's own density checks were not run on the block, and no fill was inserted to test that these ranges can be reached inside it.
 
-Release 1.1 (revision B0)
+Release 1.2 (revision B0)
 -------------------------
 
-Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_top_b0``, with ECO 1's function, the AXI master's window of ECO 2 in the constraints and spare cells at both levels (plan, Revision B0). The partition's outline, the die, the ports, the pins and the pin order are release 1.0's, so the sections above on clocks, resets, edges, pins, scan and the hand-off file set hold for it unchanged. The figures that differ follow, from B0's runs in records 023 and 025 (the top as released, with the histogram capture step of record 025). ``make b0-handoff`` builds B0's hand-off files into ``build/b0/handoff``, with the same names as release 1.0's, and ``make b0-spare-list`` writes the spare lists in doc/spares/ (group, instance, cell, origin and orientation of every spare cell).
+Release 1.2 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_top_b0``, with ECO 1's function, B0's AXI reset, the AXI master's window in the constraints and spare cells at both levels (plan, Revision B0). The top is release 1.1's routed top with the AXI reset ECO of run 026. The partition's outline, the die, the ports, the pins and the pin order are release 1.0's, so the sections above on clocks, resets, edges, pins, scan and the hand-off file set hold for it unchanged, with two exceptions. The AXI slave's handshake outputs fall just after the first ``axi_clk`` edge that samples ``axi_rst_n`` low, and a transfer handshaken at that edge is taken while the slave's logic is out of reset (doc/interface.rst, AXI4-Lite slave). The master is still reset with the slave and gets no response for it. B0's constraints end the AXI master's window at the cap + 0.32 ns at every corner, as this note gives it, where release 1.0's constraints end it at our mean arrival of ``axi_clk`` plus the gap from the mean arrival of ``clk`` to the cap, plus 0.32 ns. The figures that differ follow, from run 026. ``make b0-handoff`` builds B0's hand-off files into ``build/b0/handoff``, with the same names as release 1.0's, and ``make b0-spare-list`` writes the spare lists in doc/spares/ (group, instance, cell, origin and orientation of every spare cell).
 
-.. list-table:: Neighbours' clock cap and our mean arrival in release 1.1 (sign-off of ``vsf_top_b0``)
+.. list-table:: Neighbours' clock cap and our mean arrivals in release 1.2 (sign-off of ``vsf_top_b0``, run 026)
    :header-rows: 1
 
    * - 
@@ -313,10 +313,18 @@ Release 1.1 is revision B0: the partition ``vsf_quadrant_b0`` and the top ``vsf_
      - 1.413
      - 0.848
      - 0.615
+   * - mean arrival of ``axi_clk`` at our registers
+     - 5.391
+     - 3.002
+     - 2.013
+   * - gap timed at the AXI ports (cap less the mean arrival of ``axi_clk``)
+     - 1.409
+     - 0.878
+     - 0.657
 
-Flat timing of B0 gives the margin that each group of ports keeps beyond its window: setup at ss against a neighbour clocked at the late end, and hold at ff against one clocked at the early end for inputs and at the late end for outputs. The link outputs' hold, 39 ps at ff, and the AXI inputs' setup, 78 ps at ss, are the thinnest.
+Release 1.1's constraints added the gap of ``clk`` at the AXI ports instead, which with these means ends the window 4 ps after the documented end at ss and 30 and 42 ps before it at tt and ff. Flat timing of B0 gives the margin that each group of ports keeps beyond its window: setup at ss against a neighbour clocked at the late end, and hold at ff against one clocked at the early end for inputs and at the late end for outputs. The AXI window ends at the cap + 0.32 ns. The link outputs' hold, 39 ps at ff, is the thinnest.
 
-.. list-table:: Margin beyond the window in release 1.1 (ns)
+.. list-table:: Margin beyond the window in release 1.2 (ns, flat timing of run 026)
    :header-rows: 1
 
    * - Ports
@@ -325,7 +333,7 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - Inputs' hold at ff
      - Outputs' hold at ff
    * - links
-     - 0.118
+     - 0.119
      - 0.143
      - 0.130
      - 0.039
@@ -335,12 +343,12 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - 0.180
      - 0.073
    * - AXI4-Lite
-     - 0.078
-     - 1.760
+     - 0.140
+     - 1.757
      - 0.172
-     - 0.380
+     - 0.398
 
-.. list-table:: Partition budget left in each copy of release 1.1, setup at ss / hold at ff (ns)
+.. list-table:: Partition budget left in each copy of release 1.2, setup at ss / hold at ff (ns, flat timing of run 026)
    :header-rows: 1
 
    * - Group
@@ -365,7 +373,7 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
      - 7.3
      - 0.146 / 0.086
      - 0.970 / 0.130
-     - 0.139 / 0.087
+     - 0.140 / 0.087
      - 0.979 / 0.130
    * - ``rst_n``
      - 3.0
@@ -376,17 +384,17 @@ Flat timing of B0 gives the margin that each group of ports keeps beyond its win
    * - ``scan_in``
      - 6.5
      - 4.604 / 0.069
-     - 4.873 / 0.075
-     - 2.663 / 0.666
+     - 4.869 / 0.075
+     - 2.662 / 0.666
      - 2.924 / 0.737
    * - ``scan_out``
      - 6.5
-     - 4.716 / 0.235
-     - 4.880 / 0.262
-     - 2.946 / 0.744
-     - 3.354 / 0.728
+     - 4.715 / 0.264
+     - 4.880 / 0.234
+     - 2.947 / 0.744
+     - 3.323 / 0.728
 
-The west merge stage keeps 0.146 and 0.139 ns of its 7.3 ns share of the histogram outputs of ``u_quadrant0`` and ``u_quadrant2``, because a delay cell ahead of its clock gate clocks its registers about 0.19 ns later at ss (record 025). Before that step it took 66 and 72 ps more than its share, although the path kept 0.695 ns of slack through the partition's timing view, since the partition uses 1.2 ns of its 2.3 ns. The same cell takes the west histogram outputs' hold at ff from 0.168 to 0.086 ns. The seed inputs of ``u_quadrant0`` keep 1 ps of hold against their budget at ff, the thinnest figure in the table.
+The west merge stage keeps 0.146 and 0.140 ns of its 7.3 ns share of the histogram outputs of ``u_quadrant0`` and ``u_quadrant2``, because a delay cell ahead of its clock gate clocks its registers about 0.19 ns later at ss (record 025). Before that step it took 66 and 72 ps more than its share, although the path kept 0.695 ns of slack through the partition's timing view, since the partition uses 1.2 ns of its 2.3 ns. The same cell takes the west histogram outputs' hold at ff from 0.168 to 0.086 ns. The seed inputs of ``u_quadrant0`` keep 1 ps of hold against their budget at ff, the thinnest figure in the table.
 
 .. list-table:: Metal density of the routed B0 top without fill (``make b0-metal-density``)
    :header-rows: 1
@@ -441,4 +449,4 @@ The west merge stage keeps 0.146 and 0.139 ns of its 7.3 ns share of the histogr
      - 806 of 806
      - 0
 
-A metal-only fix on release 1.1 uses the spare groups of the spare lists and changes only metal and via layers. Its trial (record 023) routed the changed nets on met1 to met3 with every other wire held, and left the base layers and the layers above met3 as they were.
+A metal-only fix on release 1.2 uses the spare groups of the spare lists and changes only metal and via layers. Its trial (record 023) routed the changed nets on met1 to met3 with every other wire held, and left the base layers and the layers above met3 as they were.

@@ -3,7 +3,7 @@ Pittsboro-VSF interface
 
 Pittsboro-VSF takes the clusters of one barrel sector on three 32-bit links, one link per pixel layer, and sends the four most likely beamline z positions of each event on a 32-bit vertex output.
 
-All times are in cycles of ``clk`` unless stated. Every input is sampled and every output changes on the rising edge of its clock. Both resets are synchronous and active low.
+All times are in cycles of ``clk`` unless stated. Every input is sampled and every output changes on the rising edge of its clock, except that ``scan_en`` gates ``link*_ready``, ``vertex_valid`` and the AXI ready and valid outputs without a register, so they fall in the cycle in which it rises. Both resets are synchronous and active low.
 
 Clocks and resets
 -----------------
@@ -32,10 +32,10 @@ Clocks and resets
 
 The two clocks are synchronous, so signals pass between them without synchronizers and are timed as ordinary paths. Each reset acts alone:
 
-- A core reset (``rst_n`` low) clears the link receivers, the ingest, the map controllers, the partitions, the merge, the status counters and the working configuration. While it is asserted every ``link*_ready`` and ``vertex_valid`` is low. A vertex packet in flight is cut short, and the next word with ``vertex_bop`` always opens a new packet. The contents of the memories are not cleared, but every fill count is.
-- An AXI reset (``axi_rst_n`` low) returns the shadow registers to their defaults and idles the AXI handshakes. Event processing goes on with the working configuration, and a commit already written (see `Configuration and commit`_) is still applied.
+- A core reset (``rst_n`` low) clears the link receivers, the ingest, the map controllers, the partitions, the merge, the status counters and the working configuration, which takes the reset values of the Registers table. ``link*_ready`` and ``vertex_valid`` are low from the edges given below. A vertex packet in flight is cut short, and the next word with ``vertex_bop`` always opens a new packet. The contents of the memories are not cleared, but every fill count is.
+- An AXI reset (``axi_rst_n`` low) returns the shadow registers to their defaults and idles the AXI handshakes, at the edges given in `AXI4-Lite slave`_. Event processing goes on with the working configuration, and a commit already written (see `Configuration and commit`_) is still applied.
 
-The core reset reaches the logic through one register stage in each region of the die, so the logic is reset one edge late, at every ``clk`` edge from the second at which ``rst_n`` is sampled low up to the first at which it is sampled high again. Each ``link*_ready`` is also gated by the link receivers' registered reset, so it is low from just after the first edge that samples ``rst_n`` low, and no link takes a word at an edge where the core logic is in reset. A word taken at that first edge is taken while the receivers are still out of reset, and the reset then clears it with the rest of the event. ``vertex_valid`` is low after the second edge. Both rise no earlier than after the second edge at which ``rst_n`` is sampled high. The link gating is the behaviour of ECO 1. In the frozen top ``link*_ready`` fell only after the second edge, so a word handshaken there was taken and then dropped by the receivers' reset. ``STATUS.core_reset``, the counters and the commit rule below follow the reset as the logic sees it. A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle. An input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
+The core reset reaches the logic through one register stage in each region of the die, so the logic is reset one edge late, at every ``clk`` edge from the second at which ``rst_n`` is sampled low up to the first at which it is sampled high again. Each ``link*_ready`` is also gated by the link receivers' registered reset, so it is low from just after the first edge that samples ``rst_n`` low, and no link takes a word at an edge where the core logic is in reset. A word taken at that first edge is taken while the receivers are still out of reset, and the reset then clears it with the rest of the event. ``vertex_valid`` is low from just after the second edge. ``link*_ready`` rises just after the second edge at which ``rst_n`` is sampled high, and ``vertex_valid`` no earlier. The link gating is the behaviour of ECO 1. In the frozen top ``link*_ready`` fell only after the second edge, so a word handshaken there was taken and then dropped by the receivers' reset. ``STATUS.core_reset``, the counters and the commit rule below follow the reset as the logic sees it. A reset is asserted for at least two cycles of its own clock. The first cycle after a reset ends is an ordinary cycle. An input offered then is treated like any other, and a port accepts it as soon as its ready output is high.
 
 Links
 -----
@@ -135,7 +135,7 @@ Vertex output
      - 1
      - last peak word
 
-Every event gives one vertex packet of five words, in event order. The header carries the event number in bits [15:0] (other bits 0), and four peak words follow, highest count first, the last with ``eop``. A peak word holds the merged count in bits [17:0] and the histogram bin in bits [29:24], and its other bits are 0. Ties go to the lower bin, so an event without triplets gives bins 0, 1, 2 and 3 with count 0. While ``vertex_valid`` is high and ``vertex_ready`` low, the word and its flags are held. ``vertex_valid`` is low while ``rst_n`` is low and while ``scan_en`` is high.
+Every event gives one vertex packet of five words, in event order. The header carries the event number in bits [15:0] (other bits 0), and four peak words follow, highest count first, the last with ``eop``. A peak word holds the merged count in bits [17:0] and the histogram bin in bits [29:24], and its other bits are 0. Ties go to the lower bin, so an event without triplets gives bins 0, 1, 2 and 3 with count 0. While ``vertex_valid`` is high and ``vertex_ready`` low, the word and its flags are held. ``vertex_valid`` is low from just after the second edge that samples ``rst_n`` low (see `Clocks and resets`_) and while ``scan_en`` is high.
 
 Event flow
 ----------
@@ -164,7 +164,7 @@ Software writes the shadow registers and then writes 1 to ``COMMIT``. The core t
 
 A commit accepted at least four ``clk`` cycles before the last of an event's three headers is accepted on its link applies from that event on. For a commit accepted later the order is free, because the ingest opens an event, and loads its configuration, only when the previous event has been started by every partition, which can be long after the headers wait in the receivers.
 
-During a core reset a write to ``COMMIT`` is accepted only at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, because the ready outputs are registers set one AXI cycle ahead. From then until the core logic has left reset, ``s_axi_awready`` and ``s_axi_wready`` stay low for a ``COMMIT``. Reads are accepted during a core reset, and so are writes to other registers unless a commit waits. A commit accepted in the first cycles of a reset waits, is shown in ``STATUS.commit_pending``, and is taken at the first ``clk`` edge at which the core logic is out of reset. Every later write is held until the commit has been taken, so the shadow set that it copies is the one that software committed. A commit that the core had already taken when its reset began is cleared with the pending set, and an AXI reset drops a commit that still waits.
+During a core reset a write to ``COMMIT`` is accepted only at an ``axi_clk`` edge no later than the second ``clk`` edge after the one that first samples ``rst_n`` low, because the ready outputs are registers set one AXI cycle ahead. From then until the core logic has left reset, ``s_axi_awready`` and ``s_axi_wready`` stay low for a ``COMMIT``. Reads are accepted during a core reset, and so are writes to other registers unless a commit waits. A commit accepted in the first cycles of a reset waits, is shown in ``STATUS.commit_pending``, and is taken at the first ``clk`` edge at which the core logic is out of reset. Every later write is held until the commit has been taken, so the shadow set that it copies is the one that software committed. A commit that the core had already taken when its reset began is cleared with the pending set, and an AXI reset drops a commit that still waits. A commit that the core takes at the first edge at which the slave's logic is in reset is applied.
 
 When ``rst_n`` is sampled high at a single edge between two core resets, the core logic is out of reset at the next edge alone, and a waiting commit is taken there. The outcome then depends on the phase of ``axi_clk``. If that edge is also an ``axi_clk`` edge, the second reset clears the taken commit before the AXI side has seen it taken, so the commit keeps waiting and is taken again, with the same shadow set, when the core leaves the second reset. Otherwise the AXI side sees it taken at the next edge, the same edge at which the second reset clears the pending set, and the commit is lost like any commit already taken when a reset begins. The waiting commit is the behaviour of ECO 1. The frozen RTL lost a commit accepted in the first cycles of a reset.
 
@@ -175,11 +175,11 @@ AXI4-Lite slave
 
 The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``awready``, ``awaddr[7:0]``, ``awprot[2:0]``, ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[7:0]``, ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]`` and ``rresp[1:0]``. All are sampled on ``axi_clk``.
 
-- A write is accepted when ``awvalid`` and ``wvalid`` are both high and no write response is waiting. ``awready`` and ``wready`` are then high together for one cycle. ``bvalid`` follows in the next cycle and stays high until ``bready``.
-- A read is accepted when ``arvalid`` is high and no read data is waiting. ``rvalid`` follows in the next cycle with the data and stays high until ``rready``.
+- A write is accepted when ``awvalid`` and ``wvalid`` are both high and no write response is waiting. ``awready`` and ``wready`` rise together in the cycle after the slave samples the request with no response waiting, and are high for one cycle. ``bvalid`` follows in the next cycle and stays high until ``bready``.
+- A read is accepted when ``arvalid`` is high and no read data is waiting. ``arready`` rises in the cycle after the slave samples the request with no read data waiting, and is high for one cycle. A read returns the register's value in the cycle of its handshake. ``rvalid`` follows in the next cycle with the data and stays high until ``rready``.
 - Responses are always OKAY. Unmapped addresses read 0, and writes to them or to read-only registers are ignored. ``wstrb`` selects the bytes written. ``awprot`` and ``arprot`` are ignored.
 - A read and a write accepted in the same cycle are independent. If they address the same register, the read returns the value from before the write.
-- Every ready and valid output is low from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until ``axi_rst_n`` is high again, and while ``scan_en`` is high. A transfer whose handshake falls on that first edge is dropped without a response, so the master must be reset with the slave. The slave's reset is not registered, so it takes effect at that edge, while the ready outputs are registers that were set before it. They are not gated by ``axi_rst_n``, because that would make a path from the ``axi_rst_n`` port to the ready outputs, and the budgets leave no time for it (``axi_rst_n`` arrives 9.6 ns after the clock, and the outputs must leave 10.6 ns of the 19.23 ns period to the master).
+- ``axi_rst_n`` reaches the slave's logic through one register, so the logic is in reset at every ``axi_clk`` edge from the second that samples ``axi_rst_n`` low up to the first that samples it high again. That register also gates every ready and valid output: they are low from just after the first edge that samples ``axi_rst_n`` low, rise no earlier than just after the second edge that samples it high, and are low while ``scan_en`` is high. A transfer handshaken at the first edge that samples ``axi_rst_n`` low is taken while the slave's logic is out of reset. A write there is performed before the reset returns the shadow registers to their defaults, and a COMMIT there applies like any commit written before an AXI reset. Neither a write nor a read handshaken there gets a response, since the master is reset with the slave.
 - The address bits [1:0] are ignored.
 
 .. list-table:: Registers
@@ -202,7 +202,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - RO
      - [0] ``core_reset``, [1] ``commit_pending``
      - 
-     - ``core_reset`` reads 1 while the core logic is in reset. ``commit_pending`` reads 1 from a COMMIT handshake until the commit is applied or a core reset clears it
+     - ``core_reset`` reads 1 while the core logic is in reset. ``commit_pending`` reads 1 from a COMMIT handshake until the commit is applied, a core reset clears it or an AXI reset drops it
    * - 0x08
      - ``COMMIT``
      - WO
@@ -270,7 +270,7 @@ The slave has the AXI4-Lite signals with the ``s_axi_`` prefix: ``awvalid``, ``a
      - 0
      - accepted triplets whose beamline z falls outside the histogram, summed over the four quadrants
 
-Reserved bits read 0. The shadow registers (0x10 to 0x1C) read back what was written. The status counters are in the core domain, count modulo 2\ :sup:`32`, and read 0 while the core is in reset.
+Reserved bits read 0. The shadow registers (0x10 to 0x1C) read back what was written. The status counters are in the core domain, count modulo 2\ :sup:`32`, and read 0 while the core is in reset. An event's counts show within 64 cycles after its last vertex word. A framing error is counted when its word leaves the receiver's buffer, or for a cut-short packet when the ingest takes its end marker, so a stray word behind a header that waits for the ingest is counted once that event opens.
 
 Arithmetic
 ----------
@@ -399,7 +399,9 @@ Outcomes where requests meet
    * - core reset with a commit already taken by the core
      - the core reset clears the pending set with the working set, so software commits again after the reset
    * - AXI reset while a commit waits for the core to leave reset
-     - the commit is dropped
+     - the commit is dropped at the second edge that samples ``axi_rst_n`` low, the first at which the slave's logic is in reset, unless the core takes it at or before that edge
+   * - an AXI transfer handshaken at the first edge that samples ``axi_rst_n`` low
+     - taken while the slave's logic is out of reset: a write is performed and a COMMIT applies like any commit written before the reset, and neither it nor a read gets a response
    * - core reset in mid-event
      - the event is lost. Receivers drop words up to each link's next ``bop``, and the first packet accepted after the reset opens a new event.
    * - a link word offered at the first two edges that sample ``rst_n`` low

@@ -49,7 +49,7 @@ The merge's west stage sums quadrants 0 and 2 and sends one 17-bit lane a cycle 
 Resets
 ~~~~~~
 
-``rst_n`` is registered once in each region of the die (west, north, south, east and the cluster centre), and every unit takes the register of its region. No reset path then crosses the die and a unit in one cycle, and the logic sees the reset one edge late. The partitions' ``rst_n`` comes from the register at the cluster centre. ``axi_rst_n`` stays local to the AXI registers in the north gap.
+``rst_n`` is registered once in each region of the die (west, north, south, east and the cluster centre), and every unit takes the register of its region. No reset path then crosses the die and a unit in one cycle, and the logic sees the reset one edge late. The partitions' ``rst_n`` comes from the register at the cluster centre. ``axi_rst_n`` stays local to the AXI registers in the north gap. In revision B0 it is registered once there too, the slave's logic is reset from that register, and the register gates the AXI ready and valid outputs, so that no AXI transfer is accepted at an edge at which the slave's logic is in reset (Revision B0, below).
 
 Seed interval
 ~~~~~~~~~~~~~
@@ -116,7 +116,7 @@ The AXI slave's ready outputs are registers set one AXI cycle ahead of the hands
 ECO 2
 ~~~~~
 
-The AXI4-Lite master is far from the block, and the chip's tree can hold it no closer to our clock than the link receivers and the vertex serializer. ECO 2 therefore gives it their window. Flat timing of ECO 1 at ff lets the link neighbours be clocked 0.290 ns before our mean arrival and 0.314 ns after the cap (runs 016 and 018), and the master's window is those figures rounded up to 10 ps, from 0.30 ns before our mean arrival of ``axi_clk`` to 0.32 ns after the cap of ``clk``. The AXI inputs are timed for setup and the outputs for hold against a master at the cap plus 0.32 ns, and the inputs for hold and the outputs for setup against one at the mean arrival minus 0.30 ns (constraints/vsf_top_axi_window.sdc, read after each mode's constraints). The flow repairs against 0.08 ns more at each end, about the difference between its extraction's clock arrival and sign-off's at ff.
+The AXI4-Lite master is far from the block, and the chip's tree can hold it no closer to our clock than the link receivers and the vertex serializer. ECO 2 therefore gives it their window. Flat timing of ECO 1 at ff lets the link neighbours be clocked 0.290 ns before our mean arrival and 0.314 ns after the cap (runs 016 and 018), and the master's window is those figures rounded up to 10 ps, from 0.30 ns before our mean arrival of ``axi_clk`` to 0.32 ns after the cap of ``clk``. The AXI inputs are timed for setup and the outputs for hold against a master at the late end, and the inputs for hold and the outputs for setup against one at the mean arrival minus 0.30 ns (constraints/vsf_top_axi_window.sdc, read after each mode's constraints). That file sets every AXI delay against our mean arrival of ``axi_clk`` but adds the gap from the mean arrival of ``clk`` to the cap, so it times the late end at that gap plus 0.32 ns after the mean arrival of ``axi_clk``: 26, 99 and 126 ps before the cap plus 0.32 ns at ss, tt and ff with release 1.0's means. Revision B0 ends the window at the cap plus 0.32 ns (Revision B0, below). The flow repairs against 0.08 ns more at each end, about the difference between its extraction's clock arrival and sign-off's at ff.
 
 ECO 1's routed top missed that window by 0.277 ns of hold at the AXI inputs and 0.568 ns at the outputs. The script flow/eco_axi_hold.tcl repairs hold on ECO 1's routed database with the AXI output buffers held, places the new and resized cells with every other cell locked, and routes only the nets that they touch. It adds 208 delay cells and resizes 42 cells. Some of the delay cells went onto 18 vertex outputs, which met hold before the stage, and they widen those outputs' hold margin to the serializer. The frozen check of signoff/vsf_top_eco2.toml holds ports, pins, pin order, outline, clock tree and placement to ECO 1's, apart from the resized and moved cells that it lists. The routed top of ECO 2 is the one handed off (run 020).
 
@@ -174,6 +174,8 @@ The link and vertex budgets follow the tree, but the neighbours and the AXI mast
 The partition's timing view gives each histogram output as the copy delivers it, about 1.1 ns inside the partition's 2.3 ns share, so the flow sees slack on the merge paths that the port budget does not grant the top. The tree reaches the west merge's clock gate early, and with those registers clocked 0.43 ns before the partitions' flops the west merge stage took 66 and 72 ps more than its 7.3 ns share in flat timing (run 023). After the routed repair rounds, a step on the extracted layout (flow/b0_top_route.tcl) measures each histogram output's use of the top's share, counting the copy's registers midway between the slow view's earliest and latest clock tree paths, and puts delay cells ahead of each clock gate whose registers use more than 7.15 ns, until they use no more. The aim leaves room for flat timing, which read the share 37 ps fuller than this extraction. The capture registers' own outputs keep more than 4.7 ns of setup, and the step stops with an error if their hold at ff falls under 0.05 ns. Only the new cells move, and only the clock nets that they split are routed again, so the rest of the routed top is that of run 023. On B0 one ``clkbuf_4`` ahead of the west gate took the share from 7.331 to 7.137 ns by this count (run 025).
 
 Moving the budgets into the tree stage instead failed in all eight runs that tried it (run 025). Each change there places and repairs the whole top again, and the same stage gave histogram shares from 7.01 to 7.50 ns, with other misses in between (a partition input's route, setup at a link output, slew at a partition output), because the flow's placement estimate of these paths came out up to 1.6 ns short of the routed one.
+
+Release 1.2 mends two faults of release 1.1 by an ECO on its routed top (review cases B5 and B6). B0's RTL is ECO 1's with a patch of its own (eco/5_axi_ready_in_reset.patch, with the bench case in eco/6_axi_ready_in_reset_bench.patch), applied to a copy in build/b0. It registers ``axi_rst_n`` once beside the AXI registers, resets the slave's logic from that register, one edge after the port as the core logic sees ``rst_n``, and gates every AXI ready and valid output with it. The outputs then fall just after the first edge that samples ``axi_rst_n`` low, and a transfer handshaken at that edge is taken while the slave's logic is out of reset. The gates' paths start at a register, so they leave the outputs most of their 8.6 ns. The stage flow/b0_axi_reset_eco.tcl makes that change on release 1.1's routed database: a scan flop on the net after ``axi_rst_n``'s input buffers takes every other load of that net, an ``and2`` with the flop's output follows each of the four handshake registers (``write_ready``, ``write_response``, ``read_ready``, ``read_response``) and takes every load but the register's scan successor, and the flop joins the ``axi_clk`` chain. The registers' own next states read the gated values too, but they are reset whenever a gate is closed, so the logic is that of the RTL, which the equivalence check confirms. New cells are placed with every other cell locked, a delay cell keeps hold at the flop's D pin, and only the nets that the change touches are routed again. B0's window constraints (constraints/vsf_top_b0_axi_window.sdc) take the gap to the cap from our mean arrival of ``axi_clk``, the reference of every AXI delay, so that the late end is the cap plus 0.32 ns at every corner, in the ECO stage, sign-off, flat timing and the hand-off constraints. The base layout is release 1.1's, built from its own stage inputs with release 1.0's window file, so that it stays release 1.1's layout. Early sign-off runs in CI on B0's placed DEFs with B0's configurations. A new top from B0's netlist was tried first and not kept (run 026): its placement took the west merge stage 0.35 ns further over its histogram share, and the delay cells that closed the share broke that share's hold budget at ff.
 
 Channels
 ~~~~~~~~

@@ -416,3 +416,23 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - one ``clkbuf_4`` ahead of the west merge's clock gate
      - SIGNOFF PASS at the top and its trial; flat timing and every B0 check pass, west histogram share +0.139 ns; release run at 6295f63: ``make signoff`` and ``make signoff-release`` exit 0 at all eight levels, release 1.0's DEF checksums unchanged, CI passed in 1,486 s
+   * - 026, new top from B0's netlist
+     - ``vsf_top_b0``
+     - routed, seven variants
+     - -0.267 (flat, a scan path)
+     - 
+     - -0.163 at ss and -0.138 at ff (flat)
+     - 
+     - one short left in two variants
+     - 
+     - the west merge stage 0.35 ns further over its share than release 1.1's placement; sign-off slew, antenna and clock port skew misses in turn; not kept
+   * - 026
+     - ``vsf_top_b0`` / trial
+     - signed off
+     - +0.223 (extracted)
+     - 0
+     - +0.110 at ff
+     - 0
+     - 0
+     - release 1.1's routed top plus 7 cells of the AXI reset ECO
+     - SIGNOFF PASS at both B0 levels and both trials, with the AXI reset of B0's RTL and the AXI window ending at the cap + 0.32 ns; every B0 check and flat timing pass (AXI inputs +0.140 ns beyond the window's end); release 1.0's DEF checksums and release 1.1's base top reproduced; CI passed at a3aa149 in 3,022 s; no release run of all eight levels

@@ -54,7 +54,7 @@ vsf_top,synth_cells,13511
 vsf_top,timed_endpoints,29984
 vsf_top,wire_length_um,2.06942e+06
 vsf_top_b0,bench_seed_interval_cycles,22
-vsf_top_b0,cell_area_um2,320780
+vsf_top_b0,cell_area_um2,320851
 vsf_top_b0,core_area_um2,6.44808e+06
 vsf_top_b0,die_area_um2,6.72421e+06
 vsf_top_b0,die_aspect_height,0.883309
@@ -63,13 +63,13 @@ vsf_top_b0,excepted_endpoints,0
 vsf_top_b0,exceptions,2
 vsf_top_b0,hold_slack_ns,0.110456
 vsf_top_b0,period_ns,9.615
-vsf_top_b0,power_mw,232.034
-vsf_top_b0,setup_slack_ns,0.22597
-vsf_top_b0,synth_cells,13543
-vsf_top_b0,timed_endpoints,30281
-vsf_top_b0,wire_length_um,2.04264e+06
+vsf_top_b0,power_mw,232.038
+vsf_top_b0,setup_slack_ns,0.222542
+vsf_top_b0,synth_cells,13389
+vsf_top_b0,timed_endpoints,30285
+vsf_top_b0,wire_length_um,2.04296e+06
 vsf_top_b0_trial,bench_seed_interval_cycles,22
-vsf_top_b0_trial,cell_area_um2,320780
+vsf_top_b0_trial,cell_area_um2,320851
 vsf_top_b0_trial,core_area_um2,6.44808e+06
 vsf_top_b0_trial,die_area_um2,6.72421e+06
 vsf_top_b0_trial,die_aspect_height,0.883309
@@ -78,11 +78,11 @@ vsf_top_b0_trial,excepted_endpoints,0
 vsf_top_b0_trial,exceptions,2
 vsf_top_b0_trial,hold_slack_ns,0.110456
 vsf_top_b0_trial,period_ns,9.615
-vsf_top_b0_trial,power_mw,232.034
-vsf_top_b0_trial,setup_slack_ns,0.225992
-vsf_top_b0_trial,synth_cells,13543
-vsf_top_b0_trial,timed_endpoints,30281
-vsf_top_b0_trial,wire_length_um,2.04271e+06
+vsf_top_b0_trial,power_mw,232.038
+vsf_top_b0_trial,setup_slack_ns,0.222542
+vsf_top_b0_trial,synth_cells,13389
+vsf_top_b0_trial,timed_endpoints,30285
+vsf_top_b0_trial,wire_length_um,2.04305e+06
 vsf_top_eco1,bench_seed_interval_cycles,22
 vsf_top_eco1,cell_area_um2,320701
 vsf_top_eco1,core_area_um2,6.44808e+06
