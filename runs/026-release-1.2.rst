@@ -76,7 +76,7 @@ All figures below come from the working build folder at the stage inputs of comm
 - ``make b0-spare-check``, ``make b0-spare-check-fault`` and ``make b0-trial-fault`` passed; the spare lists and the layout picture are byte-identical to release 1.1's.
 - ``make b0-signoff-early``: early sign-off passed on both placed DEFs with B0's configurations.
 - Release 1.0 against the AXI window's documented end (``make eco2-window-end``): AXI outputs 0.542 ns of hold at ff and AXI inputs 0.918 ns of setup at ss beyond the window, against 0.562 and 0.736 ns with release 1.0's own constraints (the same flat timing with release 1.0's file, which reproduces record 022).
-- CI: ``.ci/run`` on a clean clone of a3aa149 with an empty HOME passed in 3,022 s, on a machine shared with two sign-off runs.
+- CI: ``.ci/run`` on a clean clone of a3aa149 with an empty HOME passed in 3,022 s, on a machine shared with two sign-off runs. A second run on a clean clone of b48d504, with the documents of this release, passed in 2,144 s, with the machine otherwise idle.
 
 Not run
 -------
