@@ -80,8 +80,9 @@ b0-top: b0-quadrant $(B0_WORK)/vsf_top_func.sdc build/eco/synth/vsf_top/synth.v
 
 b0: b0-top
 
-# Release 1.1's results: layouts, hand-off views, spare lists, picture and trial
-b0-all: b0 b0-handoff b0-spare-list b0-trial doc/vsf_top_b0_routed.png
+# B0's results: layouts, hand-off views, spare lists, picture and trial, and
+# the RTL copy, bench and synthesis that B0's top sign-off reads as its files
+b0-all: b0 b0-handoff b0-spare-list b0-trial doc/vsf_top_b0_routed.png b0-sources b0-synth
 
 # The top's GDS is known here only by name, so the picture follows its checksum
 STAMP_FILES_b0_picture = $(B0_FINAL_RESULTS)/6_final.gds flow/layout_picture.py
