@@ -214,7 +214,7 @@ A review of the plan for revision B0 (doc/plan.rst, Revision B0) found four faul
      - B0 changes made in release 1.0's hooks or default constraints would change release 1.0's layouts.
      - B0 has its own configurations, hooks and constraint lists, and shared make files take B0's names only from variables that release 1.0's stages do not set.
      - The release run rebuilds release 1.0 and compares its DEF checksums with record 022.
-     - passes: both release runs of 1.1 rebuilt release 1.0's partition, top, ECO 1 and ECO 2 with record 022's DEF checksums (runs 024 and 025)
+     - passes: both release runs of 1.1 and the release run of 1.2 at commit 127997a rebuilt release 1.0's partition, top, ECO 1 and ECO 2 with record 022's DEF checksums (runs 024, 025 and 027)
    * - B4
      - minor
      - ``make signoff`` must keep every level, which doubles its time unless independent levels build side by side.

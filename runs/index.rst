@@ -436,3 +436,13 @@ The table has one row per run that decided something, failed ones too, and each 
      - 0
      - release 1.1's routed top plus 7 cells of the AXI reset ECO
      - SIGNOFF PASS at both B0 levels and both trials, with the AXI reset of B0's RTL and the AXI window ending at the cap + 0.32 ns; every B0 check and flat timing pass (AXI inputs +0.140 ns beyond the window's end); release 1.0's DEF checksums and release 1.1's base top reproduced; CI passed at a3aa149 in 3,022 s; no release run of all eight levels
+   * - 027
+     - all eight
+     - ``make signoff`` and ``make signoff-release`` on an empty build folder at commit 127997a, release 1.2
+     - +0.223 (``vsf_top_b0``, extracted)
+     - 0
+     - +0.110 at ff
+     - 0
+     - 0
+     - every routed DEF with its release record's checksum
+     - failed: ``vsf_top_b0`` read B0's synthesis, RTL copy and bench, which ``make all`` did not build; fixed by commit 6741d01, after which every step that had failed or had not run passed, the sign-offs of ``vsf_top_b0`` and of both trial levels with and without the release bars and B0's checks, spare checks and fault runs; no run from an empty build folder at 6741d01
